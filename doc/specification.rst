@@ -1,0 +1,357 @@
+Track fitter specification
+==========================
+
+The track fitter turns each 2D track of the axial track finder into a 3D track. For every track it reads the stereo hits of its own event that lie under the track in the four stereo superlayers, scores the hit combinations against a straight line in the (arc length, z) plane, fits the best one by weighted least squares and returns z0, cot theta, a fit quality and the mask of superlayers used. One fitter sits on each Level-1 trigger ASIC, and the four ASICs cover the chamber's four azimuthal quadrants. The block is built in IHP SG13G2 and runs at 140 MHz.
+
+This document is the specification that the RTL, the reference model and the testbench are written from. Ports, registers and the AHB map are in *Track fitter interface*. The names of the level, clocks, modes and port prefixes are the specification's sign-off limits and never change.
+
+Data flow
+---------
+
+Hits and tracks arrive independently. Hits are stored as they come, and each track later reads the hits of its own event.
+
+.. code-block:: text
+
+   hit0..3 --> hit_writer x4 --> hit banks (8, even and odd per superlayer)
+                   |  x-t table x4                    |
+   track --> track_queue --> window_unit --> hit-bank read --> candidate_lane x4
+                                                                   |
+                     coefficient banks (3) --> combination_evaluator xN --> best_select
+                                                                   |
+                                               track_fit (and refit) --> result_buffer --> result
+   daq_in --> daq_pipe (2 stages) --> daq_out
+   AHB --> ahb_slave ==(four-phase handshake)==> register_file, x-t tables, coefficient banks
+
+======================== ========= ==========================================================
+Unit                     Instances Function
+======================== ========= ==========================================================
+``hit_writer``           4         Registers a hit stream, converts drift time to distance through the superlayer's x-t table, and queues the word for the even or odd bank of the segment. Owns the bank's write buffer and scrubber.
+``track_queue``          1         64-entry FIFO of accepted tracks in the 64x64 SRAM, with a bypass register. Stamps each entry with its acceptance time.
+``window_unit``          1         Crossing azimuth, arc length and the segment pair to read in every superlayer.
+``candidate_lane``       4         Tag check, left and right z for both hits, cone cut, keeps two candidates. Gives the layer mask.
+``combination_evaluator`` N        Scores one of the 16 combinations a cycle by weighted residual sum of squares.
+``best_select``          1         Running minimum score and its combination, closed in one cycle.
+``track_fit``            1         Weighted least-squares fit, worst-residual test, and one refit.
+``result_buffer``        1         ceil(45 N / 16) + 1 results, reserved at each track's start.
+``ahb_slave``            1         AHB-Lite slave in the AHB domain.
+``register_file``        1         Control and status registers, and the AHB side of the tables, in the core domain.
+``daq_pipe``             1         The 96-bit pass-through with its two register stages.
+======================== ========= ==========================================================
+
+``EVALUATORS`` (N) is a parameter of the design package, between 1 and 3. It is set after the first synthesis and placement so that the placed cell count comes nearest 32,000 (see runs/).
+
+Fixed-point conventions
+-----------------------
+
+All arithmetic is on two's-complement integers. ``>>>`` is an arithmetic right shift (rounding towards minus infinity) and ``>>`` a logical one on unsigned values. ``sat_n(x)`` clamps a signed value to the n-bit signed range, ``usat_n(x)`` clamps to 0 .. 2^n - 1. Intermediate results are exact: every sum and product below is carried at full width before the stated shift or clamp, so the order of additions does not matter.
+
+Azimuth is counted in phi units, 8192 across the quadrant. A segment is 64 phi units wide, so the quadrant holds 128 segments in each superlayer, and the wire of segment ``s`` sits at ``64 s + 32``. Lengths (arc length s, z, z0) are in millimetres. Drift distance is in the x-t table's own unit, which the superlayer's drift scale turns into phi units.
+
+Geometry constants
+~~~~~~~~~~~~~~~~~~
+
+The constants below are fixed in the design package (``track_fitter_pkg``). The x-t tables and the coefficient table are loaded by software, and everything that depends on the detector's alignment is in them.
+
+========== ====== ====== ====== ====== ==================================================
+Constant   SL0    SL1    SL2    SL3    Use
+========== ====== ====== ====== ====== ==================================================
+RADIUS     450    650    850    1050   arc length at zero curvature (mm)
+BEND       220    318    416    514    azimuth shift per unit of curvature
+ARC        12     37     80     150    arc-length growth with curvature squared
+DRIFT      40     28     22     18     drift distance to phi units
+STEREO     57     -47    41     -37    phi offset to z (sign gives the U or V stereo angle)
+========== ====== ====== ====== ====== ==================================================
+
+Data formats
+------------
+
+Hit word (24 bits, each of ``hit0_data`` to ``hit3_data``):
+
+======= ========== ===========================================
+Bits    Field      Meaning
+======= ========== ===========================================
+23:16   tag        event tag
+15:9    segment    segment number, 0 to 127
+8:0     time       drift time bin, 0 to 511
+======= ========== ===========================================
+
+Track word (64 bits, ``track_data``):
+
+======= ========== ===========================================
+Bits    Field      Meaning
+======= ========== ===========================================
+12:0    phi0       azimuth at the origin, unsigned phi units
+25:13   omega      curvature, signed
+33:26   tag        event tag
+41:34   number     the axial finder's track number
+63:42   reserved   ignored; the queue keeps the acceptance time in bits 57:42
+======= ========== ===========================================
+
+Result word (64 bits, ``result_data``):
+
+======= ========== ===========================================
+Bits    Field      Meaning
+======= ========== ===========================================
+11:0    z0         signed, mm
+25:12   cot        cot theta, signed, 11 fraction bits
+37:26   quality    weighted residual sum, unsigned, saturated
+41:38   mask       superlayers used (bit L for superlayer L)
+43:42   status     0 fitted, 1 not fitted, 2 expired, 3 never sent
+44      refit      1 when a layer was dropped and the track refitted
+47:45   reserved   0
+55:48   tag        the track's event tag
+63:56   number     the track's number
+======= ========== ===========================================
+
+A result that is not fitted carries z0, cot and quality of 0 and the mask that was left. An expired result carries 0 in every field but status, tag and number.
+
+Hit-bank word (16 bits): tag in bits 15:8 and drift distance in bits 7:0. x-t word (16 bits): the distance of the even time bin in bits 7:0 and of the odd one in bits 15:8. Coefficient word (192 bits): bank k holds bits 64k+63 to 64k.
+
+Hit path
+--------
+
+Each ``hit_writer`` handles one superlayer L. A hit with ``hitL_valid`` high is registered, and its time looks up the x-t table of L at address ``time[8:1]``. The distance is byte ``time[0]`` of the word read. The hit then goes to the bank of its segment's parity (even bank for ``segment[0] = 0``) at address ``{tag[1:0], segment[6:1]}`` with the word ``{tag, distance}``.
+
+Each bank has a four-entry write buffer. A hit that finds its buffer full is dropped and counted in the superlayer's ``HIT_DROPS`` register. A hit whose buffer has room is never lost. Hits are accepted on every cycle of the stream, since the hit streams have no flow control.
+
+A hit is seen by a track when it was presented at the port at least 16 cycles before the track is accepted at ``track_valid`` and ``track_ready``, and was not dropped. Hits of an event must therefore reach the block at least 16 cycles ahead of its tracks, which the axial finder's latency gives.
+
+Event slots and expiry
+~~~~~~~~~~~~~~~~~~~~~~
+
+The two low bits of the tag give the event slot, so each bank keeps four events of 64 words each. Every slot keeps a newest tag and an age counter, shared by all four streams.
+
+- When a hit enters a hit writer with tag T and slot s = T[1:0], and T differs from the slot's newest tag or slot s is expired, the newest tag becomes T and the age restarts at 0. The restart for an expired slot also covers a tag that equals the old one, so that the first hits of an event that reuses an expired slot's tag are kept. Where several streams bring hits of one slot in the same cycle, the lowest-numbered stream decides.
+- Each age counter counts core cycles and saturates. A slot is expired when its age is larger than ``RETENTION``.
+- After the core reset every slot is expired and its newest tag is 0.
+
+A word is cleared when its tag's low bits differ from the slot of its address. The cleared word written by the block is ``{6'b0, ~slot, 8'h00}``, so it can never match a track.
+
+Tags wrap every 256 events. Software must choose ``RETENTION`` so that the retention time plus one scrub pass (1,024 cycles at most when the bank is idle half the time) is shorter than the time that 256 events take, or a stale word can meet a new event of the same tag.
+
+Scrubber
+~~~~~~~~
+
+Each bank has a scrubber that runs in idle cycles, when neither a track read nor a hit write has the bank. It steps through the 256 addresses in order, one word at a time:
+
+1. It reads the word at its address, and captures it two cycles later.
+2. If the word is not cleared and its tag differs from the slot's newest tag, or the slot is expired, the scrubber writes the cleared word at the next idle cycle.
+3. The scrub write is cancelled if any hit write reached that address after the scrub read was issued. A fresh hit is then never erased.
+4. It moves on to the next address.
+
+After the core reset, every word of every bank is written as cleared, one address a cycle in all banks together, for 256 cycles. ``track_ready`` stays low, and hits are dropped without being counted, until this clearing ends.
+
+Bank priority
+~~~~~~~~~~~~~
+
+Each SRAM is single-port, so it takes one access a cycle. The priority is fixed: a track read first, then a hit write, then an AHB access, then the scrubber. The hit banks have no AHB access. On the x-t tables the hit lookup has priority over the AHB. On the coefficient banks the track pipeline's reads have priority over the AHB.
+
+An AHB access that finds no free cycle on a table within 64 core cycles is cancelled unchanged and answered with ERROR. With a stream that sends a hit every cycle, the x-t table of that superlayer is therefore not reachable from the AHB, and the master sees ERROR after the limit rather than a bus that waits forever.
+
+Track path
+----------
+
+Queue and start
+~~~~~~~~~~~~~~~
+
+A track is accepted in a cycle with ``track_valid`` and ``track_ready`` high. It is stamped with the value of a free-running 16-bit cycle counter. A track that reaches an empty queue waits in the bypass register and can start in the next cycle; otherwise it is written to the queue SRAM and read back in order. ``track_ready`` is high when the queue (64 entries and the bypass register) has room and the core is out of reset and clearing.
+
+The oldest track starts when all of these hold:
+
+- the evaluators' start slot is free: starts are at least 16/N cycles apart (16 at N = 1, 8 at N = 2);
+- a place in the result buffer is free, and it is then reserved for this track;
+- the coefficient-read cycles that the track will use (below) are not reserved by a track already in flight.
+
+A track that waits for any of these meets contention. A track that waits for none has a fixed latency from acceptance to ``result_valid``, given with the pipeline below. Results leave in the order of the tracks.
+
+When it starts, a track whose age (counter minus stamp, modulo 2^16) is larger than ``RETENTION`` is expired. At the hit-bank read, a track is also expired if its slot is expired or the slot's newest tag differs from the track's tag, because the scrubber may then already have erased its hits. An expired track still runs through the pipeline in its place, so the order of results holds, but its result is marked expired and counted in ``EXPIRED_COUNT``.
+
+Window
+~~~~~~
+
+For each superlayer L, with curvature ``omega`` (signed 13 bits) and azimuth ``phi0``:
+
+.. code-block:: text
+
+   phi_L  = clamp(phi0 + ((omega * BEND_L) >>> 12), 0, 8191)
+   s_L    = usat_12(RADIUS_L + ((omega * omega * ARC_L) >> 24))
+   base_L = 0                          if phi_L < 32
+          = min((phi_L - 32) >> 6, 126) otherwise
+
+The two segments read are ``base_L`` and ``base_L + 1``, one even and one odd. Each is read in its own bank at ``{tag[1:0], segment[6:1]}``.
+
+Candidates
+~~~~~~~~~~
+
+A word read for segment ``g`` is a hit of the track when its stored tag equals the track's tag. The lane forms two candidates from it:
+
+.. code-block:: text
+
+   wire   = 64 g + 32
+   dphi   = (distance * DRIFT_L) >> 8
+   left   = wire - dphi - phi_L
+   right  = wire + dphi - phi_L
+   z      = sat_12((offset * STEREO_L) >>> 4)      for offset = left, right
+   limit  = Z0_CUT + ((s_L * COT_CUT) >> 8)
+   valid  = hit and |z| <= limit
+
+The four candidates are numbered even-left 0, even-right 1, odd-left 2, odd-right 3, where even is the hit in the even bank. The lane keeps the two valid candidates with the smallest ``|z|``, ties going to the lower number. If one is valid it is kept twice. If none is, the superlayer is absent, and its mask bit is 0.
+
+Combinations and score
+~~~~~~~~~~~~~~~~~~~~~~
+
+Combination ``c`` (0 to 15) takes, in superlayer L, the kept candidate number ``c[L]``. With the layer mask m and the curvature bin ``bin = omega[12:10]``, the projection word is read at coefficient address ``{0, m, bin}``. It holds 16 signed 12-bit terms, ``P[i][j]`` at bits ``12 (4 i + j) + 11`` to ``12 (4 i + j)``.
+
+.. code-block:: text
+
+   z_i   = z of candidate c[i] of superlayer i,  or 0 if superlayer i is absent
+   score = sum over i, j of P[i][j] * z_i * z_j          (signed, exact, 40 bits)
+
+The evaluators score the 16 combinations in order, N a cycle, and ``best_select`` keeps the lowest score. Equal scores go to the lowest combination number. The table holds the weighted projection W - W S (S^T W S)^-1 S^T W of the mask's layers, so the score is the weighted residual sum of squares of a straight-line fit. The block does not check the table's content: any values give a defined result.
+
+Fit and refit
+~~~~~~~~~~~~~
+
+With the best combination's z values and the mask m, a track with fewer than two layers in m is not fitted. Otherwise the fit word is read at ``{1, m, bin}``. It holds, for each superlayer i, a signed 16-bit z0 weight ``a_i`` at bits ``16 i + 15 .. 16 i``, a signed cot weight ``b_i`` at ``64 + 16 i ..``, and an unsigned residual weight ``w_i`` at ``128 + 16 i ..``.
+
+.. code-block:: text
+
+   z0      = sat_12((sum over i of a_i * z_i) >>> 12)
+   cot     = sat_14((sum over i of b_i * z_i) >>> 8)
+   r_i     = z_i - z0 - ((cot * s_i) >>> 11)                 for i in m
+   e_i     = usat_16((|r_i| * w_i) >> 8)                      for i in m
+   worst   = the i in m with the largest e_i (lowest i on ties)
+   quality = usat_12(sum over i in m of e_i)
+
+If ``e_worst`` is larger than ``RESIDUAL_CUT``, superlayer ``worst`` is dropped. If fewer than two layers remain, the result is not fitted, with the remaining mask. Otherwise the fit word of the new mask is read and the fit is computed again over the new mask, with the dropped layer's z taken as 0, and the result has ``refit = 1``. The refit is not tested against the cut again. A track is refitted at most once.
+
+Coefficient reads
+~~~~~~~~~~~~~~~~~
+
+Each track reads the coefficient banks at three fixed cycles after its start: the projection word, the fit word and the refit word. The refit cycle is reserved whether or not the track needs it. The start condition above keeps two tracks in flight from ever reserving the same cycle, so a track is never computed with another track's words, whatever the spacing of the starts. The offsets are chosen so that no two of their differences are a multiple of 16/N, so tracks started back to back never wait (see Pipeline and latency).
+
+Pipeline and latency
+--------------------
+
+The latency budget is below, from the cycle in which a track is accepted to the cycle in which its result is first valid at ``result_data``, for a track that meets no contention. The RTL states the exact cycle of each step in the track pipeline's own module. The fixed figures here are the limits that the testbench measures.
+
+=================================================== ===========
+Step                                                 Cycles
+=================================================== ===========
+Input register and queue bypass                      2
+Window unit                                          3
+Hit-bank read (address, access, capture)             3
+Candidate lanes (tag check, z, cone cut, keep two)   4
+Coefficient read and fan-out register                4
+16 combinations at N = 2, evaluator pipeline         8 + 6
+Best select                                          1
+Fit and worst-residual test                          6
+Refit (coefficient read and fit)                     10
+Result register                                      1
+Total at N = 2, every track                          48
+=================================================== ===========
+
+The limit is 60 cycles. The interval between track starts is 16/N cycles, so at N = 2 the block takes one track every 8 cycles (17.5 M tracks/s at 140 MHz), and the product of interval and N is 16.
+
+The result buffer holds ceil(45 N / 16) + 1 results (8 at N = 2). A place is reserved at the start, and freed when its result leaves, so a track is never started without room for its result, and no stage needs a stall path. With ``result_ready`` low the buffer fills, starts stop, the queue fills, and then ``track_ready`` falls.
+
+Clocks, resets and modes
+------------------------
+
+======================= ======== ========== ================= ========
+Clock                   Port     Period     Setup uncertainty Mode
+======================= ======== ========== ================= ========
+``core_clk``            clk      7.142 ns   0.214 ns          func
+``ahb_clk``             ahb_clk  10.0 ns    0.300 ns          func
+``core_shift_clk``      clk      20.0 ns    0.600 ns          shift
+``ahb_shift_clk``       ahb_clk  20.0 ns    0.600 ns          shift
+======================= ======== ========== ================= ========
+
+Hold uncertainty is 50 ps on every clock. Setup is checked at the slow corner (1.08 V, 125 C) and hold at the slow and fast corners, both with 5% on-chip variation. The two functional clocks are asynchronous to each other.
+
+Core reset
+~~~~~~~~~~
+
+``rst_n`` asserts asynchronously and is released through a two-flop reset synchronizer on ``clk``. A reset of the core alone empties the queue, the track pipeline and the result buffer, holds ``track_ready`` and ``result_valid`` low, and drops hits. It leaves the x-t tables and the coefficient banks unchanged. After the release, the hit banks are cleared for 256 cycles, and ``track_ready`` rises in the cycle after the clearing ends. Registers return to their reset values.
+
+Flip-flops that drive SRAM inputs (address, data, mask, enables) take a reset whose assertion is also synchronous to ``clk``, one register after the synchronizer. An asynchronous assertion could change a macro's address or data inside its hold window during a write, and damage a table word that the reset must keep.
+
+The minimum length of ``rst_n`` low is 4 cycles of ``clk``.
+
+AHB reset
+~~~~~~~~~
+
+The AHB system releases ``ahb_rst_n`` synchronously to ``ahb_clk``, as AHB-Lite requires, so the slave uses it directly. It is timed by recovery and removal checks at the AHB port budget. The slave takes a transfer in the first cycle after the release. A reset of the AHB domain alone leaves the core running. Its minimum length is 2 cycles of ``ahb_clk``.
+
+Crossings
+~~~~~~~~~
+
+The AHB slave reaches the core through a four-phase level handshake:
+
+1. The AHB side loads the held address, direction and write data, then raises ``request``.
+2. The core sees ``request`` through a two-flop synchronizer, performs the access once, loads the held read data and the error flag, then raises ``acknowledge``.
+3. The AHB side sees ``acknowledge`` through its synchronizer, completes the transfer on the bus and drops ``request``.
+4. The core sees ``request`` fall and drops ``acknowledge``. The AHB side waits for ``acknowledge`` to be low before its next request.
+
+The held address, control, write-data and read-data registers have no reset. Each is loaded only at the start of its own phase, so a reset of the other side never changes a value that is still in use.
+
+A core-ready flag, low while the core is in reset or clearing, is synchronized into the AHB domain as a second crossing.
+
+- Core reset alone: the core's handshake flops return to idle. An AHB transfer that is waiting ends with ERROR when the synchronized core-ready flag is low, and the AHB side then drops ``request``. An access that the core already performed is not repeated.
+- AHB reset alone: ``request`` returns to 0 and the AHB side's copy of ``acknowledge`` resets to 1, so that the first request after the reset waits until the core's ``acknowledge`` is seen low. The core cancels an access that has not yet been performed when ``request`` falls, so every access happens at most once.
+- An AHB transfer to any address while the synchronized core-ready flag is low ends with ERROR and changes nothing.
+
+Each crossing (request, acknowledge, core-ready) has a ``set_max_delay`` of one core period and a hold false path. The held registers are qualified by the synchronized handshake and need the same bound.
+
+Modes and test
+~~~~~~~~~~~~~~
+
+The modes are ``func`` and ``shift``. Every flip-flop is a scan flip-flop. The core and AHB domains have their own chains of at most about 1,000 flops each, stitched by placement, ten chains in all (``scan_in[9:0]``, ``scan_out[9:0]``, the last one for the AHB domain). In the RTL the chains are not yet stitched and ``scan_out`` is 0.
+
+``test_mode`` takes both resets straight from the pins, bypassing the reset synchronizer, and with ``scan_en`` opens every clock gate's test input. Clock gates (``sg13g2_slgcp_1``) sit behind the ``clock_gate`` wrapper, one for each register group that idles: evaluators, window unit, lanes, fit, result buffer and register file.
+
+Memories
+--------
+
+================================= ======================================= ===== ===============
+Use                               Macro                                   Count Read data, slow
+================================= ======================================= ===== ===============
+Hit banks, even and odd per SL    ``RM_IHPSG13_1P_256x16_c2_bm_bist``     8     5.0 to 5.3 ns
+x-t tables                        ``RM_IHPSG13_1P_256x16_c2_bm_bist``     4     5.0 to 5.3 ns
+Coefficient banks                 ``RM_IHPSG13_1P_256x64_c2_bm_bist``     3     5.15 to 5.46 ns
+Track queue                       ``RM_IHPSG13_1P_64x64_c2_bm_bist``      1     5.15 to 5.46 ns
+================================= ======================================= ===== ===============
+
+Every macro sits behind the ``sram_*`` wrapper, which ties ``A_DLY`` to 1 and the BIST inputs off, and registers the read data in flops placed at the macro's pins. With 5.73 ns of read data at the slow corner and 5% derate, only a wire and a register fit in the 7.142 ns cycle, so a read takes two cycles: the access and the capture. The macros' clock is taken from a branch of the tree about 1.0 ns earlier than the register leaves at the slow corner (about 0.47 ns at the fast one), which covers the macros' hold times (0.42 ns on the enables, 0.89 ns on the address, up to 1.03 ns on data and mask of the 64-bit macros) and leaves about 5 ns for paths into them.
+
+Floorplan
+---------
+
+The core is a rectangle about 1.4 times as tall (north-south) as it is wide, sized for 48% utilization from the first synthesis's cells and the macros. Macros take 0.668 mm2 and 32,000 cells take 0.51 to 0.70 mm2, so the core is about 2.45 to 2.85 mm2, for example 1.37 mm by 1.92 mm. The outline is fixed at RTL freeze.
+
+The 12 small macros form a column at the west edge, in face-to-face pairs that share one pin channel of about 50 um, grouped by superlayer from SL0 at the north to SL3 at the south, with each hit stream's pins beside its group. The track queue and the three coefficient banks stack at the north-east, with the queue at the top next to the track input. The evaluators sit west of and below the coefficient stack, and each superlayer's hit writer and lane east of its own group. The DAQ bus runs in a macro-free corridor along the east edge, with its first stage at the south edge under ``daq_in`` and its second at the north edge under ``daq_out``, at the same x.
+
+Signal routing uses Metal1 to Metal5. The grid has Metal1 rails, Metal5 stripes running east-west that cross every macro's Metal4 supply pins, and TopMetal1 stripes running north-south, which are the block's supply pins. TopMetal2 is left to the chip. Static drop is held within 3% on each rail.
+
+Port timing
+-----------
+
+Budgets count from the mean clock arrival at the registers, and the minimum delays are 0 ns.
+
+=================== ===================================== ========= ========== =============
+Interface           Ports                                 Edge      Clock      Budget
+=================== ===================================== ========= ========== =============
+Hit streams         ``hit*``                              west      clk        in 3.2 ns
+Track input         ``track_*``                           north     clk        2.9 ns both ways
+Result              ``result_*``                          east      clk        3.6 ns both ways
+Pass-through entry  ``daq_in``                            south     clk        in 3.9 ns
+Pass-through exit   ``daq_out``                           north     clk        out 3.9 ns
+AHB-Lite            ``ahb_h*``                            south     ahb_clk    4.5 ns each way
+=================== ===================================== ========= ========== =============
+
+The return signal of a valid and ready pair has the budget of its interface.
+
+Change order
+------------
+
+A later revision adds a drift-distance cut at the hit-bank outputs: a hit then also needs its stored distance to be at most the value of an 8-bit register (reset to all ones) at the reserved address ``DRIFT_CUT``. The base revision reads that address as zero. The base layout carries spare cells for the change near the register file and the lanes.
