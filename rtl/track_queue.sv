@@ -1,0 +1,167 @@
+// Queue of accepted tracks. A track is stamped with the cycle counter and goes
+// straight to the head register when nothing waits before it, otherwise into the
+// 64-entry SRAM FIFO. The SRAM word after the head is prefetched into the
+// wrapper's capture register, so the head is refilled one cycle after a take.
+module track_queue (
+  input  logic        clk,
+  input  logic        core_rst_n,
+  input  logic        macro_rst_n,
+  input  logic        core_ready,
+
+  input  logic        track_valid,
+  input  logic [63:0] track_data,
+  output logic        track_ready,
+
+  output logic        head_valid,
+  output logic [63:0] head_track,
+  input  logic        head_take,
+
+  output logic [15:0] timestamp,
+  output logic [6:0]  queue_count
+);
+
+  localparam logic [6:0] CAPACITY = 7'd65;
+  localparam logic [6:0] RAM_WORDS = 7'd64;
+
+  logic [15:0] timestamp_q;
+  logic        ready_q;
+  logic [6:0]  occupancy_q;
+  logic [63:0] input_q;
+  logic        input_bypass_q;
+  logic        deferred_q;
+  logic [5:0]  write_pointer_q;
+  logic [5:0]  read_pointer_q;
+  logic [6:0]  ram_count_q;
+  logic        flight_q;
+  logic        capture_valid_q;
+  logic        head_valid_q;
+  logic [63:0] head_q;
+  logic        ram_enable_q;
+  logic        ram_write_q;
+  logic        ram_read_q;
+  logic [5:0]  ram_address_q;
+  logic [63:0] ram_read_data;
+
+  logic        accept;
+  logic        head_free;
+  logic        capture_to_head;
+  logic        downstream_empty;
+  logic        bypass;
+  logic        read_issue;
+  logic        write_go;
+  logic        deferred_next;
+  logic [6:0]  occupancy_next;
+  logic [6:0]  ram_count_next;
+
+  assign accept = track_valid && ready_q;
+  assign head_free = !head_valid_q || head_take;
+  assign capture_to_head = capture_valid_q && head_free;
+  assign downstream_empty = ram_count_q == 7'd0 && !ram_read_q && !flight_q && !capture_valid_q
+                            && !input_bypass_q && !deferred_q;
+  assign bypass = accept && downstream_empty && head_free;
+
+  // The prefetch read wins the SRAM cycle. A write that meets it waits one cycle
+  // in the input register, and track_ready is dropped for that cycle.
+  assign read_issue = ram_count_q != 7'd0 && !ram_read_q && !flight_q && !deferred_q
+                      && (!capture_valid_q || capture_to_head);
+  assign write_go = deferred_q || (accept && !bypass && !read_issue);
+  assign deferred_next = accept && !bypass && read_issue;
+
+  assign occupancy_next = occupancy_q + 7'(accept) - 7'(head_take);
+  assign ram_count_next = ram_count_q + 7'(write_go) - 7'(read_issue);
+
+  // cycle counter for the stamps
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      timestamp_q <= 16'd0;
+    end else begin
+      timestamp_q <= timestamp_q + 16'd1;
+    end
+  end
+
+  // input register, also the SRAM write data
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      input_q <= {track_data[63:58], timestamp_q, track_data[41:0]};
+    end
+  end
+
+  // queue state
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ready_q <= 1'b0;
+      occupancy_q <= 7'd0;
+      input_bypass_q <= 1'b0;
+      deferred_q <= 1'b0;
+      write_pointer_q <= 6'd0;
+      read_pointer_q <= 6'd0;
+      ram_count_q <= 7'd0;
+      flight_q <= 1'b0;
+      capture_valid_q <= 1'b0;
+      head_valid_q <= 1'b0;
+    end else begin
+      ready_q <= core_ready && occupancy_next < CAPACITY && ram_count_next < RAM_WORDS
+                 && !deferred_next;
+      occupancy_q <= occupancy_next;
+      input_bypass_q <= bypass;
+      deferred_q <= deferred_next;
+      if (write_go) begin
+        write_pointer_q <= write_pointer_q + 6'd1;
+      end
+      if (read_issue) begin
+        read_pointer_q <= read_pointer_q + 6'd1;
+      end
+      ram_count_q <= ram_count_next;
+      flight_q <= ram_read_q;
+      capture_valid_q <= flight_q || (capture_valid_q && !capture_to_head);
+      if (capture_to_head || input_bypass_q) begin
+        head_valid_q <= 1'b1;
+      end else if (head_take) begin
+        head_valid_q <= 1'b0;
+      end
+    end
+  end
+
+  // head register
+  always_ff @(posedge clk) begin
+    if (capture_to_head) begin
+      head_q <= ram_read_data;
+    end else if (input_bypass_q) begin
+      head_q <= input_q;
+    end
+  end
+
+  // SRAM port
+  always_ff @(posedge clk) begin
+    if (!macro_rst_n) begin
+      ram_enable_q <= 1'b0;
+      ram_write_q <= 1'b0;
+      ram_read_q <= 1'b0;
+    end else begin
+      ram_enable_q <= write_go || read_issue;
+      ram_write_q <= write_go;
+      ram_read_q <= read_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ram_address_q <= write_go ? write_pointer_q : read_pointer_q;
+  end
+
+  sram_64x64 u_ram (
+    .clk        (clk),
+    .enable     (ram_enable_q),
+    .write      (ram_write_q),
+    .read       (ram_read_q),
+    .address    (ram_address_q),
+    .write_data (input_q),
+    .read_data  (ram_read_data)
+  );
+
+  assign track_ready = ready_q;
+  assign head_valid = head_valid_q;
+  assign head_track = head_q;
+  assign timestamp = timestamp_q;
+  assign queue_count = occupancy_q;
+
+endmodule
