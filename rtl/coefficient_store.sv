@@ -15,7 +15,7 @@ module coefficient_store (
   input  logic [7:0]   table_address,
   input  logic [2:0]   table_word,
   input  logic [31:0]  table_write_data,
-  output logic         table_grant,
+  output logic         table_accepted,
   output logic         table_done,
   output logic [31:0]  table_read_data
 );
@@ -29,8 +29,10 @@ module coefficient_store (
   logic [2:0] pipe_q;
   logic [2:0] word_q;
   logic [2:0] bank_select;
+  logic       table_grant;
 
   assign table_grant = table_request && !busy_q && !coef_read;
+  assign table_accepted = busy_q;
 
   always_comb begin
     for (int b = 0; b < 3; b++) begin

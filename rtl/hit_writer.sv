@@ -26,7 +26,7 @@ module hit_writer (
   input  logic             xt_write,
   input  logic [7:0]       xt_address,
   input  logic [15:0]      xt_write_data,
-  output logic             xt_grant,
+  output logic             xt_accepted,
   output logic             xt_done,
   output logic [15:0]      xt_read_data,
 
@@ -98,10 +98,12 @@ module hit_writer (
   logic       xt_write_q;
   logic       xt_read_q;
   logic [7:0] xt_address_q;
+  logic       xt_grant;
   logic       xt_busy_q;
   logic [2:0] xt_pipe_q;
 
   assign xt_grant = xt_request && !xt_busy_q && !accept;
+  assign xt_accepted = xt_busy_q;
 
   always_ff @(posedge clk) begin
     if (!macro_rst_n) begin

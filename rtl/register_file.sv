@@ -2,7 +2,9 @@
 // decoded once: a register access is done at once, an x-t or coefficient access
 // waits for a free SRAM cycle for at most 64 cycles and then fails. The read data
 // and error flag are held, acknowledge rises, and it falls after request falls.
-// An access still waiting for its table is dropped when request falls.
+// An access still waiting for its table is dropped when request falls. A table
+// reports a taken access one cycle late, so after withdrawing a request we wait
+// one cycle to learn whether it was taken in its last cycle.
 module register_file (
   input  logic             clk,
   input  logic             core_rst_n,
@@ -33,7 +35,7 @@ module register_file (
   output logic             xt_write,
   output logic [7:0]       xt_address,
   output logic [15:0]      xt_write_data,
-  input  logic [3:0]       xt_grant,
+  input  logic [3:0]       xt_accepted,
   input  logic [3:0]       xt_done,
   input  logic [3:0][15:0] xt_read_data,
 
@@ -42,7 +44,7 @@ module register_file (
   output logic [7:0]       coef_address,
   output logic [2:0]       coef_word,
   output logic [31:0]      coef_write_data,
-  input  logic             coef_grant,
+  input  logic             coef_accepted,
   input  logic             coef_done,
   input  logic [31:0]      coef_read_data
 );
@@ -162,11 +164,13 @@ module register_file (
   logic [7:0]  table_address_q;
   logic [2:0]  table_word_q;
   logic [31:0] table_data_q;
-  logic        granted;
+  logic        table_request;
+  logic        accepted;
   logic        done;
   logic [31:0] table_read_data;
 
-  assign granted = table_coef_q ? coef_grant : xt_grant[table_layer_q];
+  assign table_request = xt_request_q != 4'd0 || coef_request_q;
+  assign accepted = table_coef_q ? coef_accepted : xt_accepted[table_layer_q];
   assign done = table_coef_q ? coef_done : xt_done[table_layer_q];
   assign table_read_data = table_coef_q ? coef_read_data : {16'd0, xt_read_data[table_layer_q]};
 
@@ -206,24 +210,29 @@ module register_file (
         end
         TABLE_WAIT: begin
           timer_q <= timer_q + 6'd1;
-          if (granted) begin
+          if (accepted) begin
             xt_request_q <= 4'd0;
             coef_request_q <= 1'b0;
             state_q <= TABLE_BUSY;
+          end else if (!table_request) begin
+            if (response_error_q) begin
+              acknowledge_q <= 1'b1;
+              state_q <= ACKNOWLEDGE;
+            end else begin
+              state_q <= IDLE;
+            end
           end else if (!request_sync) begin
             xt_request_q <= 4'd0;
             coef_request_q <= 1'b0;
-            state_q <= IDLE;
           end else if (timer_q == 6'd63) begin
             xt_request_q <= 4'd0;
             coef_request_q <= 1'b0;
             response_error_q <= 1'b1;
-            acknowledge_q <= 1'b1;
-            state_q <= ACKNOWLEDGE;
           end
         end
         TABLE_BUSY: begin
           if (done) begin
+            response_error_q <= 1'b0;
             acknowledge_q <= 1'b1;
             state_q <= ACKNOWLEDGE;
           end

@@ -41,15 +41,18 @@ module result_buffer
   logic [63:0]             data_q;
   logic [15:0]             result_count_q;
   logic [15:0]             expired_count_q;
+  logic                    sent_q;
+  logic                    sent_expired_q;
 
   logic [COUNT_BITS-1:0]   reserved_next;
   logic                    to_output;
   logic                    to_fifo;
   logic                    from_fifo;
+  logic [63:0]             head_entry;
 
   assign pop = valid_q && result_ready;
   // The clock also runs in reset, so that every register sees the reset level in simulation.
-  assign busy = result_push || result_reserve || pop || expired_clear || !core_rst_n;
+  assign busy = result_push || result_reserve || pop || sent_q || from_fifo || expired_clear || !core_rst_n;
 
   clock_gate u_clock_gate (
     .clk         (clk),
@@ -62,8 +65,10 @@ module result_buffer
   assign reserved_next = reserved_q + COUNT_BITS'(result_reserve) - COUNT_BITS'(pop);
 
   // routing of a pushed result
-  assign from_fifo = pop && waiting_q != '0;
-  assign to_output = result_push && (!valid_q || pop) && (waiting_q == '0);
+  // A result goes straight to the empty output register, else behind it. The
+  // choice leaves out result_ready, which arrives late in the cycle.
+  assign from_fifo = (pop || !valid_q) && waiting_q != '0;
+  assign to_output = result_push && !valid_q && waiting_q == '0;
   assign to_fifo = result_push && !to_output;
 
   always_ff @(posedge gated_clk or negedge core_rst_n) begin
@@ -74,6 +79,8 @@ module result_buffer
       tail_q <= '0;
       waiting_q <= '0;
       valid_q <= 1'b0;
+      sent_q <= 1'b0;
+      sent_expired_q <= 1'b0;
       result_count_q <= 16'd0;
       expired_count_q <= 16'd0;
     end else begin
@@ -94,14 +101,27 @@ module result_buffer
         valid_q <= 1'b0;
       end
 
-      // sent and expired results
-      if (pop) begin
+      // Sent results are counted one cycle later, off the result_ready path. An
+      // expired result that leaves in the cycle of a clear is not counted.
+      sent_q <= pop;
+      sent_expired_q <= pop && data_q[43:42] == STATUS_EXPIRED && !expired_clear;
+      if (sent_q) begin
         result_count_q <= result_count_q + 16'd1;
       end
       if (expired_clear) begin
         expired_count_q <= 16'd0;
-      end else if (pop && data_q[43:42] == STATUS_EXPIRED && expired_count_q != 16'hFFFF) begin
+      end else if (sent_expired_q && expired_count_q != 16'hFFFF) begin
         expired_count_q <= expired_count_q + 16'd1;
+      end
+    end
+  end
+
+  // oldest waiting result
+  always_comb begin
+    head_entry = entry_q[0];
+    for (int i = 1; i < WAITING; i++) begin
+      if (head_q == POINTER_BITS'(i)) begin
+        head_entry = entry_q[i];
       end
     end
   end
@@ -111,10 +131,9 @@ module result_buffer
     if (to_fifo) begin
       entry_q[tail_q] <= result_word;
     end
-    if (from_fifo) begin
-      data_q <= entry_q[head_q];
-    end else if (to_output) begin
-      data_q <= result_word;
+    // the word is chosen by registers alone, result_ready only enables the load
+    if (from_fifo || to_output) begin
+      data_q <= (waiting_q != '0) ? head_entry : result_word;
     end
   end
 

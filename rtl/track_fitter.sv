@@ -114,7 +114,7 @@ module track_fitter (
   logic             xt_write;
   logic [7:0]       xt_address;
   logic [15:0]      xt_write_data;
-  logic [3:0]       xt_grant;
+  logic [3:0]       xt_accepted;
   logic [3:0]       xt_done;
   logic [3:0][15:0] xt_read_data;
   logic             coef_request;
@@ -122,7 +122,7 @@ module track_fitter (
   logic [7:0]       coef_address;
   logic [2:0]       coef_word;
   logic [31:0]      coef_write_data;
-  logic             coef_grant;
+  logic             coef_accepted;
   logic             coef_done;
   logic [31:0]      coef_read_data;
 
@@ -152,7 +152,7 @@ module track_fitter (
     .xt_write         (xt_write),
     .xt_address       (xt_address),
     .xt_write_data    (xt_write_data),
-    .xt_grant         (xt_grant),
+    .xt_accepted      (xt_accepted),
     .xt_done          (xt_done),
     .xt_read_data     (xt_read_data),
     .coef_request     (coef_request),
@@ -160,7 +160,7 @@ module track_fitter (
     .coef_address     (coef_address),
     .coef_word        (coef_word),
     .coef_write_data  (coef_write_data),
-    .coef_grant       (coef_grant),
+    .coef_accepted    (coef_accepted),
     .coef_done        (coef_done),
     .coef_read_data   (coef_read_data)
   );
@@ -182,7 +182,7 @@ module track_fitter (
     .table_address    (coef_address),
     .table_word       (coef_word),
     .table_write_data (coef_write_data),
-    .table_grant      (coef_grant),
+    .table_accepted   (coef_accepted),
     .table_done       (coef_done),
     .table_read_data  (coef_read_data)
   );
@@ -229,7 +229,7 @@ module track_fitter (
     .xt_write        (xt_write),
     .xt_address      (xt_address),
     .xt_write_data   (xt_write_data),
-    .xt_grant        (xt_grant[0]),
+    .xt_accepted     (xt_accepted[0]),
     .xt_done         (xt_done[0]),
     .xt_read_data    (xt_read_data[0]),
     .hit_drop        (hit_drop[0]),
@@ -255,7 +255,7 @@ module track_fitter (
     .xt_write        (xt_write),
     .xt_address      (xt_address),
     .xt_write_data   (xt_write_data),
-    .xt_grant        (xt_grant[1]),
+    .xt_accepted     (xt_accepted[1]),
     .xt_done         (xt_done[1]),
     .xt_read_data    (xt_read_data[1]),
     .hit_drop        (hit_drop[1]),
@@ -281,7 +281,7 @@ module track_fitter (
     .xt_write        (xt_write),
     .xt_address      (xt_address),
     .xt_write_data   (xt_write_data),
-    .xt_grant        (xt_grant[2]),
+    .xt_accepted     (xt_accepted[2]),
     .xt_done         (xt_done[2]),
     .xt_read_data    (xt_read_data[2]),
     .hit_drop        (hit_drop[2]),
@@ -307,7 +307,7 @@ module track_fitter (
     .xt_write        (xt_write),
     .xt_address      (xt_address),
     .xt_write_data   (xt_write_data),
-    .xt_grant        (xt_grant[3]),
+    .xt_accepted     (xt_accepted[3]),
     .xt_done         (xt_done[3]),
     .xt_read_data    (xt_read_data[3]),
     .hit_drop        (hit_drop[3]),

@@ -21,7 +21,6 @@ module track_queue (
 );
 
   localparam logic [6:0] CAPACITY = 7'd65;
-  localparam logic [6:0] RAM_WORDS = 7'd64;
 
   logic [15:0] timestamp_q;
   logic        ready_q;
@@ -42,33 +41,42 @@ module track_queue (
   logic [5:0]  ram_address_q;
   logic [63:0] ram_read_data;
 
+  logic        accepted_q;
   logic        accept;
   logic        head_free;
   logic        capture_to_head;
   logic        downstream_empty;
-  logic        bypass;
+  logic        bypass_open;
   logic        read_issue;
+  logic        write_waiting;
   logic        write_go;
-  logic        deferred_next;
-  logic [6:0]  occupancy_next;
-  logic [6:0]  ram_count_next;
+  logic [6:0]  occupancy_now;
+  logic        room_for_one;
+  logic        room_for_two;
+  logic [5:0]  write_pointer_next;
 
-  assign accept = track_valid && ready_q;
   assign head_free = !head_valid_q || head_take;
   assign capture_to_head = capture_valid_q && head_free;
-  assign downstream_empty = ram_count_q == 7'd0 && !ram_read_q && !flight_q && !capture_valid_q
-                            && !input_bypass_q && !deferred_q;
-  assign bypass = accept && downstream_empty && head_free;
+  assign downstream_empty = ram_count_q == 7'd0 && !ram_write_q && !ram_read_q && !flight_q
+                            && !capture_valid_q && !input_bypass_q && !deferred_q;
+  assign bypass_open = downstream_empty && head_free;
 
   // The prefetch read wins the SRAM cycle. A write that meets it waits one cycle
   // in the input register, and track_ready is dropped for that cycle.
   assign read_issue = ram_count_q != 7'd0 && !ram_read_q && !flight_q && !deferred_q
                       && (!capture_valid_q || capture_to_head);
-  assign write_go = deferred_q || (accept && !bypass && !read_issue);
-  assign deferred_next = accept && !bypass && read_issue;
+  assign write_waiting = !bypass_open && !read_issue;
 
-  assign occupancy_next = occupancy_q + 7'(accept) - 7'(head_take);
-  assign ram_count_next = ram_count_q + 7'(write_go) - 7'(read_issue);
+  // track_valid arrives late in the cycle, so it only selects between results
+  // formed from registers. The counters follow one cycle later, from registered
+  // copies of accept and of the SRAM write.
+  assign accept = track_valid && ready_q;
+  assign write_go = deferred_q || (accept && write_waiting);
+  assign write_pointer_next = write_pointer_q + 6'd1;
+
+  assign occupancy_now = occupancy_q + 7'(accepted_q) - 7'(head_take);
+  assign room_for_one = occupancy_now < CAPACITY;
+  assign room_for_two = occupancy_now < CAPACITY - 7'd1;
 
   // cycle counter for the stamps
   always_ff @(posedge clk or negedge core_rst_n) begin
@@ -90,6 +98,7 @@ module track_queue (
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       ready_q <= 1'b0;
+      accepted_q <= 1'b0;
       occupancy_q <= 7'd0;
       input_bypass_q <= 1'b0;
       deferred_q <= 1'b0;
@@ -100,18 +109,22 @@ module track_queue (
       capture_valid_q <= 1'b0;
       head_valid_q <= 1'b0;
     end else begin
-      ready_q <= core_ready && occupancy_next < CAPACITY && ram_count_next < RAM_WORDS
-                 && !deferred_next;
-      occupancy_q <= occupancy_next;
-      input_bypass_q <= bypass;
-      deferred_q <= deferred_next;
+      if (accept) begin
+        ready_q <= core_ready && room_for_two && (bypass_open || !read_issue);
+      end else begin
+        ready_q <= core_ready && room_for_one;
+      end
+      accepted_q <= accept;
+      occupancy_q <= occupancy_now;
+      input_bypass_q <= accept && bypass_open;
+      deferred_q <= accept && !bypass_open && read_issue;
       if (write_go) begin
-        write_pointer_q <= write_pointer_q + 6'd1;
+        write_pointer_q <= write_pointer_next;
       end
       if (read_issue) begin
         read_pointer_q <= read_pointer_q + 6'd1;
       end
-      ram_count_q <= ram_count_next;
+      ram_count_q <= ram_count_q + 7'(ram_write_q) - 7'(read_issue);
       flight_q <= ram_read_q;
       capture_valid_q <= flight_q || (capture_valid_q && !capture_to_head);
       if (capture_to_head || input_bypass_q) begin
