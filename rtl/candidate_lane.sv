@@ -32,7 +32,7 @@ module candidate_lane
     .gated_clk   (gated_clk)
   );
 
-  // stage 1: tag check, drift offset, wire position and cone limit
+  // stage 1: tag check, drift offset, wire position and cone slope
   logic [6:0]         even_segment;
   logic [6:0]         odd_segment;
   logic signed [13:0] even_wire_offset;
@@ -40,7 +40,7 @@ module candidate_lane
   logic [1:0]         hit_q1;
   logic [5:0]         drift_q1 [2];
   logic signed [13:0] wire_offset_q1 [2];
-  logic [12:0]        limit_q1;
+  logic [11:0]        slope_limit_q1;
 
   assign even_segment = {base[6:1] + {5'd0, base[0]}, 1'b0};
   assign odd_segment = {base[6:1], 1'b1};
@@ -54,10 +54,10 @@ module candidate_lane
     drift_q1[1] <= 6'((14'(odd_data[7:0]) * 14'(DRIFT[LAYER])) >> 8);
     wire_offset_q1[0] <= even_wire_offset;
     wire_offset_q1[1] <= odd_wire_offset;
-    limit_q1 <= {1'b0, z0_cut} + 13'((20'(arc_length) * 20'(cot_cut)) >> 8);
+    slope_limit_q1 <= 12'((20'(arc_length) * 20'(cot_cut)) >> 8);
   end
 
-  // stage 2: left and right offsets from the track
+  // stage 2: left and right offsets from the track, cone limit
   logic [3:0]         hit_q2;
   logic signed [14:0] offset_q2 [CANDIDATES];
   logic [12:0]        limit_q2;
@@ -69,7 +69,7 @@ module candidate_lane
       offset_q2[2 * side] <= 15'(wire_offset_q1[side]) - signed'({9'd0, drift_q1[side]});
       offset_q2[2 * side + 1] <= 15'(wire_offset_q1[side]) + signed'({9'd0, drift_q1[side]});
     end
-    limit_q2 <= limit_q1;
+    limit_q2 <= {1'b0, z0_cut} + {1'b0, slope_limit_q1};
   end
 
   // stage 3: stereo projection to z

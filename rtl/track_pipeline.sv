@@ -4,24 +4,26 @@
 // place is free, and none of its three coefficient-read cycles is taken by a track in flight. Every track
 // then runs the schedule below, one step at a fixed cycle after its start, so results are pushed in start
 // order and no stage stalls. The second fit pass always runs: without a dropped layer it repeats the fit of
-// the same mask, which gives the same result, so the result is always taken from the second pass.
+// the same mask, which gives the same result unless that table entry is written in between, so the result
+// is always taken from the second pass.
 //
-//   Step                                             Cycle     N = 2   N = 1
-//   head_take, result_reserve, age test              0         0       0
-//   window unit, bank addresses registered           1 to 3    1-3     1-3
-//   hit_read, slot test                              4         4       4
-//   lanes (hit data valid in cycle 7)                7 to 10   7-10    7-10
-//   coef_read of the projection word                 11        11      11
-//   projection word registered, candidates sorted    14        14      14
-//   evaluators, N combinations a cycle               15 to 14+I 15-22  15-30
-//   best select                                      19 to 18+I 19-26  19-34
-//   coef_read of the fit word                        15+I      23      31
-//   fit                                              19+I      27      35
-//   worst-residual test, refit address registered    24+I      32      40
-//   coef_read of the refit word                      25+I      33      41
-//   refit                                            29+I      37      45
-//   result word registered                           34+I      42      50
-//   result_push                                      35+I      43      51
+//   Step                                             Cycle         N = 2   N = 1
+//   head_take, result_reserve, age test              0             0       0
+//   window unit, bank addresses registered           1 to 3        1-3     1-3
+//   hit_read, slot test                              4             4       4
+//   lanes (hit data valid in cycle 7)                7 to 10       7-10    7-10
+//   coef_read of the projection word                 11            11      11
+//   projection word registered, candidates sorted    14            14      14
+//   evaluators, N combinations a cycle               15 to 14+I    15-22   15-30
+//   best select                                      19 to 18+I    19-26   19-34
+//   coef_read of the fit word                        15+I          23      31
+//   fit                                              19+I to 23+I  27-31   35-39
+//   worst-residual test, refit address registered    24+I          32      40
+//   coef_read of the refit word                      25+I          33      41
+//   refit                                            29+I to 33+I  37-41   45-49
+//   result word registered                           34+I          42      50
+//   result_push                                      35+I          43      51
+
 module track_pipeline
   import track_fitter_pkg::*;
 (
