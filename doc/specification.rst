@@ -32,7 +32,7 @@ Unit                     Instances Function
 ``combination_evaluator`` N        Scores one of the 16 combinations a cycle by weighted residual sum of squares.
 ``best_select``          1         Running minimum score and its combination, closed in one cycle.
 ``track_fit``            1         Weighted least-squares fit, worst-residual test, and one refit.
-``result_buffer``        1         ceil(45 N / 16) + 1 results, reserved at each track's start.
+``result_buffer``        1         ceil((37 + I) / I) + 1 results, I = 16/N, reserved at each track's start.
 ``ahb_slave``            1         AHB-Lite slave in the AHB domain.
 ``register_file``        1         Control and status registers, and the AHB side of the tables, in the core domain.
 ``daq_pipe``             1         The 96-bit pass-through with its two register stages.
@@ -223,7 +223,7 @@ With the best combination's z values and the mask m, a track with fewer than two
    worst   = the i in m with the largest e_i (lowest i on ties)
    quality = usat_12(sum over i in m of e_i)
 
-If ``e_worst`` is larger than ``RESIDUAL_CUT``, superlayer ``worst`` is dropped. If fewer than two layers remain, the result is not fitted, with the remaining mask. Otherwise the fit word of the new mask is read and the fit is computed again over the new mask, with the dropped layer's z taken as 0, and the result has ``refit = 1``. The refit is not tested against the cut again. A track is refitted at most once.
+If ``e_worst`` is larger than ``RESIDUAL_CUT``, superlayer ``worst`` is dropped. If fewer than two layers remain, the result is not fitted, with the remaining mask and ``refit = 0``. Otherwise the fit word of the new mask is read and the fit is computed again over the new mask, with the dropped layer's z taken as 0, and the result has ``refit = 1``. The refit is not tested against the cut again. A track is refitted at most once.
 
 Coefficient reads
 ~~~~~~~~~~~~~~~~~
@@ -233,27 +233,35 @@ Each track reads the coefficient banks at three fixed cycles after its start: th
 Pipeline and latency
 --------------------
 
-The latency budget is below, from the cycle in which a track is accepted to the cycle in which its result is first valid at ``result_data``, for a track that meets no contention. The RTL states the exact cycle of each step in the track pipeline's own module. The fixed figures here are the limits that the testbench measures.
+The schedule is below, from the cycle in which a track is accepted to the cycle in which its result is first valid at ``result_data``, for a track that meets no contention. I is the start interval, 16/N. Every track runs the same schedule, refitted or not: the second fit pass always runs, and without a dropped layer it reads the same fit word again and gives the same result. Results therefore leave in start order with no stall path.
 
-=================================================== ===========
-Step                                                 Cycles
-=================================================== ===========
-Input register and queue bypass                      2
-Window unit                                          3
-Hit-bank read (address, access, capture)             3
-Candidate lanes (tag check, z, cone cut, keep two)   4
-Coefficient read and fan-out register                4
-16 combinations at N = 2, evaluator pipeline         8 + 6
-Best select                                          1
-Fit and worst-residual test                          6
-Refit (coefficient read and fit)                     10
-Result register                                      1
-Total at N = 2, every track                          48
-=================================================== ===========
+=================================================== ============ ======= =======
+Step                                                 Cycle        N = 2   N = 1
+=================================================== ============ ======= =======
+Track accepted                                       0            0       0
+Bypass register, track at the queue head             2            2       2
+Start: result place reserved, age test               2            2       2
+Window unit (crossing, arc length, segment pair)     3 to 5       3-5     3-5
+Hit-bank read request, slot test                     6            6       6
+Hit data captured, candidate lanes                   9 to 12      9-12    9-12
+Projection-word read request                         13           13      13
+Projection word registered, candidates sorted        16           16      16
+Evaluators, N combinations a cycle                   17 to 16+I   17-24   17-32
+Best select                                          21 to 20+I   21-28   21-36
+Fit-word read request                                17+I         25      33
+Fit                                                  21+I to 25+I 29-33   37-41
+Worst-residual test, refit address                   26+I         34      42
+Refit-word read request                              27+I         35      43
+Refit                                                31+I to 35+I 39-43   47-51
+Result pushed into the result buffer                 37+I         45      53
+Result valid at the port                             38+I         46      54
+=================================================== ============ ======= =======
 
-The limit is 60 cycles. The interval between track starts is 16/N cycles, so at N = 2 the block takes one track every 8 cycles (17.5 M tracks/s at 140 MHz), and the product of interval and N is 16.
+The three coefficient reads are at offsets 11, 15+I and 25+I from the start. Their differences (4+I, 10 and 14+I) are no multiple of I at N = 1 or 2, so tracks started back to back never wait for a read cycle. A start is held while a track in flight would read in the same cycle as the new one.
 
-The result buffer holds ceil(45 N / 16) + 1 results (8 at N = 2). A place is reserved at the start, and freed when its result leaves, so a track is never started without room for its result, and no stage needs a stall path. With ``result_ready`` low the buffer fills, starts stop, the queue fills, and then ``track_ready`` falls.
+The latency limit is 60 cycles (46 at N = 2, 54 at N = 1). The interval between track starts is 16/N cycles, so at N = 2 the block takes one track every 8 cycles (17.5 M tracks/s at 140 MHz), and the product of interval and N is 16.
+
+The result buffer holds ceil((37 + I) / I) + 1 results (5 at N = 1, 7 at N = 2), since a place is held for 37 + I cycles from the start. A place is reserved at the start, and freed when its result leaves, so a track is never started without room for its result, and no stage needs a stall path. With ``result_ready`` low the buffer fills, starts stop, the queue fills, and then ``track_ready`` falls.
 
 Clocks, resets and modes
 ------------------------

@@ -1,12 +1,15 @@
 package track_fitter_pkg;
 
   // evaluator count, set from the placed cell count (see runs/)
-  localparam int EVALUATORS = 2;
+  localparam int EVALUATORS = 1;
 
   localparam int SUPERLAYERS = 4;
   localparam int COMBINATIONS = 16;
   localparam int START_INTERVAL = COMBINATIONS / EVALUATORS;
-  localparam int RESULT_PLACES = (45 * EVALUATORS + 15) / 16 + 1;
+
+  // a result place is held from the start to the cycle the result leaves
+  localparam int RESULT_HOLD = 37 + START_INTERVAL;
+  localparam int RESULT_PLACES = (RESULT_HOLD + START_INTERVAL - 1) / START_INTERVAL + 1;
 
   // geometry, one entry a superlayer
   localparam int RADIUS [SUPERLAYERS] = '{450, 650, 850, 1050};
