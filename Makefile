@@ -1,0 +1,107 @@
+# Track fitter build: synthesis, floorplan, placement and the checks on them
+
+SHELL := /bin/bash
+NUM_CORES := 8
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+
+# synthesis; the include gives SYNTH_NETLIST and the synth target
+include tools/synth.mk
+
+# The include names the layout tool for the flow's OPENROAD_EXE; without it the flow runs
+# on openroad.
+-include tools/place.mk
+LAYOUT_EXE ?= $(shell command -v openroad)
+
+# layout flow
+FLOW_WORK := $(CURDIR)/build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/track_fitter/base
+FLOW_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/track_fitter/base
+FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/track_fitter/base
+FLOORPLAN_DIR := $(FLOW_WORK)/floorplan
+PLACED_DEF := $(FLOW_RESULTS)/placed.def
+PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+CELL_LEFS := $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+  $(foreach sram,256x16 256x64 64x64,$(SRAM_LEF)/RM_IHPSG13_1P_$(sram)_c2_bm_bist.lef)
+
+# The flow's stages are run through its do- targets, which always run, and make decides here
+# instead: a stage runs again when the content of its inputs changes, as recorded in a hash
+# stamp, never for a newer date alone. -o keeps the flow from redoing synthesis on its own.
+FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+  FLOORPLAN_DIR=$(FLOORPLAN_DIR) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
+  NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(LAYOUT_EXE) \
+  -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(SYNTH_SDC) flow/config.mk flow/floorplan.py \
+  flow/tracks.tcl flow/route_layers.tcl flow/keepouts.tcl flow/regions.tcl flow/rows.tcl \
+  flow/power_grid.tcl $(wildcard tools/place.mk)
+PLACE_INPUTS := $(FLOW_WORK)/floorplan.sha256 flow/spares.tcl flow/repair.tcl \
+  flow/legalize.tcl flow/placed.tcl
+
+# constraint warnings of objects that match nothing, as the timer reads the SDC
+UNMATCHED := STA-0349|STA-0350|STA-0351|STA-0352|STA-0366|STA-0471
+
+.DEFAULT_GOAL := place
+.PHONY: floorplan place picture check-floorplan check-floorplan-cases clean FORCE
+
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+
+place: $(PLACED_DEF)
+
+# A stamp is rewritten only when the hashes of its inputs change.
+define update_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(FLOW_WORK)/floorplan.sha256: FORCE | $(SYNTH_NETLIST)
+	$(call update_stamp,$(FLOORPLAN_INPUTS))
+
+$(FLOW_WORK)/place.sha256: FORCE | $(FLOW_WORK)/floorplan.sha256
+	$(call update_stamp,$(PLACE_INPUTS))
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_WORK)/floorplan.sha256
+	$(PYTHON) flow/floorplan.py --netlist $(SYNTH_NETLIST) --lef $(CELL_LEFS) --out $(FLOORPLAN_DIR)
+	rm -f $(FLOW_RESULTS)/[123]_* $(PLACED_DEF)
+	mkdir -p $(FLOW_RESULTS)
+	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(SYNTH_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(FLOW) do-1_synth do-floorplan
+	if grep -E '$(UNMATCHED)' $(FLOW_LOGS)/1_synth.log; then rm -f $@; exit 1; fi
+
+$(PLACED_DEF): $(FLOW_WORK)/place.sha256 $(FLOW_RESULTS)/2_floorplan.odb
+	rm -f $(FLOW_RESULTS)/3_* $(PLACED_DEF)
+	$(FLOW) do-place
+	grep -E 'worst slack|tns' $(FLOW_REPORTS)/3_placed.rpt
+
+picture: doc/layout.png
+
+doc/layout.png: $(PLACED_DEF) flow/picture.py
+	$(PYTHON) flow/picture.py --def $(PLACED_DEF) --lef $(CELL_LEFS) --out $@
+
+# The chains are stitched after placement by a later step; until then the check holds the
+# netlist to the unstitched state.
+SCAN_STATE ?= unstitched
+
+check-floorplan: $(PLACED_DEF)
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --lef $(CELL_LEFS) \
+	  --config flow/config.mk --scan $(SCAN_STATE)
+
+# The check on small layouts with one known fault each: each must fail, the good ones pass.
+check-floorplan-cases:
+	mkdir -p build/floorplan_cases
+	$(PYTHON) tests/cases/floorplan_cases.py --out build/floorplan_cases > build/floorplan_cases/cases.txt
+	while read name expected scan; do \
+	  if $(PYTHON) scripts/check_floorplan.py --def build/floorplan_cases/$$name.def \
+	      --lef $(CELL_LEFS) --config flow/config.mk --scan $$scan > build/floorplan_cases/$$name.log; \
+	  then outcome=pass; else outcome=fail; fi; \
+	  echo "$$name: $$outcome, expected $$expected"; \
+	  [ $$outcome = $$expected ] || exit 1; \
+	done < build/floorplan_cases/cases.txt
+
+clean:
+	rm -rf $(FLOW_WORK) build/floorplan_cases

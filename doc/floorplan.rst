@@ -1,0 +1,166 @@
+Track fitter floorplan
+======================
+
+The floorplan follows the data flow of the track fitter. Hits enter at the west edge and are
+stored at once, so the twelve 256x16 macros that hold the x-t tables and the hit banks form a
+column along that edge, with each superlayer's hit writer and candidate lane just east of its own
+macros. Tracks enter at the north edge into the track queue, which sits at the top of a stack
+with the three coefficient banks in the north-east corner. The evaluators, best select and fit
+take the open area west of and below that stack, and results leave at the east edge. The DAQ
+pass-through crosses the block from south to north in a corridor along the east edge that no
+macro enters.
+
+The outline and the places of macros and pins are computed by ``flow/floorplan.py`` from the
+synthesized netlist. It finds every macro by its instance name and master, and every port by
+its name, so the scripts hold no list of coordinates. The layout picture ``doc/layout.png`` is
+drawn by ``make picture`` from the placed DEF.
+
+Outline
+-------
+
+The core area is the area of the synthesized cells and the macros divided by the starting
+utilization of 48%. Its height is 1.4 times its width. The width is rounded up to whole sites
+(0.48 um) and the height to whole rows (3.78 um), and the die adds a margin of 21 sites
+(10.08 um) at each side and 3 rows (11.34 um) at top and bottom for the pins.
+
+For the netlist of this writing, with 64,853 cells:
+
+=============================== ==========================================================
+Figure                          Value
+=============================== ==========================================================
+Cell area                       1.026 mm2
+Macro area                      0.668 mm2 (12 of 236.8 x 118.78 um, 3 of 784.48 x 118.78
+                                um, 1 of 784.48 x 64.36 um)
+Core area                       (1.026 + 0.668) / 0.48 = 3.53 mm2
+Core                            1587.36 x 2222.64 um
+Die                             1607.52 x 2245.32 um
+=============================== ==========================================================
+
+The outline is fixed at RTL freeze, after which the script's result is kept.
+
+Macros
+------
+
+All macros keep their pins on one long edge and stay upright: an upper macro of a pair is
+placed R0, with its pins at its lower edge, and the lower one is mirrored (MX), with its pins at
+its upper edge. The two then share one pin channel, and the backs of neighbouring pairs face each
+other. Channels are 50 um and back gaps 10 um, each rounded up so that every macro starts on a
+row, which gives 51.32 um and 13.52 um.
+
+The column stands flush with the core's west and north edges. Its six pairs, from north to
+south, are:
+
+==== ========================================= ========================================
+Pair Upper macro (R0)                          Lower macro (MX)
+==== ========================================= ========================================
+1    ``u_hit_writer0.u_even_bank`` (SL0)       ``u_hit_writer0.u_odd_bank`` (SL0)
+2    ``u_hit_writer0.u_xt`` (SL0)              ``u_hit_writer1.u_xt`` (SL1)
+3    ``u_hit_writer1.u_even_bank`` (SL1)       ``u_hit_writer1.u_odd_bank`` (SL1)
+4    ``u_hit_writer2.u_even_bank`` (SL2)       ``u_hit_writer2.u_odd_bank`` (SL2)
+5    ``u_hit_writer2.u_xt`` (SL2)              ``u_hit_writer3.u_xt`` (SL3)
+6    ``u_hit_writer3.u_even_bank`` (SL3)       ``u_hit_writer3.u_odd_bank`` (SL3)
+==== ========================================= ========================================
+
+The even and odd banks of a superlayer share a channel, because a track reads both in the same
+cycle and its lane takes the two words together. The x-t tables of two superlayers share the
+channel between their groups, and each hit stream's pins enter the west mouth of that channel.
+The column is 12 x 118.78 + 6 x 51.32 + 5 x 13.52 = 1800.9 um tall, which leaves 419.6 um of rows
+below it at the south-west for the AHB slave and the register file.
+
+The stack is 784.48 um wide and stands flush with the north edge, 100 um from the east edge of
+the core. The track queue (R0) and coefficient bank 2 (MX) form the upper pair, and banks 1 (R0)
+and 0 (MX) the lower one, so the stack is 64.36 + 3 x 118.78 + 2 x 51.32 + 13.52 = 536.9 um tall.
+Between the column and the stack, 465.9 um of the north edge remain for the track input and the
+logic behind it.
+
+Keep-outs and regions
+---------------------
+
+Rows end 2 um from every macro. The strip between two macros that stand back to back gets a hard
+placement blockage. During global placement each pin channel is held to 50% density, so that
+the wires of the macro pins can leave at its mouths. The legalizer takes every blockage as full,
+so these density limits are lifted before detailed placement. The macro placer of the flow leaves
+soft blockages over every narrow space between macros. These are removed, since the global
+placer treats them as full and would keep the capture registers out of the channels.
+
+Some registers are held in placement regions, which others may share:
+
+====================== ========================================================================
+Region                 Contents and size
+====================== ========================================================================
+Capture, one a macro   the wrapper's read-data and strobe flops and the gates in front of their
+                       data pins, in the 24 um half of the pin channel next to the macro's pins
+Pass-through stage 1   ``u_daq.stage1_q``, at the south edge across the span of ``daq_in``,
+                       29 rows (109.6 um) tall for 60% density
+Pass-through stage 2   ``u_daq.stage2_q``, at the north edge across the span of ``daq_out``
+Candidate lane L       the registers of ``u_pipeline.u_laneL``, east of superlayer L's three
+                       macros, as wide as half the group's height
+====================== ========================================================================
+
+The read data of a macro is valid 5.0 to 5.5 ns after the clock and must be captured in the same
+cycle, which is why the capture registers stand at the macro's pins.
+
+Pins
+----
+
+Every pin is placed by the script, two tracks apart, on Metal2 at the north and south edges and
+on Metal3 at the west and east edges.
+
+============================================ ======= ===================================================
+Ports                                        Edge    Place
+============================================ ======= ===================================================
+``hit0_*`` to ``hit3_*``                     west    hit0 and hit1 in the channel of pair 2, hit2 and
+                                                     hit3 in that of pair 5, hit0 north to hit3 south
+``track_*``                                  north   centred between the column and the stack
+``daq_out``                                  north   across the corridor
+``result_*``                                 east    centred 40% up the core
+``daq_in``                                   south   across the corridor, each bit at the x of the same
+                                                     bit of ``daq_out``
+``test_mode``, ``scan_*``                    south   west part
+``ahb_clk``, ``ahb_rst_n``, ``ahb_h*``       south   middle
+``rst_n``, ``clk``                           south   east of the AHB pins
+``VDD``, ``VSS``                             top     TopMetal1 straps
+============================================ ======= ===================================================
+
+Power grid
+----------
+
+The standard cells get Metal1 rails, 0.44 um wide. TopMetal1 straps run north to south, 4.0 um
+wide, with VDD and VSS alternating every 37.8 um (a pitch of 75.6 um for each net). They are the
+block's supply pins. Metal1 and Metal5 run in the same direction, so the rails reach TopMetal1 by
+via stacks where they cross it. Over each macro, Metal5 straps run east to west, 2.4 um wide at a
+pitch of 20 um, across the macro's Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``), and
+are joined to TopMetal1 above. TopMetal2 is left to the chip.
+
+Spare cells
+-----------
+
+The change order adds a drift-distance register to the register file and a compare at each
+hit-bank capture register, so the base layout carries spares in those places. They are added
+after global placement, each on the place of a cell of the unit that it serves, and the
+legalizer then finds each a free site.
+
+==================== ========================================================================
+Area                 Spares
+==================== ========================================================================
+Register file        8 scan flops with set and reset (``sg13g2_sdfbbp_1``) and 40 gates
+Each lane            4 such flops and 40 gates
+==================== ========================================================================
+
+The gates are inverters, NAND, NOR, XOR, AND-OR-invert and multiplexers, with their inputs tied
+low and marked dont_touch. The flops take the core clock, so that the tree builder makes them
+sinks of the clock tree, and their set, reset and data inputs are tied off. Like every flop, their
+scan inputs stay tied until the chains are stitched.
+
+Placement
+---------
+
+Global placement is timing-driven and routability-driven, with a target density of 0.60. The
+signal layers Metal1 to Metal5 have tracks on the cells' own grid (0.48 um across, 0.42 um up).
+The router keeps back 65% of Metal2, 50% of Metal3 and 15% of Metal4 and Metal5. After design
+repair, one round of setup repair runs before detailed placement.
+
+The flow stops when a timing endpoint is unconstrained, a register is unclocked, a constraint
+matches no object, a macro is turned, loose or outside the core, or a supply pin is left
+unconnected. ``make check-floorplan`` holds the placed DEF to the floorplan above, and
+``make check-floorplan-cases`` shows the check failing on small layouts with one fault each.

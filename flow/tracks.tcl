@@ -1,0 +1,8 @@
+# Signal layers get tracks on the cells' own grid (0.48 um across, 0.42 um up), which the
+# platform's tracks miss, so pins are reached without off-grid jogs.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+
+# supply layer
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
