@@ -44,8 +44,16 @@ Macros
 All macros keep their pins on one long edge and stay upright: an upper macro of a pair is
 placed R0, with its pins at its lower edge, and the lower one is mirrored (MX), with its pins at
 its upper edge. The two then share one pin channel, and the backs of neighbouring pairs face each
-other. Channels are 50 um and back gaps 10 um, each rounded up so that every macro starts on a
-row, which gives 51.32 um and 13.52 um.
+other about 10 um apart. Every macro starts on a row, so each gap is rounded up to whole rows.
+
+The pin channels are wider than the 50 um first planned. Each channel of the stack carries the
+read data, write data and masks of two 64-bit macros, and all of it leaves at the channel's two
+mouths, since no signal wire can cross a macro north to south. With 50 um channels everywhere, a
+global route of the placed design overflowed by 12,910 tracks, most of them at the mouths of the
+stack's channels and in the corridor beside it. With 60 um in the column and 100 um in the stack
+the overflow fell to 149 tracks, with no area above what detailed routing can fill. After
+rounding, the channels are 62.66 um in the column and 100.46 um in the stack, and the back gaps
+13.52 um.
 
 The column stands flush with the core's west and north edges. Its six pairs, from north to
 south, are:
@@ -64,12 +72,12 @@ Pair Upper macro (R0)                          Lower macro (MX)
 The even and odd banks of a superlayer share a channel, because a track reads both in the same
 cycle and its lane takes the two words together. The x-t tables of two superlayers share the
 channel between their groups, and each hit stream's pins enter the west mouth of that channel.
-The column is 12 x 118.78 + 6 x 51.32 + 5 x 13.52 = 1800.9 um tall, which leaves 419.6 um of rows
+The column is 12 x 118.78 + 6 x 62.66 + 5 x 13.52 = 1868.9 um tall, which leaves 351.5 um of rows
 below it at the south-west for the AHB slave and the register file.
 
 The stack is 784.48 um wide and stands flush with the north edge, 100 um from the east edge of
 the core. The track queue (R0) and coefficient bank 2 (MX) form the upper pair, and banks 1 (R0)
-and 0 (MX) the lower one, so the stack is 64.36 + 3 x 118.78 + 2 x 51.32 + 13.52 = 536.9 um tall.
+and 0 (MX) the lower one, so the stack is 64.36 + 3 x 118.78 + 2 x 100.46 + 13.52 = 635.1 um tall.
 Between the column and the stack, 465.9 um of the north edge remain for the track input and the
 logic behind it.
 

@@ -15,8 +15,12 @@ ASPECT = 1.4
 MARGIN_SITES = 21
 MARGIN_ROWS = 3
 
-# macro spacing, um
-PIN_CHANNEL = 50.0
+# Macro spacing, um. The stack's channels carry both 64-bit macros' read data, write data
+# and masks out at their two mouths, and at 50 um a global route of the placed design
+# overflowed there by about 12,000 tracks, so they are twice that. The column's channels
+# get 60 um for the hit pins and the read data of two banks.
+PIN_CHANNEL = 60.0
+STACK_CHANNEL = 100.0
 BACK_GAP = 10.0
 DAQ_CORRIDOR = 100.0
 
@@ -108,7 +112,7 @@ def find_macros(instances):
     return found
 
 
-def stack_down(keys, found, sizes, top, row, core_y):
+def stack_down(keys, found, sizes, top, row, core_y, channel):
     """Places face-to-face pairs from the top down: the upper one R0 with its pins facing
     down, the lower one mirrored (MX) with its pins facing up."""
     places = []
@@ -118,7 +122,7 @@ def stack_down(keys, found, sizes, top, row, core_y):
         height = sizes[master][1]
         upper = index % 2 == 0
         if index > 0:
-            edge -= BACK_GAP if upper else PIN_CHANNEL
+            edge -= BACK_GAP if upper else channel
         y = snap_down(edge - height, row, core_y)
         places.append({"key": key, "name": name, "master": master, "y": y,
                        "width": sizes[master][0], "height": height,
@@ -169,14 +173,14 @@ def main():
     die = (0.0, 0.0, core[2] + margin_x, core[3] + margin_y)
 
     # west column, flush with the core's west and north edges
-    column = stack_down(COLUMN, found, sizes, core[3], row, core[1])
+    column = stack_down(COLUMN, found, sizes, core[3], row, core[1], PIN_CHANNEL)
     for place in column:
         place["x"] = core[0]
     column_east = core[0] + sizes[SMALL][0]
 
     # north-east stack, west of the macro-free corridor
     stack_west = snap_down(core[2] - DAQ_CORRIDOR - sizes[WIDE][0], site_width, core[0])
-    stack = stack_down(STACK, found, sizes, core[3], row, core[1])
+    stack = stack_down(STACK, found, sizes, core[3], row, core[1], STACK_CHANNEL)
     for place in stack:
         place["x"] = stack_west
     corridor = (stack_west + sizes[WIDE][0], core[2])

@@ -8,7 +8,7 @@ from pathlib import Path
 
 UTILIZATION = (0.46, 0.56)
 ASPECT = (1.37, 1.43)
-CHANNEL = (40.0, 60.0)
+CHANNEL = {"column": (55.0, 70.0), "stack": (95.0, 110.0)}
 BACK_GAP = (5.0, 16.0)
 CORRIDOR = 90.0
 HALO = 1.9
@@ -178,13 +178,13 @@ def check_macros(report, design, sizes, core):
     report.check(corridor >= CORRIDOR,
                  f"corridor: {corridor:.1f} um macro-free along the east edge")
 
-    for group in (column, stack):
+    for group_name, group in (("column", column), ("stack", stack)):
         for upper, lower in zip(group, group[1:]):
             gap = boxes[upper][2][1] - boxes[lower][2][3]
             upper_pins_down = boxes[upper][1] == "N"
             lower_pins_up = boxes[lower][1] == "FS"
             if upper_pins_down and lower_pins_up:
-                ok = CHANNEL[0] <= gap <= CHANNEL[1]
+                ok = CHANNEL[group_name][0] <= gap <= CHANNEL[group_name][1]
                 kind = "shared pin channel"
             elif not upper_pins_down and not lower_pins_up:
                 ok = BACK_GAP[0] <= gap <= BACK_GAP[1]

@@ -30,14 +30,14 @@ def dbu(value):
     return int(round(value * UNITS))
 
 
-def stack(names, master_of, top, x):
+def stack(names, master_of, top, x, channel):
     """Face-to-face pairs from the top: upper R0 (N), lower mirrored (FS)."""
     places = []
     edge = top
     for index, name in enumerate(names):
         master, width, height = master_of(name)
         if index:
-            edge -= 10.0 if index % 2 == 0 else 50.0
+            edge -= 10.0 if index % 2 == 0 else channel
         y = CORE[1] + int((edge - height - CORE[1]) / ROW) * ROW
         places.append((name, master, x, y, "N" if index % 2 == 0 else "FS"))
         edge = y
@@ -50,11 +50,11 @@ def build(fault, scan):
                                (1, "even_bank"), (1, "odd_bank"), (2, "even_bank"),
                                (2, "odd_bank"), (2, "xt"), (3, "xt"), (3, "even_bank"),
                                (3, "odd_bank")]]
-    macros = stack(column, lambda name: SMALL, CORE[3], CORE[0])
+    macros = stack(column, lambda name: SMALL, CORE[3], CORE[0], 60.0)
     stack_x = CORE[0] + int((CORE[2] - 100.0 - WIDE[1] - CORE[0]) / SITE) * SITE
     macros += stack(["u_queue.u_ram.u_macro", "u_coef.u_bank2.u_macro",
                      "u_coef.u_bank1.u_macro", "u_coef.u_bank0.u_macro"],
-                    lambda name: QUEUE if "queue" in name else WIDE, CORE[3], stack_x)
+                    lambda name: QUEUE if "queue" in name else WIDE, CORE[3], stack_x, 100.0)
     if fault == "rotated_macro":
         name, master, x, y, _ = macros[4]
         macros[4] = (name, master, x, y, "S")
