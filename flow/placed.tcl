@@ -34,10 +34,8 @@ puts "area"
 report_design_area
 report_cell_usage
 
-puts "placement"
-check_placement -verbose
-
 sta::redirect_file_end
+check_placement -verbose
 
 # gate: every endpoint constrained and every register clocked
 sta::redirect_string_begin
