@@ -220,7 +220,7 @@ def check_keepouts(report, design, sizes, boxes):
                  f"or in a blockage {intruders[:5]}")
 
 
-def check_pins(report, design, core):
+def check_pins(report, design):
     die = design["die"]
     def edge(x, y):
         distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
@@ -249,14 +249,12 @@ def check_pins(report, design, core):
 
 
 def check_daq(report, design, core):
-    spans = []
     for stage, edge_y, pins in (("stage1", core[1], "daq_in"), ("stage2", core[3], "daq_out")):
         xs = [x for name, (_, x, _) in design["pins"].items() if name.startswith(pins + "[")]
         flops = [(x, y) for name, (master, x, y, _) in design["components"].items()
                  if name.startswith(f"u_daq.{stage}_q") and master.startswith("sg13g2_sdf")]
         far = [1 for x, y in flops if abs(y - edge_y) > EDGE_REACH or
                not min(xs) - 20 <= x <= max(xs) + 20]
-        spans.append(f"{stage} {len(flops)} flops")
         report.check(flops and xs and not far,
                      f"pass-through: {len(flops)} {stage} flops within {EDGE_REACH:.0f} um of "
                      f"their edge under their pins ({len(far)} outside)")
@@ -363,7 +361,7 @@ def main():
     core = check_outline(report, design, sizes)
     boxes = check_macros(report, design, sizes, core)
     check_keepouts(report, design, sizes, boxes)
-    check_pins(report, design, core)
+    check_pins(report, design)
     check_daq(report, design, core)
     check_layers(report, design, flow)
     check_scan(report, design, args.scan)
