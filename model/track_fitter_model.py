@@ -305,8 +305,8 @@ class HitStore:
     """Functional state of the eight hit banks and the four event slots."""
 
     def __init__(self):
-        self.banks = [[[cleared_word(a >> 6) for a in range(BANK_WORDS)] for _ in range(2)]
-                      for _ in range(SUPERLAYERS)]
+        cleared = [cleared_word(address >> 6) for address in range(BANK_WORDS)]
+        self.banks = [[list(cleared) for _ in range(2)] for _ in range(SUPERLAYERS)]
         self.newest = [0] * SLOTS
         self.expired = [True] * SLOTS
 

@@ -2,7 +2,6 @@
 """Writes the track fitter's test cases (tests/cases/*.case) from fixed seeds."""
 
 import argparse
-import math
 import os
 import random
 import re
@@ -212,6 +211,7 @@ class Case:
     def place_hits(self, event, start, spacing=2, end=None):
         """Hits of an event from cycle start on, spacing cycles apart on each stream."""
         assert start > self.slot_busy[event.tag & 3], (self.name, event.tag, start)
+        spacings = spacing if isinstance(spacing, (list, tuple)) else [spacing] * tfm.SUPERLAYERS
         last = start
         for layer in range(tfm.SUPERLAYERS):
             cycle = max(start, self.stream_busy[layer] + 2)
@@ -219,7 +219,7 @@ class Case:
                 self.hits.append((cycle, layer, word))
                 self.stream_busy[layer] = cycle
                 last = max(last, cycle)
-                cycle += spacing
+                cycle += spacings[layer]
         assert end is None or last <= end, (self.name, event.tag, last, end)
         return last
 
@@ -245,7 +245,9 @@ class Case:
 
     def sustained(self, events, start, evaluators):
         """Events whose tracks keep the evaluators' start slot busy at the given evaluator count."""
-        interval = lambda index: (16 * index) // evaluators
+        def interval(index):
+            return (16 * index) // evaluators
+
         first_start = None
         index = 0
         cycle = start
@@ -418,6 +420,12 @@ def physics_event(rng, tag, count, numbers, efficiency=0.92, noise=(0, 3), junk=
     return event
 
 
+def trial_fitter(case, table):
+    """Registers and tables of a case, for trying out events before they are placed."""
+    case.coefficients = dict(table)
+    return case.fitter()
+
+
 def evaluate_event(event, fitter_template):
     """Results of an event's tracks on fresh banks (older events in the slot never match)."""
     fitter = tfm.TrackFitter()
@@ -470,13 +478,8 @@ def refit_all(evaluators):
         "Scheduled for EVALUATORS = %d." % evaluators,
     ])
     table = geometry_table()
-    template = tfm.TrackFitter()
-    for entry, word in table.items():
-        template.coefficients.write_entry(entry, word)
-    for layer in range(tfm.SUPERLAYERS):
-        for index, word in enumerate(xt_words(layer)):
-            template.xt.write(layer, index, word)
     case.load_tables()
+    template = trial_fitter(case, table)
 
     numbers = Numbering()
     events = []
@@ -509,6 +512,396 @@ def refit_all(evaluators):
     return case
 
 
+def not_fitted():
+    rng = random.Random(0x7f03)
+    case = Case("not_fitted", [
+        "Isolated tracks that end not fitted: no layer, one layer, two layers of which the worse is",
+        "dropped, and hits in the window that carry the tag of an older event in the slot. RESIDUAL_CUT",
+        "is 0, so any nonzero weighted residual drops a layer; three- and four-layer tracks are refitted,",
+        "and two-layer tracks whose worst weighted residual is exactly 0 stay fitted.",
+    ])
+    case.write_register(tfm.ADDR_RESIDUAL_CUT, 0)
+    table = geometry_table()
+    case.load_tables()
+    template = trial_fitter(case, table)
+    numbers = Numbering()
+
+    def accept(kind, detail):
+        result = detail.result
+        if kind == "none":
+            return detail.mask == 0 and result.status == tfm.STATUS_NOT_FITTED
+        if kind == "one":
+            return tfm.popcount(detail.mask) == 1 and result.status == tfm.STATUS_NOT_FITTED
+        if kind == "two_drop":
+            return tfm.popcount(detail.mask) == 2 and tfm.popcount(result.mask) == 1
+        if kind == "two_keep":
+            return tfm.popcount(detail.mask) == 2 and result.status == tfm.STATUS_FITTED
+        if kind == "three":
+            return tfm.popcount(detail.mask) == 3 and result.refit and tfm.popcount(result.mask) == 2
+        return detail.mask == 0xF and result.refit
+
+    plan = ["none", "one", "two_drop", "two_drop", "one", "three", "four", "none", "two_drop", "one"] * 4
+    plan += ["two_keep"] * 3
+    rng.shuffle(plan)
+    events = []
+    tag = 0x40
+    position = 0
+    while position < len(plan):
+        event = Event(tag)
+        kinds = []
+        for _ in range(rng.randint(1, 3)):
+            if position >= len(plan):
+                break
+            kind = plan[position]
+            for attempt in range(20000):
+                truth = draw_truth(rng, z0_sigma=10.0, cot_sigma=0.02)
+                count = {"none": 0, "one": 1, "two_drop": 2, "two_keep": 2, "three": 3}.get(kind, 4)
+                layers = rng.sample(range(tfm.SUPERLAYERS), count)
+                hits = [true_hit(truth, layer, rng, smear=0.3) if layer in layers else None
+                        for layer in range(tfm.SUPERLAYERS)]
+                if any(hits[layer] is None for layer in layers):
+                    continue
+                trial = Event(tag)
+                trial.tracks = event.tracks + [tfm.pack_track(truth.phi0, truth.omega, tag, 0)]
+                trial.hits = [event.hits[layer] + ([hits[layer]] if hits[layer] else [])
+                              for layer in range(tfm.SUPERLAYERS)]
+                if kind == "none":
+                    trial.hits[0].append(noise_hit(rng))
+                results = evaluate_event(trial, template)
+                if all(accept(k, d) for k, d in zip(kinds + [kind], results)):
+                    event.tracks.append(tfm.pack_track(truth.phi0, truth.omega, tag, numbers.take()))
+                    event.hits = trial.hits
+                    kinds.append(kind)
+                    break
+            position += 1
+        events.append(event)
+        tag += 1
+
+    # tracks whose window holds words of the event four tags earlier in the same slot
+    for index in range(4, len(events), 3):
+        event = events[index]
+        truth = draw_truth(rng)
+        older = events[index - 4]
+        for layer in range(tfm.SUPERLAYERS):
+            older.hits[layer].append(true_hit(truth, layer, rng, smear=0.0) or noise_hit(rng))
+        event.tracks.append(tfm.pack_track(truth.phi0, truth.omega, event.tag, numbers.take()))
+    case.isolated(events, 8)
+    trim_tables(case, table)
+    return case
+
+
+def ties():
+    rng = random.Random(0x7f04)
+    case = Case("ties", [
+        "Equal scores and duplicated candidates. Tight cone (Z0_CUT 0x40, COT_CUT 0x10) so that a",
+        "hit often has one valid candidate, kept twice; hits with drift distance 0 (left equals right);",
+        "hits centred on the window's wire with drift 16 phi units (candidates of equal |z|, opposite",
+        "sign). Curvature bin 5 has projection terms -1 on superlayers 0 and 2 only and bin 6 has all",
+        "terms 0, so many combinations score alike; the other bins hold the geometry's terms.",
+    ])
+    case.write_register(tfm.ADDR_Z0_CUT, 0x40)
+    case.write_register(tfm.ADDR_COT_CUT, 0x10)
+    table = geometry_table()
+    for mask in range(16):
+        terms = [[0] * 4 for _ in range(4)]
+        terms[0][0] = -1 if mask & 1 else 0
+        terms[2][2] = -1 if mask & 4 else 0
+        table[tfm.coefficient_address(tfm.KIND_PROJECTION, mask, 5)] = tfm.pack_projection(terms)
+        table[tfm.coefficient_address(tfm.KIND_PROJECTION, mask, 6)] = 0
+    case.load_tables()
+    template = trial_fitter(case, table)
+    numbers = Numbering()
+
+    def tie_kind(detail):
+        if detail.lanes is None or tfm.popcount(detail.mask) < 2:
+            return None
+        best_score = detail.scores[detail.best]
+        tied = [c for c in range(16) if detail.scores[c] == best_score]
+        for lane_result in detail.lanes:
+            valid = sorted((abs(z), number, z) for number, (ok, z) in enumerate(lane_result.candidates) if ok)
+            if len(valid) >= 2 and valid[0][0] == valid[1][0] and valid[0][2] != valid[1][2]:
+                return "opposite"
+        if len(tied) < 2:
+            return None
+        if detail.best != 0:
+            return "tied_not_zero"
+        if len(tied) == 16:
+            return "all"
+        return "tied"
+
+    quota = {"opposite": 8, "tied_not_zero": 10, "all": 6, "tied": 12}
+    events = []
+    tag = 0xC0
+    for _ in range(400):
+        if not any(quota.values()):
+            break
+        event = Event(tag)
+        accepted = []
+        for _ in range(3):
+            truth = draw_truth(rng, z0_sigma=10.0, cot_sigma=0.03)
+            curvature = rng.choice((0, 2, 3, 5, 5, 6, 7))
+            truth.omega = rng.randint(0, 1023) + curvature * 1024 - (8192 if curvature >= 4 else 0)
+            if not all(40 <= truth.azimuth(layer) <= 8150 for layer in range(tfm.SUPERLAYERS)):
+                continue
+            hits = [true_hit(truth, layer, rng) for layer in range(tfm.SUPERLAYERS)]
+            special = rng.randrange(4)
+            if quota["opposite"] and rng.random() < 0.3:
+                # move phi0 so the special layer's azimuth sits on a wire, and give it a 16-unit drift
+                win = tfm.window(truth.phi0, truth.omega, special)
+                segment = win.base + rng.randint(0, 1)
+                truth.phi0 += 64 * segment + 32 - win.phi
+                if not 0 <= truth.phi0 <= 8191 or tfm.window(truth.phi0, truth.omega, special).phi != 64 * segment + 32:
+                    continue
+                distance = next(d for d in range(256) if (d * tfm.DRIFT[special]) >> 8 == 16)
+                hits[special] = (segment, drift_time(special, distance, rng))
+            elif rng.random() < 0.5 and hits[special]:
+                hits[special] = (hits[special][0], 0)
+            trial = Event(tag)
+            trial.tracks = event.tracks + [tfm.pack_track(truth.phi0, truth.omega, tag, 0)]
+            trial.hits = [event.hits[layer] + ([hits[layer]] if hits[layer] else [])
+                          for layer in range(tfm.SUPERLAYERS)]
+            kinds = [tie_kind(detail) for detail in evaluate_event(trial, template)]
+            if kinds[:-1] != accepted or kinds[-1] is None or not quota[kinds[-1]]:
+                continue
+            quota[kinds[-1]] -= 1
+            accepted = kinds
+            event.tracks.append(tfm.pack_track(truth.phi0, truth.omega, tag, numbers.take()))
+            event.hits = trial.hits
+        if event.tracks:
+            events.append(event)
+            tag += 1
+    assert not any(quota.values()), quota
+    case.isolated(events, 8)
+    trim_tables(case, table)
+    return case
+
+
+def cone():
+    rng = random.Random(0x7f05)
+    case = Case("cone", [
+        "Candidates at the cone limit: in each superlayer a lone hit whose inner candidate has |z| equal",
+        "to the limit - 1, the limit and the limit + 1, with its twin outside the cone (Z0_CUT 0x04,",
+        "COT_CUT 0x1A, RESIDUAL_CUT 0xFFFF so no layer is dropped). Candidate z values step by |STEREO|/16,",
+        "so the three cases use tracks of different curvature, whose arc lengths move the limit, and",
+        "both signs where the step allows. Also tracks at the edges of the quadrant (azimuth clamped,",
+        "first and last segment pair) and tracks whose every candidate lies outside the cone.",
+    ])
+    case.write_register(tfm.ADDR_Z0_CUT, 0x04)
+    case.write_register(tfm.ADDR_COT_CUT, 0x1A)
+    case.write_register(tfm.ADDR_RESIDUAL_CUT, 0xFFFF)
+    table = geometry_table()
+    case.load_tables()
+    template = trial_fitter(case, table)
+    config = template.config
+    numbers = Numbering()
+
+    def boundary_hit(truth, layer, delta, sign):
+        """Moves phi0 so that a lone hit's inner candidate lands at the limit plus delta."""
+        win = tfm.window(truth.phi0, truth.omega, layer)
+        target = sign * (tfm.cone_limit(win.arc, config) + delta)
+        offsets = [o for o in range(-160, 161) if o and tfm.candidate_z(o, layer) == target]
+        if not offsets:
+            return None
+        offset = rng.choice(offsets)
+        dphi = rng.randint(0, tfm.DRIFT[layer] - 1)
+        distance = next((d for d in range(256) if (d * tfm.DRIFT[layer]) >> 8 == dphi), None)
+        segment = win.base + rng.randint(0, 1)
+        phi = 64 * segment + 32 - offset - (dphi if offset > 0 else -dphi)
+        phi0 = phi - ((truth.omega * tfm.BEND[layer]) >> 12)
+        if distance is None or not 0 <= phi0 <= 8191:
+            return None
+        moved = tfm.window(phi0, truth.omega, layer)
+        if moved.phi != phi or segment not in (moved.base, moved.base + 1):
+            return None
+        wire = 64 * segment + 32
+        left = tfm.candidate_z(wire - dphi - phi, layer)
+        right = tfm.candidate_z(wire + dphi - phi, layer)
+        inner, twin = sorted((left, right), key=abs)
+        if inner != target or not (twin == inner or abs(twin) > abs(target) - delta + 1):
+            return None
+        truth.phi0 = phi0
+        return segment, distance
+
+    events = []
+    tag = 0x10
+    specs = [(layer, delta, sign) for layer in range(4) for delta in (-1, 0, 1) for sign in (1, -1)]
+    rng.shuffle(specs)
+    found_specs = []
+    while specs:
+        event = Event(tag)
+        for layer, delta, sign in specs[:3]:
+            for attempt in range(3000):
+                truth = draw_truth(rng, z0_sigma=10.0, cot_sigma=0.02)
+                found = boundary_hit(truth, layer, delta, sign)
+                if found is None or not all(40 <= truth.azimuth(other) <= 8150 for other in range(4)):
+                    continue
+                hits = [true_hit(truth, other, rng, smear=0.3) for other in range(tfm.SUPERLAYERS)]
+                if found is None or any(hits[other] is None for other in range(4) if other != layer):
+                    continue
+                hits[layer] = (found[0], drift_time(layer, found[1], rng))
+                if xt_curve(layer)[hits[layer][1]] != found[1]:
+                    continue
+                trial = Event(tag)
+                trial.tracks = event.tracks + [tfm.pack_track(truth.phi0, truth.omega, tag, 0)]
+                trial.hits = [event.hits[other] + [hits[other]] for other in range(tfm.SUPERLAYERS)]
+                results = evaluate_event(trial, template)
+                other_layers = 0xF & ~(1 << layer)
+                wanted = other_layers | ((1 << layer) if delta <= 0 else 0)
+                before = evaluate_event(event, template) if event.tracks else []
+                if results[-1].mask == wanted and all(r.mask == p.mask for r, p in zip(results, before)):
+                    event.tracks.append(tfm.pack_track(truth.phi0, truth.omega, tag, numbers.take()))
+                    event.hits = trial.hits
+                    found_specs.append((layer, delta, sign))
+                    break
+        specs = specs[3:]
+        events.append(event)
+        tag += 1
+    for layer in range(tfm.SUPERLAYERS):
+        for delta in (-1, 0, 1):
+            assert any(spec[:2] == (layer, delta) for spec in found_specs), (layer, delta)
+    case.description.append("Limit cases found (superlayer, |z| - limit, sign): " +
+                            " ".join("%d%+d%s" % (l, d, "+" if s > 0 else "-") for l, d, s in sorted(found_specs)))
+
+    # quadrant edges
+    edge = Event(tag)
+    for phi0, omega in ((5, -3000), (20, 100), (8186, 3000), (8170, -40), (0, 0), (8191, 4095)):
+        edge.add_track(phi0, omega, numbers.take())
+        for layer in range(tfm.SUPERLAYERS):
+            low, high = window_segments(phi0, omega, layer)
+            edge.hits[layer].append((rng.choice((low, high)), rng.randint(0, 200)))
+    events.append(edge)
+    tag += 1
+
+    # every candidate outside the cone
+    outside = Event(tag)
+    while len(outside.tracks) < 3:
+        truth = draw_truth(rng)
+        hits = []
+        for layer in range(tfm.SUPERLAYERS):
+            win = tfm.window(truth.phi0, truth.omega, layer)
+            far = win.base + 1 if (64 * win.base + 96 - win.phi) > (win.phi - 64 * win.base - 32) else win.base
+            hits.append((far, 0))
+        trial = Event(tag)
+        trial.tracks = outside.tracks + [tfm.pack_track(truth.phi0, truth.omega, tag, 0)]
+        trial.hits = [outside.hits[layer] + [hits[layer]] for layer in range(tfm.SUPERLAYERS)]
+        results = evaluate_event(trial, template)
+        before = evaluate_event(outside, template) if outside.tracks else []
+        if results[-1].mask == 0 and all(r.mask == p.mask for r, p in zip(results, before)):
+            outside.tracks.append(tfm.pack_track(truth.phi0, truth.omega, tag, numbers.take()))
+            outside.hits = trial.hits
+    events.append(outside)
+
+    case.isolated(events, 8)
+    trim_tables(case, table)
+    return case
+
+
+def scrub_fresh():
+    rng = random.Random(0x7f06)
+    case = Case("scrub_fresh", [
+        "Fresh hits written while the scrubber clears the words of the slot's previous event. Four",
+        "events first fill every segment of every superlayer, one slot each. Then each new event",
+        "rewrites every segment of its slot on all four streams, at one hit every 1, 2 or 3 cycles in",
+        "rising, falling or shuffled order, while the previous event's tracks read the banks. Every",
+        "old word is stale once the new event's first hit arrives, so the scrubber works through the",
+        "slot during the sweep; the results assume every fresh hit survives.",
+    ])
+    table = geometry_table()
+    case.load_tables()
+    numbers = Numbering()
+    patterns = [("up", 1), ("down", 1), ("up", 2), ("shuffled", 2), ("down", 3), ("up", 3)]
+    cycle = 8
+    for round_number in range(10):
+        event = Event(0xA0 + round_number)
+        truths = [draw_truth(rng) for _ in range(8 if round_number >= 4 else 4)]
+        wanted = [dict() for _ in range(tfm.SUPERLAYERS)]
+        for truth in truths:
+            event.add_track(truth.phi0, truth.omega, numbers.take())
+            for layer in range(tfm.SUPERLAYERS):
+                hit = true_hit(truth, layer, rng)
+                if hit and rng.random() < 0.95:
+                    wanted[layer].setdefault(hit[0], hit[1])
+        spacings = []
+        for layer in range(tfm.SUPERLAYERS):
+            order, spacing = patterns[(round_number + 2 * layer) % len(patterns)] if round_number >= 4 else ("up", 1)
+            segments = list(range(128))
+            if order == "down":
+                segments.reverse()
+            elif order == "shuffled":
+                rng.shuffle(segments)
+            event.hits[layer] = [(segment, wanted[layer].get(segment, rng.randint(0, 95))) for segment in segments]
+            spacings.append(spacing)
+        last = case.place_hits(event, cycle, spacings)
+        offer = last + HIT_LEAD
+        reads = [offer + 16 * index + 48 for index in range(len(event.tracks))]
+        for index, word in enumerate(event.tracks):
+            case.tracks.append((offer + 16 * index, word, reads[index]))
+        case.slot_busy[event.tag & 3] = reads[-1]
+        cycle = last + 4
+    case.coefficients = dict(table)
+    trim_tables(case, table)
+    return case
+
+
+def quiet_superlayer():
+    rng = random.Random(0x7f07)
+    case = Case("quiet_superlayer", [
+        "Stale hits after a quiet superlayer and a quiet quadrant, RETENTION 0x200. Event 0x10 leaves",
+        "superlayer 3 hits under the tracks that event 0x110 will bring. Superlayer 3 then stays silent",
+        "for 256 events while the other streams keep every slot's newest tag moving; the tracks of",
+        "event 0x110 (tag 0x10) must find superlayer 3 absent. Then event 0x11 leaves hits in all four",
+        "superlayers under the tracks of a later event of the same tag, every stream stays silent for",
+        "4096 cycles so every slot expires and is scrubbed, and the later tag 0x11 tracks, with hits",
+        "only in superlayers 0 and 1, must find superlayers 2 and 3 absent.",
+    ])
+    case.write_register(tfm.ADDR_RETENTION, 0x200)
+    table = geometry_table()
+    case.load_tables()
+    numbers = Numbering()
+
+    def tracked_event(tag, truths, layers, efficiency=1.0):
+        event = Event(tag)
+        for truth in truths:
+            event.add_track(truth.phi0, truth.omega, numbers.take())
+            for layer in layers:
+                hit = true_hit(truth, layer, rng, smear=0.4)
+                if hit and rng.random() < efficiency:
+                    event.hits[layer].append(hit)
+        return event
+
+    later = [draw_truth(rng, z0_sigma=10.0, cot_sigma=0.02) for _ in range(6)]
+    first = tracked_event(0x10, [draw_truth(rng) for _ in range(3)], range(4))
+    for truth in later:
+        first.hits[3].append(true_hit(truth, 3, rng, smear=0.4) or noise_hit(rng))
+    events = [first]
+    for number in range(0x11, 0x110):
+        if number % 8 == 0:
+            event = tracked_event(number, [draw_truth(rng)], range(3), efficiency=0.92)
+        else:
+            event = Event(number)
+        for layer in range(3):
+            for _ in range(rng.randint(1, 2)):
+                event.hits[layer].append(noise_hit(rng))
+        events.append(event)
+    cycle = case.isolated(events, 8)
+    case.action(cycle, "scrub")
+    cycle = case.isolated([tracked_event(0x110, later, range(3))], cycle + 1)
+
+    # the whole quadrant goes quiet
+    again = [draw_truth(rng, z0_sigma=10.0, cot_sigma=0.02) for _ in range(6)]
+    before = tracked_event(0x11, [draw_truth(rng) for _ in range(3)], range(4))
+    for truth in again:
+        for layer in range(4):
+            before.hits[layer].append(true_hit(truth, layer, rng, smear=0.4) or noise_hit(rng))
+    cycle = case.isolated([before], cycle)
+    quiet_end = max(cycle, max(case.slot_busy)) + 4096
+    case.action(quiet_end - 100, "expire", 0, 1, 2, 3)
+    case.action(quiet_end - 100, "scrub")
+    case.isolated([tracked_event(0x11, again, range(2))], quiet_end)
+    trim_tables(case, table)
+    return case
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--check", action="store_true", help="compare with the files instead of writing")
@@ -519,6 +912,11 @@ def main():
     builders = {
         "workload": lambda: workload(evaluators),
         "refit_all": lambda: refit_all(evaluators),
+        "not_fitted": not_fitted,
+        "ties": ties,
+        "cone": cone,
+        "scrub_fresh": scrub_fresh,
+        "quiet_superlayer": quiet_superlayer,
     }
     stale = []
     for name, build in builders.items():
