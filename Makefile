@@ -38,8 +38,8 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(SYNTH_SDC) flow/config.mk flow/floorplan.py \
   flow/tracks.tcl flow/route_layers.tcl flow/keepouts.tcl flow/regions.tcl flow/rows.tcl \
   flow/power_grid.tcl $(wildcard tools/place.mk)
-PLACE_INPUTS := $(FLOW_WORK)/floorplan.sha256 flow/spares.tcl flow/repair.tcl \
-  flow/legalize.tcl flow/placed.tcl
+PLACE_INPUTS := $(FLOW_WORK)/floorplan.sha256 flow/spares.tcl flow/scan_chains.tcl \
+  flow/repair.tcl flow/legalize.tcl flow/placed.tcl
 
 # constraint warnings of objects that match nothing, as the timer reads the SDC
 UNMATCHED := STA-0349|STA-0350|STA-0351|STA-0352|STA-0366|STA-0471

@@ -51,6 +51,7 @@ export PLACE_DENSITY = 0.60
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/spares.tcl
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/scan_chains.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/legalize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/placed.tcl
