@@ -40,16 +40,31 @@ FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(SYNTH_SDC) flow/config.mk flow/floorplan.
   flow/power_grid.tcl $(wildcard tools/place.mk)
 PLACE_INPUTS := $(FLOW_WORK)/floorplan.sha256 flow/spares.tcl flow/scan_chains.tcl \
   flow/repair.tcl flow/legalize.tcl flow/placed.tcl
+CTS_INPUTS := $(FLOW_WORK)/place.sha256 $(SYNTH_SDC) flow/macro_clock_split.tcl \
+  flow/clock_tree.tcl flow/macro_hold.tcl
+ROUTE_INPUTS := $(FLOW_WORK)/cts.sha256
+FINAL_INPUTS := $(FLOW_WORK)/route.sha256
+
+CTS_ODB := $(FLOW_RESULTS)/4_cts.odb
+ROUTE_ODB := $(FLOW_RESULTS)/5_route.odb
+FINAL_DEF := $(FLOW_WORK)/final.def
+FINAL_GDS := $(FLOW_WORK)/final.gds
 
 # constraint warnings of objects that match nothing, as the timer reads the SDC
 UNMATCHED := STA-0349|STA-0350|STA-0351|STA-0352|STA-0366|STA-0471
 
 .DEFAULT_GOAL := place
-.PHONY: floorplan place picture check-floorplan check-floorplan-cases clean FORCE
+.PHONY: floorplan place cts route final picture check-floorplan check-floorplan-cases clean FORCE
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
 place: $(PLACED_DEF)
+
+cts: $(CTS_ODB)
+
+route: $(ROUTE_ODB)
+
+final: $(FINAL_DEF) $(FINAL_GDS)
 
 # A stamp is rewritten only when the hashes of its inputs change.
 define update_stamp
@@ -64,6 +79,15 @@ $(FLOW_WORK)/floorplan.sha256: FORCE | $(SYNTH_NETLIST)
 $(FLOW_WORK)/place.sha256: FORCE | $(FLOW_WORK)/floorplan.sha256
 	$(call update_stamp,$(PLACE_INPUTS))
 
+$(FLOW_WORK)/cts.sha256: FORCE | $(FLOW_WORK)/place.sha256
+	$(call update_stamp,$(CTS_INPUTS))
+
+$(FLOW_WORK)/route.sha256: FORCE | $(FLOW_WORK)/cts.sha256
+	$(call update_stamp,$(ROUTE_INPUTS))
+
+$(FLOW_WORK)/final.sha256: FORCE | $(FLOW_WORK)/route.sha256
+	$(call update_stamp,$(FINAL_INPUTS))
+
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_WORK)/floorplan.sha256
 	$(PYTHON) flow/floorplan.py --netlist $(SYNTH_NETLIST) --lef $(CELL_LEFS) --out $(FLOORPLAN_DIR)
 	rm -f $(FLOW_RESULTS)/[123]_* $(PLACED_DEF)
@@ -77,6 +101,26 @@ $(PLACED_DEF): $(FLOW_WORK)/place.sha256 $(FLOW_RESULTS)/2_floorplan.odb
 	rm -f $(FLOW_RESULTS)/3_* $(PLACED_DEF)
 	$(FLOW) do-place
 	grep -E 'worst slack|tns' $(FLOW_REPORTS)/3_placed.rpt
+
+# clock trees, with the macro branch and timing repair in the tree's hook
+$(CTS_ODB): $(FLOW_WORK)/cts.sha256 $(PLACED_DEF)
+	rm -f $(FLOW_RESULTS)/[456]_* $(FINAL_DEF) $(FINAL_GDS)
+	$(FLOW) do-cts
+	head -4 $(FLOW_REPORTS)/4_clock_tree.rpt
+
+# global and detailed routing, antennas and filler
+$(ROUTE_ODB): $(FLOW_WORK)/route.sha256 $(CTS_ODB)
+	rm -f $(FLOW_RESULTS)/[56]_* $(FINAL_DEF) $(FINAL_GDS)
+	$(FLOW) do-route
+
+# final report, DEF and GDS for sign-off
+$(FINAL_DEF): $(FLOW_WORK)/final.sha256 $(ROUTE_ODB)
+	rm -f $(FLOW_RESULTS)/6_* $(FINAL_DEF) $(FINAL_GDS)
+	$(FLOW) do-finish do-gds
+	cp $(FLOW_RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(FLOW_RESULTS)/6_final.gds $(FINAL_GDS)
+
+$(FINAL_GDS): $(FINAL_DEF)
 
 picture: doc/layout.png
 

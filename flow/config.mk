@@ -56,6 +56,17 @@ export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/legalize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/placed.tcl
 
+# clock tree
+# Leaves hold at most 8 sinks, the cells' fanout limit. The macros get a branch of their own
+# in the hooks, and timing is repaired there once the SDC has been read again on the tree.
+export CTS_CLUSTER_SIZE = 8
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/macro_clock_split.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FUNC_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.05
+
 # finishing: filler only, since the decap cells break the Metal1 spacing rule once placed
 # before detailed routing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export GDS_LAYER_MAP = $(PLATFORM_DIR)/sg13g2.map
