@@ -153,6 +153,7 @@ module register_file (
   );
 
   logic        acknowledge_q;
+  logic        withdrawn_q;
   logic [31:0] response_data_q;
   logic        response_error_q;
   logic [3:0]  xt_request_q;
@@ -178,6 +179,7 @@ module register_file (
     if (!core_rst_n) begin
       state_q <= IDLE;
       acknowledge_q <= 1'b0;
+      withdrawn_q <= 1'b0;
       response_error_q <= 1'b0;
       xt_request_q <= 4'd0;
       coef_request_q <= 1'b0;
@@ -192,6 +194,7 @@ module register_file (
       case (state_q)
         IDLE: begin
           if (start) begin
+            withdrawn_q <= 1'b0;
             response_error_q <= 1'b0;
             timer_q <= 6'd0;
             table_coef_q <= is_coef;
@@ -215,7 +218,7 @@ module register_file (
             coef_request_q <= 1'b0;
             state_q <= TABLE_BUSY;
           end else if (!table_request) begin
-            if (response_error_q) begin
+            if (response_error_q && !withdrawn_q) begin
               acknowledge_q <= 1'b1;
               state_q <= ACKNOWLEDGE;
             end else begin
@@ -231,7 +234,9 @@ module register_file (
           end
         end
         TABLE_BUSY: begin
-          if (done) begin
+          if (done && (withdrawn_q || !request_sync)) begin
+            state_q <= IDLE;
+          end else if (done) begin
             response_error_q <= 1'b0;
             acknowledge_q <= 1'b1;
             state_q <= ACKNOWLEDGE;
@@ -244,6 +249,13 @@ module register_file (
           end
         end
       endcase
+
+      // A request that falls before its access ends was abandoned by a reset of the AHB
+      // side. The access still completes but gets no acknowledge, since a new request
+      // may already be up and would otherwise take this one's answer.
+      if (state_q != IDLE && !request_sync) begin
+        withdrawn_q <= 1'b1;
+      end
 
       // configuration writes
       if (register_write) begin
