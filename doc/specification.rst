@@ -38,7 +38,7 @@ Unit                     Instances Function
 ``daq_pipe``             1         The 96-bit pass-through with its two register stages.
 ======================== ========= ==========================================================
 
-``EVALUATORS`` (N) is a parameter of the design package, between 1 and 3. It is set after the first synthesis and placement so that the placed cell count comes nearest 32,000 (see runs/).
+``EVALUATORS`` (N) is a parameter of the design package. The plan allows 1 to 3, and the RTL supports 1 and 2. It is set to 1, the value that brings the cell count nearest the planned 32,000: at N = 2 the first synthesis gave 76,325 cells and at N = 1 64,888, since each evaluator takes about 11,000 to 17,000 cells. The block then takes one track every 16 cycles (8.75 M tracks/s), and the planned size is corrected to about 65,000 synthesized cells.
 
 Fixed-point conventions
 -----------------------
@@ -259,7 +259,7 @@ Result valid at the port                             38+I         46      54
 
 The three coefficient reads are at offsets 11, 15+I and 25+I from the start. Their differences (4+I, 10 and 14+I) are no multiple of I at N = 1 or 2, so tracks started back to back never wait for a read cycle. A start is held while a track in flight would read in the same cycle as the new one.
 
-The latency limit is 60 cycles (46 at N = 2, 54 at N = 1). The interval between track starts is 16/N cycles, so at N = 2 the block takes one track every 8 cycles (17.5 M tracks/s at 140 MHz), and the product of interval and N is 16.
+The latency limit is 60 cycles (46 at N = 2, 54 at N = 1). The interval between track starts is 16/N cycles, so the product of interval and N is 16. At the built N = 1 the block takes one track every 16 cycles, 8.75 M tracks/s at 140 MHz (17.5 M at N = 2).
 
 The result buffer holds ceil((37 + I) / I) + 1 results (5 at N = 1, 7 at N = 2), since a place is held for 37 + I cycles from the start. A place is reserved at the start, and freed when its result leaves, so a track is never started without room for its result, and no stage needs a stall path. With ``result_ready`` low the buffer fills, starts stop, the queue fills, and then ``track_ready`` falls.
 
@@ -280,7 +280,7 @@ Hold uncertainty is 50 ps on every clock. Setup is checked at the slow corner (1
 Core reset
 ~~~~~~~~~~
 
-``rst_n`` asserts asynchronously and is released through a two-flop reset synchronizer on ``clk``. A reset of the core alone empties the queue, the track pipeline and the result buffer, holds ``track_ready`` and ``result_valid`` low, and drops hits. It leaves the x-t tables and the coefficient banks unchanged. After the release, the hit banks are cleared for 256 cycles, and ``track_ready`` rises in the cycle after the clearing ends. Registers return to their reset values.
+``rst_n`` asserts asynchronously and is released through a two-flop reset synchronizer on ``clk``. A reset of the core alone empties the queue, the track pipeline and the result buffer, holds ``track_ready`` and ``result_valid`` low, and drops hits. It leaves the x-t tables and the coefficient banks unchanged. After the release, the hit banks are cleared for 256 cycles, and ``track_ready`` rises when the clearing ends, at most 262 cycles after ``rst_n`` rises. The synchronized core-ready flag reaches the AHB side up to three AHB cycles later, so a transfer in those cycles can still end with ERROR. Registers return to their reset values.
 
 Flip-flops that drive SRAM inputs (address, data, mask, enables) take a reset whose assertion is also synchronous to ``clk``, one register after the synchronizer. An asynchronous assertion could change a macro's address or data inside its hold window during a write, and damage a table word that the reset must keep.
 
@@ -305,8 +305,8 @@ The held address, control, write-data and read-data registers have no reset. Eac
 
 A core-ready flag, low while the core is in reset or clearing, is synchronized into the AHB domain as a second crossing.
 
-- Core reset alone: the core's handshake flops return to idle. An AHB transfer that is waiting ends with ERROR when the synchronized core-ready flag is low, and the AHB side then drops ``request``. An access that the core already performed is not repeated.
-- AHB reset alone: ``request`` returns to 0 and the AHB side's copy of ``acknowledge`` resets to 1, so that the first request after the reset waits until the core's ``acknowledge`` is seen low. The core cancels an access that has not yet been performed when ``request`` falls, so every access happens at most once.
+- Core reset alone: the core's handshake flops return to idle. An AHB transfer that is waiting ends with ERROR when the synchronized core-ready flag is low, and the AHB side then drops ``request``. Such a transfer may or may not have been performed before the reset, and it is never performed twice.
+- AHB reset alone: ``request`` returns to 0 and the AHB side's copy of ``acknowledge`` resets to 1, so that the first request after the reset waits until the core's ``acknowledge`` is seen low. The core cancels an access that has not yet been performed when ``request`` falls. An access that is already under way completes, but gets no acknowledge, because the next request may already be up and must not take its answer. Every access therefore happens at most once, and every acknowledge belongs to the request it answers.
 - An AHB transfer to any address while the synchronized core-ready flag is low ends with ERROR and changes nothing.
 
 Each crossing (request, acknowledge, core-ready) has a ``set_max_delay`` of one core period and a hold false path. The held registers are qualified by the synchronized handshake and need the same bound.
