@@ -149,3 +149,15 @@ check-floorplan-cases:
 
 clean:
 	rm -rf $(FLOW_WORK) build/floorplan_cases
+
+# No flop with an asynchronous reset may drive an SRAM input, and the check must fail on a
+# copy of the netlist that breaks the rule.
+MACRO_DRIVER_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach sram,256x16 256x64 64x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(sram)_c2_bm_bist_slow_1p08V_125C.lib)
+
+.PHONY: check-macro-drivers
+check-macro-drivers: $(SYNTH_NETLIST)
+	$(PYTHON) scripts/check_macro_drivers.py $(SYNTH_NETLIST) --liberty $(MACRO_DRIVER_LIBS)
+	mkdir -p build/macro_driver_case
+	$(PYTHON) tests/cases/macro_driver_case.py $(SYNTH_NETLIST) build/macro_driver_case/bad.v
+	! $(PYTHON) scripts/check_macro_drivers.py build/macro_driver_case/bad.v --liberty $(MACRO_DRIVER_LIBS)

@@ -1,0 +1,138 @@
+Track fitter design review
+==========================
+
+The plan was reviewed twice against the statement of work, each time by readers who had no part in it and who worked concrete cases through it. Later changes to the architecture were held to the same standard. Every fault below has its failing case, the fix that is now in *Track fitter specification*, and the bench run (``+test=...``) or layout run that covers it. The runs are described in the bench's README and in runs/.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - The scrubber reads a stale word, a fresh hit is written to the same address, and the scrub write then erases the hit.
+     - serious
+     - A scrub write is cancelled if any write reached its address after the scrub read.
+     - ``test=review`` (case scrub_fresh: fresh hits written while the previous event is scrubbed)
+   * - 2
+     - A superlayer silent for 256 events keeps an old word whose tag comes round again and matches a new track.
+     - serious
+     - The newest tag of a slot is shared by all streams, and a slot whose tag has not changed for the retention time expires and is scrubbed.
+     - ``test=review`` (case quiet_superlayer)
+   * - 3
+     - A track held behind a long result stall is fitted with the hits of the event 256 tags later.
+     - serious
+     - A track older than ``RETENTION`` at its start is returned as expired.
+     - ``test=review`` (long result stall)
+   * - 4
+     - Eight result places cap the rate at N = 3 (interval times N of 16.9).
+     - serious
+     - The depth follows the real hold time of a place, ceil((37 + I) / I) + 1. The block is built at N = 1 with 5 places.
+     - ``test=workload`` (``track_interval_cycles`` 16 at N = 1), ``test=refit_all``
+   * - 5
+     - A toggle handshake repeats a write after an AHB reset, or ends a write OKAY that a core reset dropped.
+     - serious
+     - A four-phase level handshake. The AHB side's acknowledge copy resets to 1. The core gives no acknowledge to an access whose request fell before it ended.
+     - ``test=reset_sweep``, ``test=reset_min``
+   * - 6
+     - A transfer in the first cycle after ``ahb_rst_n`` is lost behind a reset synchronizer.
+     - serious
+     - ``ahb_rst_n`` is released synchronously by the AHB system and used directly, timed by recovery and removal.
+     - ``test=reset_sweep`` (a write and a read in the first cycle after each reset)
+   * - 7
+     - With a 0.5 ns early macro clock, the address and 64-bit data inputs miss their hold times.
+     - serious
+     - The macros' clock is taken about 1.0 ns before the register leaves at the slow corner.
+     - Clock tree stage: hold slack at every macro input at the slow and fast corners, and the hold-cell count (runs/)
+   * - 8
+     - At N = 1 a track that waits for the previous one counts against the 60-cycle limit.
+     - minor
+     - Latency counts only tracks that met no contention. The budget at N = 1 is 54 cycles.
+     - ``test=workload`` (``latency_cycles`` 54)
+   * - 9
+     - At N = 2 a refit read of one track meets the first read of a later one.
+     - minor
+     - Each read has a fixed offset, and a start is held while it would read in the same cycle as a track in flight.
+     - ``test=refit_all``, and the irregular spacing case of the second review
+   * - 10
+     - The 64-bit macros' read access time was quoted too low.
+     - minor
+     - The access time is quoted for each macro.
+     - First placement (runs/): worst slack at the coefficient capture registers
+   * - 11
+     - N chosen on the synthesized count while the target is the placed count.
+     - minor
+     - N is set on the first synthesis and placement together.
+     - First synthesis and first placement (runs/)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 12
+     - Starts may be any distance apart, so fixed read offsets alone cannot keep a refit read off a later track's projection read.
+     - serious
+     - The start hold of finding 9 covers every spacing, not only back-to-back starts.
+     - ``test=case`` with a generated case of refitted tracks at irregular spacing
+   * - 13
+     - A young track waits while its slot expires or takes a newer tag, and is fitted from the layers the scrubber left.
+     - serious
+     - At the hit-bank read a track is also expired when its slot has expired or holds a newer tag.
+     - ``test=review`` (slot expiry while queued)
+   * - 14
+     - After a slot expires, an event that reuses the slot's old tag has its fresh hits scrubbed, since the newest tag did not change.
+     - serious
+     - Any hit for an expired slot sets the newest tag and restarts the age, even with an equal tag.
+     - ``test=review`` (tag reuse after expiry)
+   * - 15
+     - An asynchronous core reset clears an SRAM's address flops inside its hold window during a write and damages a table word.
+     - serious
+     - Flops that drive SRAM pins take a reset whose assertion is synchronous, one register after the reset synchronizer.
+     - Netlist check that no flop with an asynchronous reset or set drives an SRAM input (``make check-macro-drivers``)
+   * - 16
+     - A one-sided reset clears the held address or read data while the other side still uses them.
+     - serious
+     - The held address, control, write-data and read-data registers have no reset and load only at their own phase.
+     - ``test=reset_sweep``, ``test=reset_min``
+   * - 17
+     - A hit every cycle keeps an x-t table busy, so an AHB access to it never ends and the bus hangs.
+     - serious
+     - An AHB access that gets no SRAM cycle within 64 core cycles ends with ERROR and has no effect.
+     - ``test=ahb`` (x-t access starved by continuous hits)
+
+Changes made after the reviews
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 18
+     - At N = 2 the first synthesis gave 76,325 cells against the planned 32,000, about 17,000 in each evaluator.
+     - serious
+     - N = 1, which meets the rate limit exactly, and the planned size corrected to about 65,000 cells.
+     - First synthesis (runs/)
+   * - 19
+     - With 50 um macro pin channels, global routing overflowed by 12,910 tracks at the coefficient stack.
+     - serious
+     - Channels of 60 um in the west column and 100 um in the north-east stack (overflow 149).
+     - Pin channels (runs/)
