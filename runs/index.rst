@@ -1,0 +1,15 @@
+Runs
+====
+
+Each row is one run of the flow. WNS and TNS are setup at the slow corner with the project's constraints, in ns. Hold is the worst hold slack at the fast corner. Overflow is the global router's, DRC the detailed router's count, and area the standard-cell area in um2 (macros are 668,000 um2 more). A run that decided something has a record beside this file.
+
+==== ======== ========================= ======= ===== ====== ======== ===== =========== ===========================
+Run  Commit   Stage reached             WNS     TNS   Hold   Overflow DRC   Area        Record
+==== ======== ========================= ======= ===== ====== ======== ===== =========== ===========================
+1    b1a4e3e  synthesis, N = 2          \-      \-    \-     \-       \-    1,190,220   First synthesis
+2    e5a5f70  synthesis, N = 1          \-      \-    \-     \-       \-    1,026,024   First synthesis
+3    19c910e  placement, 50 um channels \-      \-    \-     12,910   \-    \-          Pin channels
+4    605d6d6  placement                 +0.837  0     \-     149      \-    \-          First placement
+==== ======== ========================= ======= ===== ====== ======== ===== =========== ===========================
+
+The overflow of runs 3 and 4 comes from a trial global route of the placed design. Synthesis slack is left out because it is taken with ideal wires before any repair.
