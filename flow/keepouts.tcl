@@ -46,3 +46,26 @@ foreach upper $macros {
   }
 }
 puts "keepouts: $soft soft blockages removed, $back_gaps back-to-back gaps blocked, $channels pin channels held to 50%"
+
+# Beside the lower pair of the stack, the corridor carries the DAQ bus north and the pair's
+# read data, which leaves the east mouth of its channel and turns south round the stack.
+# Logic placed there added as many wires again and overflowed the global route, so the
+# corridor keeps no cells from 100 um below the stack up to the top of that pair.
+set core [$block getCoreArea]
+set stack {}
+foreach inst $macros {
+  if {[[$inst getBBox] xMax] > ([$core xMin] + [$core xMax]) / 2} {
+    lappend stack $inst
+  }
+}
+set stack [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $stack]
+if {[llength $stack] != 4} {
+  error "keepouts: the stack has [llength $stack] macros, expected 4"
+}
+set east [tcl::mathfunc::max {*}[lmap inst $stack { [$inst getBBox] xMax }]]
+set corridor [list [expr {double($east) / $dbu + 2.0}] \
+                   [expr {double([[[lindex $stack 0] getBBox] yMin]) / $dbu - 100.0}] \
+                   [expr {double([$core xMax]) / $dbu}] \
+                   [expr {double([[[lindex $stack 1] getBBox] yMax]) / $dbu}]]
+create_blockage -region $corridor
+puts "keepouts: corridor beside the lower stack pair blocked at $corridor"
