@@ -4,6 +4,7 @@
 
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_DIR ?= $(SYNTH_DIR)/eq
+EQ_THREADS ?= 8
 EQ_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 EQ_LIBS := \
   $(EQ_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -27,5 +28,5 @@ eqcheck: $(EQ_NETLIST) $(RTL_FILES) tools/eqcheck.yaml tools/drop_output.tcl
 	gatesyn ref --top track_fitter $(foreach lib,cells sram_256x16 sram_256x64 sram_64x64,--lib $(EQ_DIR)/in/$(lib).lib) \
 	  --remove-port scan_out --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || (cat $(EQ_DIR)/ref.log; exit 1)
 	tclsh tools/drop_output.tcl $(EQ_NETLIST) $(EQ_DIR)/in/net.v scan_out
-	cp tools/eqcheck.yaml $(EQ_DIR)/job.yaml
+	sed 's/^threads: .*/threads: $(EQ_THREADS)/' tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
 	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -3 run.log; exit $$status
