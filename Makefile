@@ -21,6 +21,8 @@ FLOW_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/track_fitter/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/track_fitter/base
 FLOORPLAN_DIR := $(FLOW_WORK)/floorplan
 PLACED_DEF := $(FLOW_RESULTS)/placed.def
+PLACED_NETLIST := $(FLOW_RESULTS)/placed.v
+SCAN_CHAINS := $(FLOW_RESULTS)/scan_chains.txt
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 CELL_LEFS := $(PLATFORM_LEF)/sg13g2_stdcell.lef \
@@ -122,18 +124,27 @@ $(FINAL_DEF): $(FLOW_WORK)/final.sha256 $(ROUTE_ODB)
 
 $(FINAL_GDS): $(FINAL_DEF)
 
+# netlist of the placed layout, for the scan shift run and the equivalence check
+$(PLACED_NETLIST): $(PLACED_DEF) scripts/write_netlist.tcl
+	NETLIST_DB=$(FLOW_RESULTS)/3_place.odb NETLIST_OUT=$@ $(LAYOUT_EXE) -exit scripts/write_netlist.tcl
+
+$(SCAN_CHAINS): $(PLACED_DEF)
+
+# scan shift and four-state runs, and the placed netlist's equivalence
+include tools/checks.mk
+
 picture: doc/layout.png
 
 doc/layout.png: $(PLACED_DEF) flow/picture.py
 	$(PYTHON) flow/picture.py --def $(PLACED_DEF) --lef $(CELL_LEFS) --out $@
 
-# The chains are stitched after placement by a later step; until then the check holds the
-# netlist to the unstitched state.
-SCAN_STATE ?= unstitched
+# The chains are stitched after global placement, and the check follows each of them
+# through the DEF and compares it with the chain list.
+SCAN_STATE ?= stitched
 
 check-floorplan: $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --lef $(CELL_LEFS) \
-	  --config flow/config.mk --scan $(SCAN_STATE)
+	  --config flow/config.mk --scan $(SCAN_STATE) --chains $(SCAN_CHAINS)
 
 # The check on small layouts with one known fault each: each must fail, the good ones pass.
 check-floorplan-cases:

@@ -14,6 +14,8 @@ CORRIDOR = 90.0
 HALO = 1.9
 EDGE_REACH = 150.0
 CHAIN_LENGTH = 1100
+FIRST_STAGE = r"(^|\.)u_sync_[^.]*\.meta_q|^u_reset\.meta_q"
+BUFFERS = ("sg13g2_buf_", "sg13g2_dlygate", "sg13g2_inv_")
 SPARE_FLOPS = 20
 SPARE_GATES = 180
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
@@ -276,7 +278,32 @@ def check_layers(report, design, flow):
                  f"grid: supply wires on {sorted(used)}")
 
 
-def check_scan(report, design, mode):
+def scan_source(design, drivers, pin_net, net):
+    """The flop output or scan_in port behind a scan net, through buffers and pairs of
+    inverters."""
+    inverted = False
+    for _ in range(64):
+        if drivers[net][0]:
+            return [] if inverted else drivers[net][0]
+        buffers = [(inst, pin) for inst, pin in design["nets"][net] if pin in ("X", "Y") and
+                   design["components"].get(inst, ("",))[0].startswith(BUFFERS)]
+        if len(buffers) != 1 or (buffers[0][0], "A") not in pin_net:
+            return []
+        inverted ^= buffers[0][1] == "Y"
+        net = pin_net[(buffers[0][0], "A")]
+    return []
+
+
+def read_chains(path):
+    chains = {}
+    for line in Path(path).read_text().splitlines():
+        if line.strip() and not line.startswith("#"):
+            chain, order, inst = line.split()
+            chains.setdefault(int(chain), []).append((int(order), inst.replace("\\", "")))
+    return {chain: [inst for _, inst in sorted(members)] for chain, members in chains.items()}
+
+
+def check_scan(report, design, mode, chain_list):
     flops = {name: master for name, (master, *_) in design["components"].items()
              if re.match(r"sg13g2_s?df", master)}
     plain = [name for name, master in flops.items() if not master.startswith("sg13g2_sdf")]
@@ -285,8 +312,10 @@ def check_scan(report, design, mode):
 
     drivers = {}
     scan_data = {}
+    pin_net = {}
     for net, terms in design["nets"].items():
         for inst, pin in terms:
+            pin_net[(inst, pin)] = net
             if inst in flops and pin == "SCD":
                 scan_data[inst] = net
         driver = [(inst, pin) for inst, pin in terms
@@ -304,28 +333,42 @@ def check_scan(report, design, mode):
 
     successor = {}
     for inst, net in scan_data.items():
-        for source in drivers[net][0]:
+        for source in scan_source(design, drivers, pin_net, net):
             successor.setdefault(source[0] if source[0] != "PIN" else source[1], []).append(inst)
+    outputs = {}
+    for net, terms in design["nets"].items():
+        for inst, pin in terms:
+            if inst == "PIN" and pin.startswith("scan_out"):
+                for source in scan_source(design, drivers, pin_net, net):
+                    outputs.setdefault(source[0], []).append(pin)
     chains = []
     seen = set()
     for port in sorted(name for name in design["pins"] if name.startswith("scan_in")):
-        length = 0
+        members = []
         node = port
         while successor.get(node) and len(successor[node]) == 1 and node not in seen:
             seen.add(node)
             node = successor[node][0]
-            length += 1
-        ends = [pin for net, terms in design["nets"].items()
-                for inst, pin in terms if inst == "PIN" and pin.startswith("scan_out")
-                and any(term[0] == node and term[1] in ("Q", "Q_N") for term in terms)]
-        chains.append((port, length, ends))
+            members.append(node)
+        chains.append((port, members, outputs.get(node, [])))
         seen.add(node)
-    covered = sum(length for _, length, _ in chains)
+    covered = sum(len(members) for _, members, _ in chains)
     report.check(covered == len(flops) and all(ends for _, _, ends in chains),
                  f"scan: {len(chains)} chains cover {covered} of {len(flops)} flops, "
                  f"each from scan_in to scan_out")
-    report.check(all(length <= CHAIN_LENGTH for _, length, _ in chains),
-                 f"scan: longest chain {max((length for _, length, _ in chains), default=0)} flops")
+    report.check(all(len(members) <= CHAIN_LENGTH for _, members, _ in chains),
+                 f"scan: longest chain {max((len(members) for _, members, _ in chains), default=0)} flops")
+    last_stages = [members[-1] for _, members, _ in chains
+                   if members and re.search(FIRST_STAGE, members[-1])]
+    report.check(not last_stages, f"scan: {len(last_stages)} chains end on a synchronizer's "
+                 f"first stage {last_stages}")
+    if chain_list:
+        listed = read_chains(chain_list)
+        differ = [port for port, members, _ in chains
+                  if listed.get(int(re.search(r"\d+", port).group())) != members]
+        report.check(len(listed) == len(chains) and not differ,
+                     f"scan: {len(listed)} chains in the chain list, {len(differ)} differ from "
+                     f"the netlist {differ[:3]}")
 
 
 def check_spares(report, design):
@@ -343,6 +386,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--config", required=True, help="the flow's settings (config.mk)")
     parser.add_argument("--scan", choices=["stitched", "unstitched"], required=True)
+    parser.add_argument("--chains", help="chain list of the stitched netlist")
     args = parser.parse_args()
 
     report = Report()
@@ -364,7 +408,7 @@ def main():
     check_pins(report, design)
     check_daq(report, design, core)
     check_layers(report, design, flow)
-    check_scan(report, design, args.scan)
+    check_scan(report, design, args.scan, args.chains)
     check_spares(report, design)
     print(f"floorplan check: {report.failures} failed")
     sys.exit(1 if report.failures else 0)
