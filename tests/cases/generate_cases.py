@@ -269,6 +269,37 @@ class Case:
             index += len(event.tracks)
         return first_start + interval(index) + 64
 
+    def spaced(self, events, start, evaluators, spacings):
+        """Tracks offered one at a time into an empty queue, each due to start at the given
+        distance from the start of the track before it. Hits go ahead of each event's first track."""
+        interval = 16 // evaluators
+        offsets = (11, 15 + interval, 25 + interval)
+        clashes = {later - earlier for earlier in offsets for later in offsets if later > earlier}
+        starts = []
+        position = 0
+        for event in events:
+            slot = event.tag & 3
+            hit_count = max(len(hits) for hits in event.hits)
+            ahead = start
+            if starts:
+                ahead = starts[-1] + spacings[position % len(spacings)] - 2 - HIT_LEAD - 2 * hit_count - 4
+            last = self.place_hits(event, max(ahead, self.slot_busy[slot] + 1))
+            reads = []
+            for word in event.tracks:
+                begin = last + HIT_LEAD + 2
+                if starts:
+                    begin = max(begin, starts[-1] + spacings[position % len(spacings)])
+                    position += 1
+                offer = begin - 2
+                # the start hold of the specification: interval and coefficient-read cycles
+                while any(begin - earlier < interval or begin - earlier in clashes for earlier in starts[-8:]):
+                    begin += 1
+                self.tracks.append((offer, word, begin + 64))
+                reads.append(begin + 64)
+                starts.append(begin)
+            self.slot_busy[slot] = max(reads)
+        return starts[-1] + 64
+
     def action(self, cycle, name, *arguments):
         self.actions.append((cycle, name, arguments))
 
@@ -470,6 +501,28 @@ def workload(evaluators):
     return case
 
 
+def refit_event(rng, tag, count, numbers, template):
+    """An event whose every track has four layers, one of them moved 14 to 30 phi units off."""
+    event = Event(tag)
+    while len(event.tracks) < count:
+        truth = draw_truth(rng, z0_sigma=15.0, cot_sigma=0.03)
+        moved = rng.randrange(4)
+        shift = rng.choice((-1, 1)) * rng.uniform(14, 30)
+        hits = [true_hit(truth, layer, rng, smear=0.4, shift=shift if layer == moved else 0.0)
+                for layer in range(tfm.SUPERLAYERS)]
+        if None in hits:
+            continue
+        trial = Event(tag)
+        trial.tracks = event.tracks + [tfm.pack_track(truth.phi0, truth.omega, tag, 0)]
+        trial.hits = [event.hits[layer] + [hits[layer]] for layer in range(tfm.SUPERLAYERS)]
+        results = evaluate_event(trial, template)
+        if all(detail.mask == 0xF and detail.result.refit and tfm.popcount(detail.result.mask) == 3
+               for detail in results):
+            event.tracks.append(tfm.pack_track(truth.phi0, truth.omega, tag, numbers.take()))
+            event.hits = trial.hits
+    return event
+
+
 def refit_all(evaluators):
     rng = random.Random(0x7f02)
     case = Case("refit_all", [
@@ -487,27 +540,43 @@ def refit_all(evaluators):
     tracks = 0
     while tracks < 128:
         count = rng.randint(6, 9)
-        event = Event(tag)
-        while len(event.tracks) < count:
-            truth = draw_truth(rng, z0_sigma=15.0, cot_sigma=0.03)
-            moved = rng.randrange(4)
-            shift = rng.choice((-1, 1)) * rng.uniform(14, 30)
-            hits = [true_hit(truth, layer, rng, smear=0.4, shift=shift if layer == moved else 0.0)
-                    for layer in range(tfm.SUPERLAYERS)]
-            if None in hits:
-                continue
-            trial = Event(tag)
-            trial.tracks = event.tracks + [tfm.pack_track(truth.phi0, truth.omega, tag, 0)]
-            trial.hits = [event.hits[layer] + [hits[layer]] for layer in range(tfm.SUPERLAYERS)]
-            results = evaluate_event(trial, template)
-            if all(detail.mask == 0xF and detail.result.refit and tfm.popcount(detail.result.mask) == 3
-                   for detail in results):
-                event.tracks.append(tfm.pack_track(truth.phi0, truth.omega, tag, numbers.take()))
-                event.hits = trial.hits
-        events.append(event)
+        events.append(refit_event(rng, tag, count, numbers, template))
         tag += 1
         tracks += count
     case.sustained(events, 8, evaluators)
+    trim_tables(case, table)
+    return case
+
+
+def refit_spacing(evaluators):
+    rng = random.Random(0x7f08)
+    interval = 16 // evaluators
+    case = Case("refit_spacing", [
+        "Refitted tracks whose starts fall 1 to 24 cycles beyond the start interval, so that the",
+        "coefficient reads of two tracks in flight would meet without the start hold. Each track is",
+        "offered when the queue is empty, at a chosen distance from the start of the one before it;",
+        "the distances include every difference of two read offsets (4 + I, 14 + I and 10 where it is",
+        "at least I), where the start is held one cycle. Every track is refitted, so every result",
+        "depends on all three words read for it. Scheduled for EVALUATORS = %d." % evaluators,
+    ])
+    table = geometry_table()
+    case.load_tables()
+    template = trial_fitter(case, table)
+
+    extra = [1, 4, 10, 14, 20, 4, 14, 2, 5, 15, 0, 13, 8, 14, 4, 24]
+    if 10 >= interval:
+        extra += [10 - interval, 10 - interval]
+    spacings = [interval + value for value in extra]
+    numbers = Numbering()
+    events = []
+    tag = 0x50
+    tracks = 0
+    while tracks < 3 * len(spacings):
+        count = rng.randint(5, 8)
+        events.append(refit_event(rng, tag, count, numbers, template))
+        tag += 1
+        tracks += count
+    case.spaced(events, 8, evaluators, spacings)
     trim_tables(case, table)
     return case
 
@@ -902,6 +971,64 @@ def quiet_superlayer():
     return case
 
 
+def scores():
+    rng = random.Random(0x7f09)
+    case = Case("scores", [
+        "Close scores. The projection entries hold small random terms (-3 to 3, not symmetric) in",
+        "place of the geometry's, so that each score is a few thousand and its low bits decide the",
+        "best combination. Every track has two hits in each superlayer's window with nonzero drift",
+        "distances, so that each lane keeps two different z values and the 16 combinations differ,",
+        "and the two lowest scores of every track are less than 16 times its largest |z| apart.",
+    ])
+    table = geometry_table()
+    for mask in range(16):
+        for curvature in range(8):
+            terms = [[rng.randint(-3, 3) for _ in range(4)] for _ in range(4)]
+            table[tfm.coefficient_address(tfm.KIND_PROJECTION, mask, curvature)] = tfm.pack_projection(terms)
+    case.load_tables()
+    template = trial_fitter(case, table)
+    numbers = Numbering()
+
+    def close(detail):
+        if detail.lanes is None or detail.mask != 0xF:
+            return False
+        if any(lane_result.kept[0] == lane_result.kept[1] for lane_result in detail.lanes):
+            return False
+        ranked = sorted(detail.scores)
+        return ranked[1] - ranked[0] < 16 * max(abs(z) for z in detail.z)
+
+    events = []
+    tag = 0x20
+    while sum(len(event.tracks) for event in events) < 60:
+        event = Event(tag)
+        for _ in range(rng.randint(1, 3)):
+            for attempt in range(2000):
+                truth = draw_truth(rng, z0_sigma=30.0, cot_sigma=0.08)
+                hits = []
+                for layer in range(tfm.SUPERLAYERS):
+                    hit = true_hit(truth, layer, rng, smear=3.0)
+                    low, high = window_segments(truth.phi0, truth.omega, layer)
+                    if hit is None or hit[0] not in (low, high):
+                        break
+                    other = high if hit[0] == low else low
+                    hits.append([hit, (other, rng.randint(20, 400))])
+                if len(hits) < tfm.SUPERLAYERS:
+                    continue
+                trial = Event(tag)
+                trial.tracks = event.tracks + [tfm.pack_track(truth.phi0, truth.omega, tag, 0)]
+                trial.hits = [event.hits[layer] + hits[layer] for layer in range(tfm.SUPERLAYERS)]
+                results = evaluate_event(trial, template)
+                if all(close(detail) for detail in results):
+                    event.tracks.append(tfm.pack_track(truth.phi0, truth.omega, tag, numbers.take()))
+                    event.hits = trial.hits
+                    break
+        events.append(event)
+        tag += 1
+    case.isolated(events, 8)
+    trim_tables(case, table)
+    return case
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--check", action="store_true", help="compare with the files instead of writing")
@@ -912,11 +1039,13 @@ def main():
     builders = {
         "workload": lambda: workload(evaluators),
         "refit_all": lambda: refit_all(evaluators),
+        "refit_spacing": lambda: refit_spacing(evaluators),
         "not_fitted": not_fitted,
         "ties": ties,
         "cone": cone,
         "scrub_fresh": scrub_fresh,
         "quiet_superlayer": quiet_superlayer,
+        "scores": scores,
     }
     stale = []
     for name, build in builders.items():
