@@ -70,8 +70,8 @@
    "+test=overflow",
    "+test=ahb",
    "+test=case +case=not_fitted",
-   "+test=case +case=ties",
-   "+test=case +case=cone"
+   "+test=case +case=ties,refit_spacing",
+   "+test=case +case=cone,scores"
   ],
   "timescale": "1ns/1ps"
  },
