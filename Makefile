@@ -43,9 +43,9 @@ FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(SYNTH_SDC) flow/config.mk flow/floorplan.
 PLACE_INPUTS := $(FLOW_WORK)/floorplan.sha256 flow/spares.tcl flow/scan_chains.tcl \
   flow/repair.tcl flow/legalize.tcl flow/placed.tcl
 CTS_INPUTS := $(FLOW_WORK)/place.sha256 $(SYNTH_SDC) flow/macro_clock_split.tcl \
-  flow/clock_tree.tcl flow/macro_hold.tcl
+  flow/clock_tree.tcl flow/macro_timing.tcl
 ROUTE_INPUTS := $(FLOW_WORK)/cts.sha256
-FINAL_INPUTS := $(FLOW_WORK)/route.sha256
+FINAL_INPUTS := $(FLOW_WORK)/route.sha256 flow/final_timing.tcl
 
 CTS_ODB := $(FLOW_RESULTS)/4_cts.odb
 ROUTE_ODB := $(FLOW_RESULTS)/5_route.odb

@@ -1,5 +1,5 @@
 # Macro clock branch, constraints on the built tree, and timing repair
-source [file join [file dirname [info script]] macro_hold.tcl]
+source [file join [file dirname [info script]] macro_timing.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock_port [$block findBTerm clk]
@@ -41,32 +41,14 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 estimate_parasitics -placement
 
-# Mean rise arrival over the macros' clock pins, midway between early and late as for the
-# registers' mean.
-proc macro_clock_arrival {pins scene} {
-  set total 0.0
-  foreach pin $pins {
-    sta::redirect_string_begin
-    report_arrival -scene $scene -digits 4 $pin
-    set text [sta::redirect_string_end]
-    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-      error "clock tree: no rise arrival at [get_full_name $pin] in $scene"
-    }
-    set total [expr {$total + ($early + $late) / 2.0}]
-  }
-  expr {$total / [llength $pins]}
-}
-
-proc macro_branch_offset {pins scene} {
-  expr {[mean_clock_arrival clk $scene] - [macro_clock_arrival $pins $scene]}
-}
-
 # Trim the branch to 1.0 ns ahead of the registers at the slow corner. A delay cell goes in
 # front of the registers' root if the branch comes late, or in front of the branch's root if
-# it comes early, and its size is chosen by trying each.
+# it comes early, and its size is chosen by trying each. A cell that no size makes better is
+# taken out again.
 set target 1.0
 set tolerance 0.03
-set trim_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1}
+set trim_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2
+  sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set trims {}
 for {set step 0} {$step < 6} {incr step} {
   set shortfall [expr {$target - [macro_branch_offset $macro_pins slow]}]
@@ -91,11 +73,19 @@ for {set step 0} {$step < 6} {incr step} {
       set best [list $cell $left]
     }
   }
+  if {[lindex $best 1] >= abs($shortfall)} {
+    set output [$held getNet]
+    $held disconnect
+    $held connect [[$trim findITerm A] getNet]
+    odb::dbInst_destroy $trim
+    odb::dbNet_destroy $output
+    estimate_parasitics -placement
+    break
+  }
   $trim swapMaster [[ord::get_db] findMaster [lindex $best 0]]
   set_dont_touch [get_cells [$trim getName]]
   lappend trims "[$trim getName] [lindex $best 0]"
   estimate_parasitics -placement
-  if {[lindex $best 1] >= abs($shortfall)} break
 }
 set_dont_touch [get_cells [$macro_root getName]]
 

@@ -70,3 +70,4 @@ export HOLD_SLACK_MARGIN = 0.05
 # before detailed routing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export GDS_LAYER_MAP = $(PLATFORM_DIR)/sg13g2.map
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_timing.tcl
