@@ -1029,6 +1029,53 @@ def scores():
     return case
 
 
+def saturation():
+    rng = random.Random(0x7f0a)
+    case = Case("saturation", [
+        "Fit words far beyond the geometry's, so that z0, cot theta, the weighted residuals and the",
+        "quality reach their limits in both directions. Each fit entry takes z0 and cot weights of",
+        "either sign, near full scale or small, and residual weights near full scale or small; the",
+        "projection entries hold the geometry's terms. RESIDUAL_CUT is 0xFFFF, so no layer is dropped",
+        "and the first fit gives the result. Tracks come from generated trajectories, half of them with",
+        "z0 and cot theta of one sign near their largest values, so that the z values share that sign.",
+    ])
+    case.write_register(tfm.ADDR_RESIDUAL_CUT, 0xFFFF)
+    table = geometry_table()
+    for mask in range(16):
+        for curvature in range(8):
+            large = rng.random() < 0.7
+            z0_sign = rng.choice((-1, 1))
+            cot_sign = rng.choice((-1, 1))
+            z0_weights = [z0_sign * (rng.randint(16000, 32767) if large else rng.randint(0, 4000))
+                          for _ in range(4)]
+            cot_weights = [cot_sign * (rng.randint(16000, 32767) if large else rng.randint(0, 600))
+                           for _ in range(4)]
+            residual_weights = [rng.randint(30000, 65535) if rng.random() < 0.6 else rng.randint(0, 2000)
+                                for _ in range(4)]
+            table[tfm.coefficient_address(tfm.KIND_FIT, mask, curvature)] = tfm.pack_fit(
+                z0_weights, cot_weights, residual_weights)
+    case.load_tables()
+    numbers = Numbering()
+    events = []
+    for index in range(24):
+        event = Event(0x60 + index)
+        for _ in range(rng.randint(1, 3)):
+            truth = draw_truth(rng, z0_sigma=60.0, cot_sigma=0.15)
+            if rng.random() < 0.5:
+                sign = rng.choice((-1, 1))
+                truth.z0 = sign * rng.uniform(50.0, 80.0)
+                truth.cot = sign * rng.uniform(0.08, 0.2)
+            event.add_track(truth.phi0, truth.omega, numbers.take())
+            for layer in range(tfm.SUPERLAYERS):
+                hit = true_hit(truth, layer, rng)
+                if hit and rng.random() < 0.95:
+                    event.hits[layer].append(hit)
+        events.append(event)
+    case.isolated(events, 8)
+    trim_tables(case, table)
+    return case
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--check", action="store_true", help="compare with the files instead of writing")
@@ -1046,6 +1093,7 @@ def main():
         "scrub_fresh": scrub_fresh,
         "quiet_superlayer": quiet_superlayer,
         "scores": scores,
+        "saturation": saturation,
     }
     stale = []
     for name, build in builders.items():
