@@ -69,7 +69,7 @@
    "+test=backpressure",
    "+test=overflow",
    "+test=ahb",
-   "+test=case +case=not_fitted",
+   "+test=case +case=not_fitted,saturation",
    "+test=case +case=ties,refit_spacing",
    "+test=case +case=cone,scores"
   ],
