@@ -191,13 +191,24 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 set unread {}
 set count 0
 set index 0
+set port_buffer [[ord::get_db] findMaster sg13g2_buf_2]
 foreach chain $chains {
   set port [$block findBTerm "scan_in\[$index\]"]
-  set previous [$port getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block "scan_in\[$index\]"]
-    $port connect $previous
+  set port_net [$port getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in\[$index\]"]
+    $port connect $port_net
   }
+
+  # The ports were buffered before the chains existed, so each scan input gets its own
+  # buffer here, placed at the pin for legalization to settle.
+  set buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$index"]
+  [$buffer findITerm A] connect $port_net
+  set previous [odb::dbNet_create $block "scan_in_buffered_$index"]
+  [$buffer findITerm X] connect $previous
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
   foreach inst $chain {
     foreach pin {SCE SCD} {
       set iterm [$inst findITerm $pin]
@@ -226,6 +237,8 @@ foreach chain $chains {
   $port connect $previous
   incr index
 }
+
+global_connect
 
 # ties and buffers left without a load
 set removed 0
