@@ -88,3 +88,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement after the first global placement"
+
+# The extra rules take most of the deck's time on a die of this size, and a release run
+# leaves them out above 10,000 cells as well.
+[decks]
+extra_rules = false
