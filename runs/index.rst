@@ -10,6 +10,9 @@ Run  Commit   Stage reached             WNS     TNS   Hold   Overflow DRC   Area
 2    e5a5f70  synthesis, N = 1          \-      \-    \-     \-       \-    1,026,024   First synthesis
 3    19c910e  placement, 50 um channels \-      \-    \-     12,910   \-    \-          Pin channels
 4    605d6d6  placement                 +0.837  0     \-     149      \-    \-          First placement
+5    9af8eae  clock tree                +0.707  0     \-     \-       \-    \-          Clock tree
+6    9e0ea09  routed, GDS               +0.567  0     +0.030 204      0     1,090,454   Clock tree, First route
+7    d47887a  routed, GDS               +0.648  0     +0.082 264      0     \-          First route
 ==== ======== ========================= ======= ===== ====== ======== ===== =========== ===========================
 
 The overflow of runs 3 and 4 comes from a trial global route of the placed design. Synthesis slack is left out because it is taken with ideal wires before any repair.
