@@ -91,6 +91,11 @@ so these density limits are lifted before detailed placement. The macro placer o
 soft blockages over every narrow space between macros. These are removed, since the global
 placer treats them as full and would keep the capture registers out of the channels.
 
+The corridor holds no cells from 100 um below the coefficient stack up to the top of its lower
+pair. The first global route overflowed where the corridor passes the stack's south-east corner,
+and most of the nets there belonged to evaluator logic that placement had pushed into the
+corridor beside the DAQ bus (see the first route in runs/).
+
 Some registers are held in placement regions, which others may share:
 
 ====================== ========================================================================
