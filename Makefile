@@ -256,3 +256,53 @@ $(HANDOFF_DIR)/track_fitter.sdc: $(HANDOFF_DIR)/track_fitter_slow_1p08V_125C.spe
 	  HANDOFF_SDC=$(HANDOFF_DIR)/views.sdc HANDOFF_SPEF=$< HANDOFF_CONSTRAINTS=$@ \
 	  $(LAYOUT_EXE) -threads $(HANDOFF_THREADS) -exit flow/handoff_timing.tcl > $(@D)/sdc.log 2>&1 \
 	  || { tail -20 $(@D)/sdc.log; rm -f $@; exit 1; }
+
+# Targets that sign-off does not judge, read from the routed layout's reports and the last
+# sign-off run. It takes the files as they stand and builds nothing: the report must name the
+# digest of the current DEF, so a run of an older layout fails.
+SIGNOFF_REPORT := build/signoff/track_fitter/report.json
+
+.PHONY: check-targets check-targets-cases
+
+check-targets:
+	$(PYTHON) scripts/check_targets.py --report $(SIGNOFF_REPORT) --def $(FINAL_DEF) \
+	  --timing $(FLOW_REPORTS)/6_timing.rpt --cells $(SYNTH_DIR)/cells.rpt --chains $(SCAN_CHAINS)
+
+# The check on small inputs with one fault each: each must fail, the good one pass.
+check-targets-cases:
+	mkdir -p build/target_cases
+	$(PYTHON) tests/cases/target_cases.py --out build/target_cases > build/target_cases/cases.txt
+	while read name expected; do \
+	  inputs=build/target_cases/$$name; \
+	  if $(PYTHON) scripts/check_targets.py --report $$inputs/report.json --def $$inputs/final.def \
+	      --timing $$inputs/6_timing.rpt --cells $$inputs/cells.rpt --chains $$inputs/scan_chains.txt \
+	      > $$inputs/check.log; \
+	  then outcome=pass; else outcome=fail; fi; \
+	  echo "$$name: $$outcome, expected $$expected"; \
+	  [ $$outcome = $$expected ] || exit 1; \
+	done < build/target_cases/cases.txt
+
+# Sign-off from a clean checkout: synthesis through the routed GDS, the sign-off run, then the
+# project's own checks and the hand-off views. Every step after the flow runs even when one
+# before it fails, and the target fails if any did. The run passes on its exit code alone, so
+# SIGNOFF OPEN counts only while every miss stands on the pending list.
+SIGNOFF_JOBS := 8
+SIGNOFF_STEPS := check-scan check-xprop check-macro-drivers check-floorplan check-floorplan-cases \
+  check-targets check-targets-cases handoff
+
+.PHONY: signoff
+
+signoff:
+	$(MAKE) --no-print-directory final
+	@mkdir -p build/signoff
+	@failed=""; \
+	signoff run signoff/track_fitter.toml -j $(SIGNOFF_JOBS) > build/signoff/track_fitter.log 2>&1; \
+	status=$$?; verdict=$$(grep '^SIGNOFF ' build/signoff/track_fitter.log | tail -1); \
+	echo "$${verdict:-no verdict line in build/signoff/track_fitter.log} (exit $$status)"; \
+	if [ $$status -ne 0 ] || [ -z "$$verdict" ]; then failed=" sign-off run"; fi; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"

@@ -1,0 +1,93 @@
+#!/usr/bin/env python3
+"""Writes small inputs for the target check: one good set and sets with one fault each."""
+
+import argparse
+import copy
+import hashlib
+import json
+from pathlib import Path
+
+FIGURES = {
+    "core_width_um": 1588.32,
+    "core_height_um": 2226.42,
+    "utilisation_pct": 49.8,
+    "clock_skew_ns": 0.23,
+    "clock_latency_ns": 2.0,
+    "bench_evaluators": 1.0,
+    "bench_track_interval_cycles": 16.0,
+    "bench_latency_cycles": 54.0,
+}
+CELL_AREA = 1694940.2
+OFFSETS = {"slow": 1.005, "fast": 0.411}
+CHAINS = [860] * 9 + [89]
+
+# (expected outcome, fault)
+CASES = {
+    "good": ("pass", None),
+    "square_core": ("fail", {"core_height_um": 1588.32 * 1.30}),
+    "crowded_core": ("fail", {"core_width_um": 1480.0, "core_height_um": 2072.0}),
+    "missing_skew": ("fail", {"clock_skew_ns": None}),
+    "four_evaluators": ("fail", {"bench_evaluators": 4.0, "bench_track_interval_cycles": 4.0}),
+    "slow_tracks": ("fail", {"bench_track_interval_cycles": 17.0}),
+    "late_result": ("fail", {"bench_latency_cycles": 61.0}),
+    "short_branch": ("fail", {"slow": 0.85}),
+    "fast_branch_late": ("fail", {"fast": -0.02}),
+    "no_fast_line": ("fail", {"fast": None}),
+    "long_chain": ("fail", {"chain": 1001}),
+    "other_layout": ("fail", {"layout": "other"}),
+}
+
+
+def write(folder, fault):
+    folder.mkdir(parents=True, exist_ok=True)
+    fault = fault or {}
+
+    layout = folder / "final.def"
+    layout.write_text("VERSION 5.8 ;\nDESIGN track_fitter ;\nEND DESIGN\n")
+    signed = layout.read_bytes() + (b"changed" if fault.get("layout") else b"")
+
+    figures = copy.deepcopy(FIGURES)
+    for name, value in fault.items():
+        if name in figures:
+            if value is None:
+                del figures[name]
+            else:
+                figures[name] = value
+    report = {
+        "verdict": "OPEN",
+        "figures": figures,
+        "inputs": {"build/flow/final.def": hashlib.sha256(signed).hexdigest()},
+    }
+    (folder / "report.json").write_text(json.dumps(report, indent=1) + "\n")
+
+    lines = []
+    for corner in ("slow", "fast"):
+        offset = fault[corner] if corner in fault else OFFSETS[corner]
+        if offset is not None:
+            lines.append(f"{corner}: setup 0.648 ns, hold 0.082 ns, macro branch {offset:.3f} ns "
+                         "ahead of the registers")
+    (folder / "6_timing.rpt").write_text("\n".join(lines) + "\ntns max 0.000\n")
+
+    (folder / "cells.rpt").write_text(f"cells                             64879\n"
+                                      f"area (um2)                    {CELL_AREA}\n")
+
+    lengths = list(CHAINS)
+    if "chain" in fault:
+        lengths[3] = fault["chain"]
+    chains = ["# chain order instance"]
+    for chain, length in enumerate(lengths):
+        chains += [f"{chain} {order} u_flop_{chain}_{order}" for order in range(length)]
+    (folder / "scan_chains.txt").write_text("\n".join(chains) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    for name, (expected, fault) in CASES.items():
+        write(Path(args.out) / name, fault)
+        print(name, expected)
+
+
+if __name__ == "__main__":
+    main()
