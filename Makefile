@@ -225,7 +225,8 @@ $(HANDOFF_DIR)/track_fitter.lef: $(FINAL_ODB) flow/handoff_abstract.tcl
 	  $(LAYOUT_EXE) -threads $(HANDOFF_THREADS) -exit flow/handoff_abstract.tcl > $(@D)/lef.log 2>&1 \
 	  || { tail -20 $(@D)/lef.log; rm -f $@; exit 1; }
 
-# The kit's maximum wiring corner goes with the slow cells, its minimum with the fast ones.
+# The kit's maximum wiring corner goes with the slow cells and its minimum with the fast ones.
+# Its three rule files are in the extractor's own format, although their names say magic.
 $(HANDOFF_DIR)/track_fitter_%.spef: $(FINAL_ODB) flow/handoff_parasitics.tcl
 	mkdir -p $(@D)
 	HANDOFF_DB=$(FINAL_ODB) HANDOFF_RULES=$(RC_RULES)/ihp-sg13g2.$(rc_$*).magic.rules HANDOFF_SPEF=$@ \
