@@ -127,7 +127,7 @@ The two low bits of the tag give the event slot, so each bank keeps four events 
 
 A word is cleared when its tag's low bits differ from the slot of its address. The cleared word written by the block is ``{6'b0, ~slot, 8'h00}``, so it can never match a track.
 
-Tags wrap every 256 events. Software must choose ``RETENTION`` so that the retention time plus one scrub pass (1,024 cycles at most when the bank is idle half the time) is shorter than the time that 256 events take, or a stale word can meet a new event of the same tag.
+Tags wrap every 256 events. Software must choose ``RETENTION`` so that the retention time plus one scrub pass is shorter than the time that 256 events take, or a stale word can meet a new event of the same tag. The scrubber needs four idle cycles a word, so a pass takes 1,024 cycles on an idle bank and longer under traffic.
 
 Scrubber
 ~~~~~~~~

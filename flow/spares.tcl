@@ -35,7 +35,8 @@ proc tie_pins {block prefix master_name port pins} {
     set group [lrange $pins $first [expr {$first + 7}]]
     set name ${prefix}_[string range $master_name 7 end]_$count
     set tie [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    # the net must not share the cell's name, which a Verilog netlist cannot hold
+    set net [odb::dbNet_create $block ${name}_net]
     [$tie findITerm $port] connect $net
     foreach iterm $group {
       $iterm connect $net

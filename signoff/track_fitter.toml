@@ -93,3 +93,14 @@ reason = "scan chains are stitched by placement after the first global placement
 # leaves them out above 10,000 cells as well.
 [decks]
 extra_rules = false
+
+# coverage points that no input reaches
+[[coverage.exclude]]
+module = "candidate_lane"
+text = ["z_shifted[index] > 17'sd2047", "z_shifted[index] < -17'sd2048"]
+reason = "the window reads the two segments around the crossing, so the offset is at most 135 phi units and z at most 481 mm; the 12-bit clamp never acts"
+
+[[coverage.exclude]]
+module = "register_file"
+text = ["if (start) begin"]
+reason = "a request meets the core idle but not ready only if it outlives a core reset, and the AHB side drops it within three AHB cycles of seeing core-ready fall, before the core leaves its shortest reset"
