@@ -201,7 +201,8 @@ foreach chain $chains {
   }
 
   # The ports were buffered before the chains existed, so each scan input gets its own
-  # buffer here, placed at the pin for legalization to settle.
+  # buffer here, placed at the pin for legalization to settle. Timing repair removed one
+  # such buffer when it was free to, so it is kept from being touched.
   set buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$index"]
   [$buffer findITerm A] connect $port_net
   set previous [odb::dbNet_create $block "scan_in_buffered_$index"]
@@ -209,6 +210,7 @@ foreach chain $chains {
   set pin_box [[lindex [$port getBPins] 0] getBBox]
   $buffer setLocation [$pin_box xMin] [$pin_box yMin]
   $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
   foreach inst $chain {
     foreach pin {SCE SCD} {
       set iterm [$inst findITerm $pin]
