@@ -46,7 +46,7 @@
   {
    "port": "ahb_rst_n",
    "active": "low",
-   "sync": true
+   "sync": false
   }
  ],
  "bench": {

@@ -230,13 +230,22 @@ foreach chain $chains {
     incr count
   }
 
-  # scan_out from the last flop; the constant that the port had until now goes
+  # scan_out from the last flop through a buffer of its own; the constant that the port had
+  # until now goes
   set port [$block findBTerm "scan_out\[$index\]"]
   if {[$port getNet] ne "NULL"} {
     lappend unread [$port getNet]
     $port disconnect
   }
-  $port connect $previous
+  set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$index"]
+  [$buffer findITerm A] connect $previous
+  set port_net [odb::dbNet_create $block "scan_out_buffered_$index"]
+  [$buffer findITerm X] connect $port_net
+  $port connect $port_net
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
   incr index
 }
 

@@ -104,3 +104,37 @@ reason = "the window reads the two segments around the crossing, so the offset i
 module = "register_file"
 text = ["if (start) begin"]
 reason = "a request meets the core idle but not ready only if it outlives a core reset, and the AHB side drops it within three AHB cycles of seeing core-ready fall, before the core leaves its shortest reset"
+
+# the AHB handshake: request and acknowledge levels and the core-ready flag
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.request_q", "u_regs.acknowledge_q", "u_regs.core_ready_q"]
+reason = "four-phase handshake levels and the core-ready flag, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.meta_q", "u_reset.sync_q"]
+reason = "the core reset asserts asynchronously and is released through the reset synchronizer"
+
+# words held steady while the handshake level that qualifies them crosses
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.address_q", "u_ahb.write_q", "u_ahb.data_q"]
+reason = "held by the AHB side from before request rises until acknowledge is seen; the core reads them only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.response_data_q", "u_regs.response_error_q"]
+reason = "held by the core from before acknowledge rises until request falls; the AHB side reads them only after its synchronized acknowledge"
+
+# inputs with no function in this block
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hburst", "ahb_hprot"]
+reason = "only word transfers are served, so the byte offset is not used; SEQ and NONSEQ are served alike, and bursts and protection are ignored as the interface states"
+
+[[allow]]
+what = "unread_input"
+names = ["track_data[42]", "track_data[43]", "track_data[44]", "track_data[45]", "track_data[46]", "track_data[47]", "track_data[48]", "track_data[49]", "track_data[50]", "track_data[51]", "track_data[52]", "track_data[53]", "track_data[54]", "track_data[55]", "track_data[56]", "track_data[57]"]
+reason = "reserved bits of the track word, replaced by the acceptance stamp when the track is queued"
