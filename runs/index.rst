@@ -13,6 +13,8 @@ Run  Commit   Stage reached             WNS     TNS   Hold   Overflow DRC   Area
 5    9af8eae  clock tree                +0.707  0     \-     \-       \-    \-          Clock tree
 6    9e0ea09  routed, GDS               +0.567  0     +0.030 204      0     1,090,454   Clock tree, First route
 7    d47887a  routed, GDS               +0.648  0     +0.082 264      0     \-          First route
+8    d47887a  sign-off run 1            +0.572  0     +0.078 \-       4     1,093,300   Whole sign-off runs
+9    0c8946c  sign-off run 2            +0.201  0     +0.021 \-       0     1,092,470   Whole sign-off runs
 ==== ======== ========================= ======= ===== ====== ======== ===== =========== ===========================
 
 The overflow of runs 3 and 4 comes from a trial global route of the placed design. Synthesis slack is left out because it is taken with ideal wires before any repair.

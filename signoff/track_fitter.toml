@@ -138,3 +138,10 @@ reason = "only word transfers are served, so the byte offset is not used; SEQ an
 what = "unread_input"
 names = ["track_data[42]", "track_data[43]", "track_data[44]", "track_data[45]", "track_data[46]", "track_data[47]", "track_data[48]", "track_data[49]", "track_data[50]", "track_data[51]", "track_data[52]", "track_data[53]", "track_data[54]", "track_data[55]", "track_data[56]", "track_data[57]"]
 reason = "reserved bits of the track word, replaced by the acceptance stamp when the track is queued"
+
+# The netlist names each bit of a two-dimensional register by element (fit_z[0][0]) and the
+# RTL reader by flat bit (fit_z[47]), so these registers find no partner by name. The
+# equivalence proof of the placed netlist against the RTL (make equivalence) pairs them.
+[[retimed]]
+registers = ["u_pipeline.*"]
+reason = "two-dimensional registers of the track pipeline are named by element in the netlist and by flat bit in the RTL; the placed netlist is proved equal to the RTL by the project's equivalence job"

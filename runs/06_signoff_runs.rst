@@ -1,0 +1,38 @@
+Whole sign-off runs
+===================
+
+Each run is ``signoff run signoff/track_fitter.toml`` on the routed layout of its commit, in both modes at the slow, typical and fast corners. A run takes about 22 minutes on 10 cores, most of it in DRC (21 minutes) and LVS.
+
+Run 1, at d47887a
+-----------------
+
+The final netlist held a tie cell and a net of the same name (``spare_lane0_flop_tiehi_0``), created by the spare-cell script. The netlist reader stopped on it, so the gate-level runs, equivalence, the RTL comparison, structure, crossings, power and IR drop all ended in error, and 72 spare tie nets had no parasitics.
+
+.. code-block:: text
+
+   ERROR rtl  ... Cannot add cell `\spare_lane0_flop_tiehi_0' because a signal with the same name was already created
+   FAIL  drc  rule/NW.b1: 4 of '5.1.NW.b1 : Min. PWell width between NWell regions (different net) is 1.8 um'
+   FAIL  electrical  port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[7]
+
+The NW.b1 markers sat about 1 um above the pin edge of four mirrored macros, where the first row of cells brought its n-well within 1.8 um of the macro's own n-well. Timing repair had removed the buffer that the stitching put on ``scan_in[7]``. The fixes: tie nets named apart from their cells, rows that stop 3 um short of a macro's top and bottom (2 um before), and scan buffers kept from repair.
+
+Run 2, at 0c8946c
+-----------------
+
+DRC, LVS, antennas, IR drop, power (37.4 mW on the workload), the gate-level runs from random starts, equivalence with the synthesized netlist, slack, clocks, coverage and mutants passed. Setup slack was +0.201 ns at the slow corner and hold +0.021 ns at the fast one.
+
+.. code-block:: text
+
+   FAIL  structure   unread_input: 26 unread inputs not listed ...: ahb_haddr[0], ahb_haddr[1], ahb_hburst[0] ...
+   FAIL  crossings   unlisted/func: 2594 crossings with no [[crossing]] entry: rst_n (asynchronous) to u_reset.sync_q ...
+   FAIL  electrical  port_buffers: 1 ports meet logic with no buffer or pad between: scan_out[0]
+   FAIL  rtl         sync/ahb_rst_n: the design's JSON says "sync": true, but ahb_rst_n resets registers only asynchronously
+
+The unread inputs are the byte offset, burst, protection and transfer-type bit of the bus, which the interface ignores, and the reserved bits of the track word. They are now listed with their reasons. The crossings are the handshake's synchronizers, the reset synchronizer and the words held across the handshake, now listed by scheme. ``ahb_rst_n`` is released synchronously but resets the AHB registers asynchronously, and the design description now says so. Every scan output now gets its own buffer.
+
+=============================== ========== ========== ======== ====== ====== =========
+Run                             Setup slow Hold fast  Power    DRC    LVS    Verdict
+=============================== ========== ========== ======== ====== ====== =========
+1, d47887a                      +0.572     +0.078     error    4      \-     FAIL
+2, 0c8946c                      +0.201     +0.021     37.4 mW  0      pass   FAIL
+=============================== ========== ========== ======== ====== ====== =========
