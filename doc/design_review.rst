@@ -1,7 +1,7 @@
 Track fitter design review
 ==========================
 
-The plan was reviewed twice against the statement of work, each time by readers who had no part in it and who worked concrete cases through it. Later changes to the architecture were held to the same standard. Every fault below has its failing case, the fix that is now in *Track fitter specification*, and the bench run (``+test=...``) or layout run that covers it. The runs are described in the bench's README and in runs/.
+The plan was reviewed twice against the statement of work by working concrete cases through it, and later changes to the architecture were held to the same standard. Every fault below has its failing case, the fix that is now in *Track fitter specification*, and the bench run (``+test=...``) or layout run that covers it. The runs are described in the bench's README and in runs/.
 
 First review
 ------------

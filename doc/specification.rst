@@ -335,9 +335,9 @@ Every macro sits behind the ``sram_*`` wrapper, which ties ``A_DLY`` to 1 and th
 Floorplan
 ---------
 
-The core is a rectangle about 1.4 times as tall (north-south) as it is wide, sized for 48% utilization from the first synthesis's cells and the macros. Macros take 0.668 mm2 and 32,000 cells take 0.51 to 0.70 mm2, so the core is about 2.45 to 2.85 mm2, for example 1.37 mm by 1.92 mm. The outline is fixed at RTL freeze.
+The core is a rectangle 1.4 times as tall (north-south) as it is wide, sized for 48% utilization from the synthesized cells and the macros. Macros take 0.668 mm2 and the 64,826 synthesized cells 1.026 mm2, so the core is 3.536 mm2, 1588.32 um wide and 2226.42 um tall, in a die of 1608.48 by 2249.10 um. The plan's 2.45 to 2.85 mm2 assumed 32,000 cells. The outline is fixed at RTL freeze.
 
-The 12 small macros form a column at the west edge, in face-to-face pairs that share one pin channel of about 50 um, grouped by superlayer from SL0 at the north to SL3 at the south, with each hit stream's pins beside its group. The track queue and the three coefficient banks stack at the north-east, with the queue at the top next to the track input. The evaluators sit west of and below the coefficient stack, and each superlayer's hit writer and lane east of its own group. The DAQ bus runs in a macro-free corridor along the east edge, with its first stage at the south edge under ``daq_in`` and its second at the north edge under ``daq_out``, at the same x.
+The 12 small macros form a column at the west edge, in face-to-face pairs that share one pin channel (60 um wide, and 100 um between the 64-bit macros of the stack), grouped by superlayer from SL0 at the north to SL3 at the south, with each hit stream's pins beside its group. The track queue and the three coefficient banks stack at the north-east, with the queue at the top next to the track input. The evaluators sit west of and below the coefficient stack, and each superlayer's hit writer and lane east of its own group. The DAQ bus runs in a macro-free corridor along the east edge, with its first stage at the south edge under ``daq_in`` and its second at the north edge under ``daq_out``, at the same x.
 
 Signal routing uses Metal1 to Metal5. The grid has Metal1 rails, Metal5 stripes running east-west that cross every macro's Metal4 supply pins, and TopMetal1 stripes running north-south, which are the block's supply pins. TopMetal2 is left to the chip. Static drop is held within 3% on each rail.
 
