@@ -42,10 +42,29 @@ Every check passed but the comparison of the final netlist with the RTL:
 
 The 1,648 registers are the track pipeline's two-dimensional registers, which the netlist names by element (``fit_z[0][0]``) and the RTL reader by flat bit (``fit_z[47]``). Without partners, everything they feed could not be compared. They are now listed as moved registers, with the project's equivalence proof of the placed netlist against the RTL as the reason, and the comparison passes with 1,200 of 26,225 points resting on 20,000 random cycles (``--only rtl``, baf0a35). The run's figures were recorded in runs/signoff.csv.
 
+Run 5, at e2b5fa4
+-----------------
+
+The same layout, run whole in the project's checkout with the locked limits compared, after the clean-checkout run of ``make signoff`` (Sign-off from a clean checkout):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        42 of 42 items passed, 292 s
+   PASS  ir           2 of 2 items passed, 1250 s
+   PASS  rtl          7 of 7 items passed, 1499 s
+   PASS  lvs          12 of 12 items passed, 1583 s
+   PASS  drc          3 of 3 items passed, 1643 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS track_fitter: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The DRC ran the kit's main rules. The extra rules, which a release run also leaves out at this size, were not run, and density was not checked.
+
 =============================== ========== ========== ======== ====== ====== =========
 Run                             Setup slow Hold fast  Power    DRC    LVS    Verdict
 =============================== ========== ========== ======== ====== ====== =========
 1, d47887a                      +0.572     +0.078     error    4      \-     FAIL
 2, 0c8946c                      +0.201     +0.021     37.4 mW  0      pass   FAIL
 3, 011e6b2                      +0.292     +0.035     37.7 mW  0      pass   FAIL (rtl)
+5, e2b5fa4                      +0.292     +0.035     37.7 mW  0      pass   PASS
 =============================== ========== ========== ======== ====== ====== =========

@@ -16,6 +16,8 @@ Run  Commit   Stage reached             WNS     TNS   Hold   Overflow DRC   Area
 8    d47887a  sign-off run 1            +0.572  0     +0.078 \-       4     1,093,300   Whole sign-off runs
 9    0c8946c  sign-off run 2            +0.201  0     +0.021 \-       0     1,092,470   Whole sign-off runs
 10   011e6b2  sign-off run 3            +0.292  0     +0.035 \-       0     1,092,700   Whole sign-off runs
+11   baf0a35  make signoff, clean clone +0.292  0     +0.035 \-       0     1,092,700   Sign-off from a clean checkout
+12   e2b5fa4  sign-off run 5            +0.292  0     +0.035 \-       0     1,092,700   Whole sign-off runs
 ==== ======== ========================= ======= ===== ====== ======== ===== =========== ===========================
 
 The overflow of runs 3 and 4 comes from a trial global route of the placed design. Synthesis slack is left out because it is taken with ideal wires before any repair.
