@@ -173,18 +173,33 @@ check-macro-drivers: $(SYNTH_NETLIST)
 	$(PYTHON) tests/cases/macro_driver_case.py $(SYNTH_NETLIST) build/macro_driver_case/bad.v
 	! $(PYTHON) scripts/check_macro_drivers.py build/macro_driver_case/bad.v --liberty $(MACRO_DRIVER_LIBS)
 
-# Hand-off views of the routed block: GDS, LEF abstract, netlist, and each corner's parasitics
-# and Liberty view, with the constraints as the chip reads them
-HANDOFF_DIR := build/handoff
+# Hand-off views of a routed revision: GDS, LEF abstract, netlist, and each corner's parasitics
+# and Liberty view, with the constraints as the chip reads them. Each revision gets a folder of
+# its own, built from its own final database, netlist, GDS and constraints.
+HANDOFF_ROOT := build/handoff
 HANDOFF_THREADS := 4
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
 FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
 KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 RC_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/track_fitter,.gds .lef .v .sdc) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/track_fitter_$(corner).spef \
-    $(HANDOFF_DIR)/track_fitter_$(corner).lib)
+
+# base revision, from the routed flow
+handoff_db_base := $(FINAL_ODB)
+handoff_netlist_base := $(FINAL_NETLIST)
+handoff_gds_base := $(FINAL_GDS)
+handoff_sdc_base := constraints/func.sdc
+
+# ECO revision, from the change order's script on the routed base database
+ECO_WORK := build/eco
+handoff_db_eco := $(ECO_WORK)/final.odb
+handoff_netlist_eco := $(ECO_WORK)/final.v
+handoff_gds_eco := $(ECO_WORK)/final.gds
+handoff_sdc_eco := constraints/func.sdc
+
+handoff_views = $(addprefix $(HANDOFF_ROOT)/$(1)/track_fitter,.gds .lef .v .sdc) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ROOT)/$(1)/track_fitter_$(corner).spef \
+    $(HANDOFF_ROOT)/$(1)/track_fitter_$(corner).lib)
 
 # wiring corner and SRAM view of each cell corner
 rc_slow_1p08V_125C := max
@@ -196,67 +211,87 @@ sram_fast_1p32V_m40C := fast_1p32V_m55C
 corner_libs = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib \
   $(foreach sram,256x16 256x64 64x64,$(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_$(sram)_c2_bm_bist_$(sram_$(1)).lib)
 
-.PHONY: handoff
-
-handoff: $(HANDOFF_VIEWS)
-	@missing=0; for view in $(HANDOFF_VIEWS); do \
-	  if [ -s $$view ]; then echo "$$view: $$(stat -c %s $$view) bytes"; \
-	  else echo "$$view: missing or empty"; missing=1; fi; \
-	done; [ $$missing -eq 0 ]
-	@for net in VDD VSS; do \
-	  awk -v pin="PIN $$net" '$$0 ~ "^  "pin"$$" {inside = 1} inside && /LAYER TopMetal1/ {found = 1} \
-	    inside && /^  END/ {inside = 0} END {exit !found}' $(HANDOFF_DIR)/track_fitter.lef \
-	  || { echo "track_fitter.lef: no $$net pin on TopMetal1"; exit 1; }; \
-	done
-
 $(FINAL_ODB) $(FINAL_NETLIST): $(FINAL_DEF)
 
-$(HANDOFF_DIR)/track_fitter.gds: $(FINAL_GDS)
-	mkdir -p $(@D)
-	cp $< $@
+# The rules below are made once for each revision, with $(1) the revision's name.
+define handoff_rules
+handoff-views-$(1): $(call handoff_views,$(1))
+	@missing=0; for view in $$^; do \
+	  if [ -s $$$$view ]; then echo "$$$$view: $$$$(stat -c %s $$$$view) bytes"; \
+	  else echo "$$$$view: missing or empty"; missing=1; fi; \
+	done; [ $$$$missing -eq 0 ]
+	@for net in VDD VSS; do \
+	  awk -v pin="PIN $$$$net" '$$$$0 ~ "^  "pin"$$$$" {inside = 1} inside && /LAYER TopMetal1/ {found = 1} \
+	    inside && /^  END/ {inside = 0} END {exit !found}' $(HANDOFF_ROOT)/$(1)/track_fitter.lef \
+	  || { echo "$(HANDOFF_ROOT)/$(1)/track_fitter.lef: no $$$$net pin on TopMetal1"; exit 1; }; \
+	done
 
-$(HANDOFF_DIR)/track_fitter.v: $(FINAL_NETLIST)
-	mkdir -p $(@D)
-	cp $< $@
+$(HANDOFF_ROOT)/$(1)/track_fitter.gds: $(handoff_gds_$(1))
+	mkdir -p $$(@D)
+	cp $$< $$@
 
-$(HANDOFF_DIR)/track_fitter.lef: $(FINAL_ODB) flow/handoff_abstract.tcl
-	mkdir -p $(@D)
-	HANDOFF_DB=$(FINAL_ODB) HANDOFF_LEF=$@ \
-	  $(LAYOUT_EXE) -threads $(HANDOFF_THREADS) -exit flow/handoff_abstract.tcl > $(@D)/lef.log 2>&1 \
-	  || { tail -20 $(@D)/lef.log; rm -f $@; exit 1; }
+$(HANDOFF_ROOT)/$(1)/track_fitter.v: $(handoff_netlist_$(1))
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF_ROOT)/$(1)/track_fitter.lef: $(handoff_db_$(1)) flow/handoff_abstract.tcl
+	mkdir -p $$(@D)
+	HANDOFF_DB=$(handoff_db_$(1)) HANDOFF_LEF=$$@ \
+	  $$(LAYOUT_EXE) -threads $(HANDOFF_THREADS) -exit flow/handoff_abstract.tcl > $$(@D)/lef.log 2>&1 \
+	  || { tail -20 $$(@D)/lef.log; rm -f $$@; exit 1; }
 
 # The kit's maximum wiring corner goes with the slow cells and its minimum with the fast ones.
 # Its three rule files are in the extractor's own format, although their names say magic.
-$(HANDOFF_DIR)/track_fitter_%.spef: $(FINAL_ODB) flow/handoff_parasitics.tcl
-	mkdir -p $(@D)
-	HANDOFF_DB=$(FINAL_ODB) HANDOFF_RULES=$(RC_RULES)/ihp-sg13g2.$(rc_$*).magic.rules HANDOFF_SPEF=$@ \
-	  $(LAYOUT_EXE) -threads $(HANDOFF_THREADS) -exit flow/handoff_parasitics.tcl > $(@D)/spef_$*.log 2>&1 \
-	  || { tail -20 $(@D)/spef_$*.log; rm -f $@; exit 1; }
+$(HANDOFF_ROOT)/$(1)/track_fitter_%.spef: $(handoff_db_$(1)) flow/handoff_parasitics.tcl
+	mkdir -p $$(@D)
+	HANDOFF_DB=$(handoff_db_$(1)) HANDOFF_RULES=$(RC_RULES)/ihp-sg13g2.$$(rc_$$*).magic.rules \
+	  HANDOFF_SPEF=$$@ \
+	  $$(LAYOUT_EXE) -threads $(HANDOFF_THREADS) -exit flow/handoff_parasitics.tcl > $$(@D)/spef_$$*.log 2>&1 \
+	  || { tail -20 $$(@D)/spef_$$*.log; rm -f $$@; exit 1; }
 
 # The views are timed from the functional SDC without its set_driving_cell lines. With them,
 # write_timing_model counts the assumed driver of every input, the clock's too, into the
 # block's arcs, and the chip would count its own driver a second time. The buffer they name
 # would also come from whichever library the session holds.
-$(HANDOFF_DIR)/views.sdc: constraints/func.sdc
-	mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
-	! grep -n 'set_driving_cell' $@
+$(HANDOFF_ROOT)/$(1)/views.sdc: $(handoff_sdc_$(1))
+	mkdir -p $$(@D)
+	grep -v '^set_driving_cell' $$< > $$@
+	! grep -n 'set_driving_cell' $$@
 
 # Each corner's view is written in a session of its own with only that corner's libraries,
 # since with several corners loaded every view gets the slow corner's clock-to-output.
-$(HANDOFF_DIR)/track_fitter_%.lib: $(HANDOFF_DIR)/track_fitter_%.spef $(HANDOFF_DIR)/views.sdc \
-    flow/handoff_timing.tcl $(FINAL_ODB)
-	HANDOFF_LIBS="$(call corner_libs,$*)" HANDOFF_DB=$(FINAL_ODB) HANDOFF_SDC=$(HANDOFF_DIR)/views.sdc \
-	  HANDOFF_SPEF=$< HANDOFF_LIBRARY=track_fitter_$* HANDOFF_LIB=$@ \
-	  $(LAYOUT_EXE) -threads $(HANDOFF_THREADS) -exit flow/handoff_timing.tcl > $(@D)/lib_$*.log 2>&1 \
-	  || { tail -20 $(@D)/lib_$*.log; rm -f $@; exit 1; }
+$(HANDOFF_ROOT)/$(1)/track_fitter_%.lib: $(HANDOFF_ROOT)/$(1)/track_fitter_%.spef \
+    $(HANDOFF_ROOT)/$(1)/views.sdc flow/handoff_timing.tcl $(handoff_db_$(1))
+	HANDOFF_LIBS="$$(call corner_libs,$$*)" HANDOFF_DB=$(handoff_db_$(1)) \
+	  HANDOFF_SDC=$(HANDOFF_ROOT)/$(1)/views.sdc HANDOFF_SPEF=$$< \
+	  HANDOFF_LIBRARY=track_fitter_$$* HANDOFF_LIB=$$@ \
+	  $$(LAYOUT_EXE) -threads $(HANDOFF_THREADS) -exit flow/handoff_timing.tcl > $$(@D)/lib_$$*.log 2>&1 \
+	  || { tail -20 $$(@D)/lib_$$*.log; rm -f $$@; exit 1; }
 
-$(HANDOFF_DIR)/track_fitter.sdc: $(HANDOFF_DIR)/track_fitter_slow_1p08V_125C.spef \
-    $(HANDOFF_DIR)/views.sdc flow/handoff_timing.tcl $(FINAL_ODB)
-	HANDOFF_LIBS="$(call corner_libs,slow_1p08V_125C)" HANDOFF_DB=$(FINAL_ODB) \
-	  HANDOFF_SDC=$(HANDOFF_DIR)/views.sdc HANDOFF_SPEF=$< HANDOFF_CONSTRAINTS=$@ \
-	  $(LAYOUT_EXE) -threads $(HANDOFF_THREADS) -exit flow/handoff_timing.tcl > $(@D)/sdc.log 2>&1 \
-	  || { tail -20 $(@D)/sdc.log; rm -f $@; exit 1; }
+$(HANDOFF_ROOT)/$(1)/track_fitter.sdc: $(HANDOFF_ROOT)/$(1)/track_fitter_slow_1p08V_125C.spef \
+    $(HANDOFF_ROOT)/$(1)/views.sdc flow/handoff_timing.tcl $(handoff_db_$(1))
+	HANDOFF_LIBS="$$(call corner_libs,slow_1p08V_125C)" HANDOFF_DB=$(handoff_db_$(1)) \
+	  HANDOFF_SDC=$(HANDOFF_ROOT)/$(1)/views.sdc HANDOFF_SPEF=$$< HANDOFF_CONSTRAINTS=$$@ \
+	  $$(LAYOUT_EXE) -threads $(HANDOFF_THREADS) -exit flow/handoff_timing.tcl > $$(@D)/sdc.log 2>&1 \
+	  || { tail -20 $$(@D)/sdc.log; rm -f $$@; exit 1; }
+endef
+
+$(foreach revision,base eco,$(eval $(call handoff_rules,$(revision))))
+
+.PHONY: handoff handoff-base handoff-eco handoff-views-base handoff-views-eco
+
+# The ECO revision joins once its routed database exists.
+handoff: handoff-base $(if $(wildcard $(handoff_db_eco)),handoff-eco)
+
+handoff-base: handoff-views-base
+
+# The ECO database is built by the change order's own target, never from here, so a missing
+# input stops the hand-off before any view is written.
+handoff-eco:
+	@for input in $(handoff_db_eco) $(handoff_netlist_eco) $(handoff_gds_eco); do \
+	  [ -s $$input ] || { echo "handoff-eco: $$input is missing; the ECO revision is not built"; exit 1; }; \
+	done
+	@$(MAKE) --no-print-directory handoff-views-eco
 
 # Targets that sign-off does not judge, read from the routed layout's reports and the last
 # sign-off run. It takes the files as they stand and builds nothing: the report must name the
