@@ -294,15 +294,48 @@ handoff-eco:
 	@$(MAKE) --no-print-directory handoff-views-eco
 
 # Targets that sign-off does not judge, read from the routed layout's reports and the last
-# sign-off run. It takes the files as they stand and builds nothing: the report must name the
-# digest of the current DEF, so a run of an older layout fails.
-SIGNOFF_REPORT := build/signoff/track_fitter/report.json
+# sign-off run. It takes the files as they stand and builds only the port budgets' timing: the
+# report must name the digest of the current DEF, so a run of an older layout fails, and the
+# port budgets must be timed from that run's own netlist and parasitics.
+SIGNOFF_RUN := build/signoff/track_fitter
+SIGNOFF_REPORT := $(SIGNOFF_RUN)/report.json
 
-.PHONY: check-targets check-targets-cases
+# Worst slack of each interface's port budget on the sign-off run's netlist and parasitics,
+# one timer session for each mode and corner (setup is read at the slow corner, hold at the
+# fast one). A session's stem is MODE_CORNER.
+TIMER ?= sta
+PORT_DIR := build/targets_work/port_budgets
+PORT_BUDGETS := build/targets_work/port_budgets.tsv
+PORT_NETLIST := $(SIGNOFF_RUN)/layout/final.v
+PORT_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+PORT_SPEFS := $(foreach corner,$(PORT_CORNERS),$(SIGNOFF_RUN)/parasitics/$(corner).spef)
+PORT_SESSIONS := $(foreach mode,func shift,$(foreach corner,$(PORT_CORNERS),$(PORT_DIR)/$(mode)_$(corner).tsv))
+port_mode = $(firstword $(subst _, ,$(1)))
+port_corner = $(patsubst $(call port_mode,$(1))_%,%,$(1))
 
-check-targets:
+.PHONY: port-budgets check-targets check-targets-cases
+
+port-budgets: $(PORT_BUDGETS)
+
+$(PORT_BUDGETS): $(PORT_SESSIONS)
+	sha256sum $(PORT_NETLIST) $(PORT_SPEFS) | sed 's/^/# input /' > $@.new
+	cat $^ >> $@.new
+	mv $@.new $@
+
+$(PORT_DIR)/%.tsv: $(PORT_NETLIST) $(PORT_SPEFS) scripts/port_budgets.tcl constraints/func.sdc constraints/shift.sdc
+	mkdir -p $(@D)
+	PORT_LIBS="$(call corner_libs,$(call port_corner,$*))" PORT_NETLIST=$(PORT_NETLIST) \
+	  PORT_SPEF=$(SIGNOFF_RUN)/parasitics/$(call port_corner,$*).spef \
+	  PORT_SDC=constraints/$(call port_mode,$*).sdc PORT_MODE=$(call port_mode,$*) \
+	  PORT_CORNER=$(call port_corner,$*) PORT_OUT=$@.new \
+	  $(TIMER) -no_init -no_splash -threads 1 -exit scripts/port_budgets.tcl > $(@D)/$*.log 2>&1 \
+	  || { tail -20 $(@D)/$*.log; rm -f $@.new; exit 1; }
+	mv $@.new $@
+
+check-targets: $(PORT_BUDGETS)
 	$(PYTHON) scripts/check_targets.py --report $(SIGNOFF_REPORT) --def $(FINAL_DEF) \
-	  --timing $(FLOW_REPORTS)/6_timing.rpt --cells $(SYNTH_DIR)/cells.rpt --chains $(SCAN_CHAINS)
+	  --timing $(FLOW_REPORTS)/6_timing.rpt --cells $(SYNTH_DIR)/cells.rpt --chains $(SCAN_CHAINS) \
+	  --ports $(PORT_BUDGETS) --limits signoff/track_fitter.limits.toml
 
 # The check on small inputs with one fault each: each must fail, the good one pass.
 check-targets-cases:
@@ -312,7 +345,7 @@ check-targets-cases:
 	  inputs=build/target_cases/$$name; \
 	  if $(PYTHON) scripts/check_targets.py --report $$inputs/report.json --def $$inputs/final.def \
 	      --timing $$inputs/6_timing.rpt --cells $$inputs/cells.rpt --chains $$inputs/scan_chains.txt \
-	      > $$inputs/check.log; \
+	      --ports $$inputs/port_budgets.tsv --limits $$inputs/limits.toml > $$inputs/check.log; \
 	  then outcome=pass; else outcome=fail; fi; \
 	  echo "$$name: $$outcome, expected $$expected"; \
 	  [ $$outcome = $$expected ] || exit 1; \
