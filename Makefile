@@ -313,7 +313,7 @@ PORT_SESSIONS := $(foreach mode,func shift,$(foreach corner,$(PORT_CORNERS),$(PO
 port_mode = $(firstword $(subst _, ,$(1)))
 port_corner = $(patsubst $(call port_mode,$(1))_%,%,$(1))
 
-.PHONY: port-budgets check-targets check-targets-cases
+.PHONY: port-budgets check-targets check-targets-cases cells-by-unit
 
 port-budgets: $(PORT_BUDGETS)
 
@@ -336,6 +336,18 @@ check-targets: $(PORT_BUDGETS)
 	$(PYTHON) scripts/check_targets.py --report $(SIGNOFF_REPORT) --def $(FINAL_DEF) \
 	  --timing $(FLOW_REPORTS)/6_timing.rpt --cells $(SYNTH_DIR)/cells.rpt --chains $(SCAN_CHAINS) \
 	  --ports $(PORT_BUDGETS) --limits signoff/track_fitter.limits.toml
+
+# Cells of the synthesized and the routed netlist by unit, written into the specification's
+# section on size. It reads the netlists as they stand and builds nothing, and the script stops
+# unless the synthesized netlist is the one that the run's report names. CELLS_RUN names the
+# sign-off run in the table's note.
+CELLS_RUN ?= the last sign-off run
+
+cells-by-unit:
+	mkdir -p build/targets_work
+	$(PYTHON) scripts/cells_by_unit.py --synthesized $(SYNTH_NETLIST) --placed $(PORT_NETLIST) \
+	  --def $(SIGNOFF_RUN)/layout/final.def --report $(SIGNOFF_REPORT) --run "$(CELLS_RUN)" \
+	  --out build/targets_work/cells_by_unit.rst --document doc/specification.rst
 
 # The check on small inputs with one fault each: each must fail, the good one pass.
 check-targets-cases:
