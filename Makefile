@@ -319,10 +319,16 @@ port-budgets: $(PORT_BUDGETS)
 
 $(PORT_BUDGETS): $(PORT_SESSIONS)
 	sha256sum $(PORT_NETLIST) $(PORT_SPEFS) | sed 's/^/# input /' > $@.new
+	sed 's/^/# liberty /' $(PORT_DIR)/libraries.sha256 >> $@.new
 	cat $^ >> $@.new
 	mv $@.new $@
 
-$(PORT_DIR)/%.tsv: $(PORT_NETLIST) $(PORT_SPEFS) scripts/port_budgets.tcl constraints/func.sdc constraints/shift.sdc
+# The stamp changes with the Liberty views that corner_libs names, or with their content.
+$(PORT_DIR)/libraries.sha256: FORCE
+	$(call update_stamp,$(foreach corner,$(PORT_CORNERS),$(call corner_libs,$(corner))))
+
+$(PORT_DIR)/%.tsv: $(PORT_NETLIST) $(PORT_SPEFS) $(PORT_DIR)/libraries.sha256 scripts/port_budgets.tcl \
+    constraints/func.sdc constraints/shift.sdc
 	mkdir -p $(@D)
 	PORT_LIBS="$(call corner_libs,$(call port_corner,$*))" PORT_NETLIST=$(PORT_NETLIST) \
 	  PORT_SPEF=$(SIGNOFF_RUN)/parasitics/$(call port_corner,$*).spef \
