@@ -181,8 +181,9 @@ HANDOFF_THREADS := 4
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
 FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
-KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-RC_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+CELL_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SRAM_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+RC_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # base revision, from the routed flow
 handoff_db_base := $(FINAL_ODB)
@@ -201,15 +202,16 @@ handoff_views = $(addprefix $(HANDOFF_ROOT)/$(1)/track_fitter,.gds .lef .v .sdc)
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ROOT)/$(1)/track_fitter_$(corner).spef \
     $(HANDOFF_ROOT)/$(1)/track_fitter_$(corner).lib)
 
-# wiring corner and SRAM view of each cell corner
-rc_slow_1p08V_125C := max
-rc_typ_1p20V_25C := nom
-rc_fast_1p32V_m40C := min
+# Wiring capacitance and SRAM view of each cell corner. The cells and SRAM views are those
+# of the flow.
+cap_scale_slow_1p08V_125C := 1.12
+cap_scale_typ_1p20V_25C := 1.00
+cap_scale_fast_1p32V_m40C := 0.88
 sram_slow_1p08V_125C := slow_1p08V_125C
 sram_typ_1p20V_25C := typ_1p20V_25C
 sram_fast_1p32V_m40C := fast_1p32V_m55C
-corner_libs = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib \
-  $(foreach sram,256x16 256x64 64x64,$(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_$(sram)_c2_bm_bist_$(sram_$(1)).lib)
+corner_libs = $(CELL_LIBS)/sg13g2_stdcell_$(1).lib \
+  $(foreach sram,256x16 256x64 64x64,$(SRAM_LIBS)/RM_IHPSG13_1P_$(sram)_c2_bm_bist_$(sram_$(1)).lib)
 
 $(FINAL_ODB) $(FINAL_NETLIST): $(FINAL_DEF)
 
@@ -230,9 +232,13 @@ $(HANDOFF_ROOT)/$(1)/track_fitter.gds: $(handoff_gds_$(1))
 	mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_ROOT)/$(1)/track_fitter.v: $(handoff_netlist_$(1))
+# The netlist is written from the database, since the flow's own netlist leaves out the
+# antenna diodes that the layout and the SPEF hold. The script holds the two to the same cells.
+$(HANDOFF_ROOT)/$(1)/track_fitter.v: $(handoff_db_$(1)) $(handoff_netlist_$(1)) flow/handoff_netlist.tcl
 	mkdir -p $$(@D)
-	cp $$< $$@
+	HANDOFF_DB=$(handoff_db_$(1)) HANDOFF_FLOW_NETLIST=$(handoff_netlist_$(1)) HANDOFF_NETLIST=$$@ \
+	  $$(LAYOUT_EXE) -threads $(HANDOFF_THREADS) -exit flow/handoff_netlist.tcl > $$(@D)/netlist.log 2>&1 \
+	  || { tail -20 $$(@D)/netlist.log; rm -f $$@; exit 1; }
 
 $(HANDOFF_ROOT)/$(1)/track_fitter.lef: $(handoff_db_$(1)) flow/handoff_abstract.tcl
 	mkdir -p $$(@D)
@@ -240,11 +246,12 @@ $(HANDOFF_ROOT)/$(1)/track_fitter.lef: $(handoff_db_$(1)) flow/handoff_abstract.
 	  $$(LAYOUT_EXE) -threads $(HANDOFF_THREADS) -exit flow/handoff_abstract.tcl > $$(@D)/lef.log 2>&1 \
 	  || { tail -20 $$(@D)/lef.log; rm -f $$@; exit 1; }
 
-# The kit's maximum wiring corner goes with the slow cells and its minimum with the fast ones.
-# Its three rule files are in the extractor's own format, although their names say magic.
+# The parasitics come from the rules that sign-off extracts with, scaled for the corner as
+# sign-off scales them. The kit's three corner rule files for the same extractor give about
+# 2.6 times the wiring capacitance, and views written from them miss the block's own clock.
 $(HANDOFF_ROOT)/$(1)/track_fitter_%.spef: $(handoff_db_$(1)) flow/handoff_parasitics.tcl
 	mkdir -p $$(@D)
-	HANDOFF_DB=$(handoff_db_$(1)) HANDOFF_RULES=$(RC_RULES)/ihp-sg13g2.$$(rc_$$*).magic.rules \
+	HANDOFF_DB=$(handoff_db_$(1)) HANDOFF_RULES=$(RC_RULES) HANDOFF_CAP_SCALE=$$(cap_scale_$$*) \
 	  HANDOFF_SPEF=$$@ \
 	  $$(LAYOUT_EXE) -threads $(HANDOFF_THREADS) -exit flow/handoff_parasitics.tcl > $$(@D)/spef_$$*.log 2>&1 \
 	  || { tail -20 $$(@D)/spef_$$*.log; rm -f $$@; exit 1; }
@@ -292,6 +299,51 @@ handoff-eco:
 	  [ -s $$input ] || { echo "handoff-eco: $$input is missing; the ECO revision is not built"; exit 1; }; \
 	done
 	@$(MAKE) --no-print-directory handoff-views-eco
+
+# Read-back of a revision's views, once each: the LEF in the layout tool, the GDS in KLayout,
+# and each corner's Liberty view, and the netlist with its SPEF and SDC, in the timer with the
+# block's own cell libraries. Logs and figures go to build/handoff_work.
+READBACK_ROOT := build/handoff_work
+READBACK_TECH_LEF := $(PLATFORM_LEF)/sg13g2_tech.lef
+READBACK_GDS_LAYERS := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+STA ?= sta
+OPENROAD ?= openroad
+
+.PHONY: handoff-readback
+
+handoff-readback: handoff-readback-base $(if $(wildcard $(handoff_db_eco)),handoff-readback-eco)
+
+# The views of the fast corner must be faster than those of the slow one. A view written in a
+# session that held several corners would carry the slow corner's clock-to-output.
+handoff-readback-%: handoff-%
+	@mkdir -p $(READBACK_ROOT)/$*
+	@views=$(HANDOFF_ROOT)/$*; work=$(READBACK_ROOT)/$*; failed=""; \
+	READBACK_TECH_LEF=$(READBACK_TECH_LEF) READBACK_LEF=$$views/track_fitter.lef READBACK_PINS=$$work/pins.csv \
+	  $(OPENROAD) -no_splash -threads 1 -exit flow/readback_abstract.tcl > $$work/abstract.log 2>&1 \
+	  || failed="$$failed abstract"; \
+	$(PYTHON) flow/readback_gds.py --gds $$views/track_fitter.gds --lef $$views/track_fitter.lef \
+	  --pins $$work/pins.csv --map $(READBACK_GDS_LAYERS) > $$work/gds.log 2>&1 || failed="$$failed gds"; \
+	$(foreach corner,$(HANDOFF_CORNERS), \
+	  READBACK_WORK=$$work READBACK_CORNER=$(corner) READBACK_LIBS="$(call corner_libs,$(corner))" \
+	    READBACK_NETLIST=$$views/track_fitter.v READBACK_SDC=$$views/track_fitter.sdc \
+	    READBACK_SPEF=$$views/track_fitter_$(corner).spef READBACK_PINS=$$work/pins.csv \
+	    READBACK_CLOCKS=$$work/clocks_$(corner).txt \
+	    $(STA) -no_splash -exit flow/readback_netlist.tcl > $$work/netlist_$(corner).log 2>&1 \
+	    || failed="$$failed netlist_$(corner)"; \
+	  READBACK_WORK=$$work READBACK_CORNER=$(corner) READBACK_LIB=$$views/track_fitter_$(corner).lib \
+	    READBACK_SDC=$$views/track_fitter.sdc READBACK_CLOCKS=$$work/clocks_$(corner).txt \
+	    $(STA) -no_splash -exit flow/readback_liberty.tcl > $$work/liberty_$(corner).log 2>&1 \
+	    || failed="$$failed liberty_$(corner)";) \
+	for figure in clock_to_output_ns max_clock_tree_path_clk_ns; do \
+	  values=$$(for corner in $(HANDOFF_CORNERS); do \
+	    awk -v name=$$figure '$$1 == "figure" && $$2 == name {print $$3}' $$work/liberty_$$corner.log; done); \
+	  echo $$values | awk '{exit !(NF == 3 && $$1 > $$2 && $$2 > $$3)}' \
+	    || failed="$$failed $$figure:$$(echo $$values | tr ' ' /)"; \
+	done; \
+	grep -H -E '^(figure|readback)' $$work/*.log | sed "s|^$$work/||" > $$work/summary.txt; \
+	cat $$work/summary.txt; \
+	if [ -n "$$failed" ]; then echo "handoff-readback-$*: failed:$$failed"; exit 1; fi; \
+	echo "handoff-readback-$*: every view read"
 
 # Targets that sign-off does not judge, read from the routed layout's reports and the last
 # sign-off run. It takes the files as they stand and builds only the port budgets' timing: the
@@ -393,31 +445,3 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
-
-# ECO revision: the change order's patches applied to a copy of the frozen sources. A patch
-# that no longer applies without fuzz stops the target, so a change to the base files shows.
-ECO_SOURCE := build/eco/src
-ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch
-
-.PHONY: eco-sources eco-cases eco-cases-check eco-model-tests
-
-eco-sources:
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)/tests
-	cp -r rtl tb model $(ECO_SOURCE)/
-	cp -r tests/model $(ECO_SOURCE)/tests/
-	for patch in $(ECO_PATCHES); do \
-	  echo "applying $$patch"; \
-	  patch -d $(ECO_SOURCE) -p0 --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- < $$patch \
-	    || { echo "$$patch does not apply to the current sources"; exit 1; }; \
-	done
-
-eco-model-tests: eco-sources
-	$(PYTHON) $(ECO_SOURCE)/tests/model/test_model.py
-
-# the ECO revision's case files, from its patched model
-eco-cases: eco-sources
-	$(PYTHON) tests/cases/generate_eco_cases.py --source $(ECO_SOURCE)
-
-eco-cases-check: eco-sources
-	$(PYTHON) tests/cases/generate_eco_cases.py --source $(ECO_SOURCE) --check
