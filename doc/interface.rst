@@ -115,3 +115,8 @@ Write to ``HIT_DROPSL`` and a drop in the same cycle             The write clear
 Write to ``EXPIRED_COUNT`` and an expired result in one cycle    The write clears the counter; that result is not counted.
 Write to ``RETENTION`` while tracks flow                         Each expiry test uses the value in the register in its own cycle.
 =============================================================== ============================================================================================
+
+ECO revision
+------------
+
+The register map above is the base revision's, in which 0x0018 is reserved and reads 0. In the ECO revision 0x0018 holds ``DRIFT_CUT`` (RW, reset 0xFF, bits 7:0), the largest stored drift distance that still counts as a hit. Its function, its resets and the outcome of a write to it while tracks flow are given in *Track fitter specification*, section "Change order". Every other port, row and rule of this document holds for the ECO revision unchanged.

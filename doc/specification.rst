@@ -407,3 +407,50 @@ Change order
 ------------
 
 A later revision adds a drift-distance cut at the hit-bank outputs: a hit then also needs its stored distance to be at most the value of an 8-bit register (reset to all ones) at the reserved address ``DRIFT_CUT``. The base revision reads that address as zero. The base layout carries spare cells for the change near the register file and the lanes.
+
+The rest of this section describes the ECO revision, which carries the cut. The sections above describe the base revision, and every one of them holds for the ECO revision too, except where this section changes it.
+
+Drift-distance cut
+~~~~~~~~~~~~~~~~~~
+
+In the ECO revision, a word read for segment ``g`` is a hit of the track when its stored tag equals the track's tag and its stored drift distance (bits 7:0 of the hit-bank word, after the x-t conversion) is at most ``DRIFT_CUT``:
+
+.. code-block:: text
+
+   hit = (word[15:8] == tag) and (word[7:0] <= DRIFT_CUT)
+
+A word that fails the cut is treated like a word of another event: both of its candidates are invalid, and the rest of "Candidates" is unchanged. The cut acts only at the lanes' tag check. Hits are stored, dropped and counted in ``HIT_DROPS`` as before, and the slot test at the hit-bank read does not look at distances, so a track whose every hit fails the cut is returned as not fitted with mask 0, not as expired.
+
+At the reset value 0xFF every distance passes, so the ECO revision gives exactly the base revision's results until ``DRIFT_CUT`` is written. With ``DRIFT_CUT`` = 0x80, for example, a hit stored at distance 0x80 counts and one at 0x81 does not. With 0 only hits stored at distance 0 count.
+
+========== ============== ====== ====== ==============================================================
+Address    Name           Access Reset  Function
+========== ============== ====== ====== ==============================================================
+0x0018     ``DRIFT_CUT``  RW     0xFF   bits 7:0: largest stored drift distance that counts as a hit
+========== ============== ====== ====== ==============================================================
+
+``DRIFT_CUT`` is a control register of the core domain like ``Z0_CUT``, and shares its access rules (*Track fitter interface*, section "AHB-Lite slave"). Bits 31:8 read 0 and ignore writes. A word transfer crosses the handshake and ends with OKAY, and a read returns ``{24'b0, DRIFT_CUT}``. A transfer of another size ends with ERROR and has no effect, and so does any transfer while the core is in reset or clearing.
+
+Resets
+~~~~~~
+
+Only the core reset sets ``DRIFT_CUT`` to 0xFF. It does so as ``rst_n`` asserts, and the register holds 0xFF through the clearing, because a write sent while the core is in reset or clearing, the first AHB cycle after ``rst_n`` rises included, ends with ERROR and has no effect. Tracks taken after a core reset therefore use 0xFF until a later write takes effect by the rule below.
+
+A reset of the AHB domain alone leaves ``DRIFT_CUT`` and its use by the tracks unchanged. A ``DRIFT_CUT`` write that it interrupts is performed at most once, as every access is (section "Crossings"), so the register then holds its old value or the written one, the written one if the write ended with OKAY. A transfer in the first AHB cycle after ``ahb_rst_n`` rises is served normally.
+
+A write while tracks flow
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four lanes sample ``DRIFT_CUT`` together with the tag, at the rising edge of ``clk`` that ends cycle 9 of the schedule (section "Pipeline and latency"), which is 7 cycles after the track's start. We call this edge the track's tag check. Every superlayer of a track uses the value that the register holds just before that edge, so a track never mixes two values.
+
+A write changes the register at one rising edge of ``clk``. Let A be the rising edge of ``ahb_clk`` that ends the first cycle of the write's data phase, one AHB cycle after the edge at which its address phase is sampled, and let B be the ``ahb_clk`` edge at which its data phase ends with OKAY. The request rises no earlier than A and crosses a two-flop synchronizer, and the acknowledge crosses back before B, so the register changes at a ``clk`` edge later than A + 2 T (T = 7.142 ns, the core period) and earlier than B.
+
+================================================ =====================
+Tag check of the track                           Value used
+================================================ =====================
+no later than A + 2 T                            the old value
+later than A + 2 T, no later than B              the old or the new one
+later than B                                     the new value
+================================================ =====================
+
+For a track that meets no contention the tag check is the ninth ``clk`` edge after the edge at which it is taken, so its class follows from the ports. For example, a track taken 10 cycles before A is checked one cycle before A and uses the old value, and one taken after B uses the new value. A track that waited in the queue is checked 7 cycles after its start, which is later. The window between A + 2 T and B is a few core cycles long, and software that needs a defined cut for every track writes ``DRIFT_CUT`` while no tracks flow.
