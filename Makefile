@@ -445,3 +445,31 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
+
+# ECO revision: the change order's patches applied to a copy of the frozen sources. A patch
+# that no longer applies without fuzz stops the target, so a change to the base files shows.
+ECO_SOURCE := build/eco/src
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch
+
+.PHONY: eco-sources eco-cases eco-cases-check eco-model-tests
+
+eco-sources:
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)/tests
+	cp -r rtl tb model $(ECO_SOURCE)/
+	cp -r tests/model $(ECO_SOURCE)/tests/
+	for patch in $(ECO_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -d $(ECO_SOURCE) -p0 --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- < $$patch \
+	    || { echo "$$patch does not apply to the current sources"; exit 1; }; \
+	done
+
+eco-model-tests: eco-sources
+	$(PYTHON) $(ECO_SOURCE)/tests/model/test_model.py
+
+# the ECO revision's case files, from its patched model
+eco-cases: eco-sources
+	$(PYTHON) tests/cases/generate_eco_cases.py --source $(ECO_SOURCE)
+
+eco-cases-check: eco-sources
+	$(PYTHON) tests/cases/generate_eco_cases.py --source $(ECO_SOURCE) --check
