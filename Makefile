@@ -38,10 +38,10 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(SYNTH_SDC) flow/config.mk flow/floorplan.py \
-  flow/tracks.tcl flow/route_layers.tcl flow/keepouts.tcl flow/regions.tcl flow/rows.tcl \
-  flow/power_grid.tcl $(wildcard tools/place.mk)
-PLACE_INPUTS := $(FLOW_WORK)/floorplan.sha256 flow/spares.tcl flow/scan_chains.tcl \
-  flow/repair.tcl flow/legalize.tcl flow/placed.tcl
+  flow/ties.tcl flow/tracks.tcl flow/route_layers.tcl flow/keepouts.tcl flow/regions.tcl \
+  flow/rows.tcl flow/power_grid.tcl $(wildcard tools/place.mk)
+PLACE_INPUTS := $(FLOW_WORK)/floorplan.sha256 flow/global_placed.tcl flow/spares.tcl \
+  flow/scan_chains.tcl flow/repair.tcl flow/legalize.tcl flow/placed.tcl
 CTS_INPUTS := $(FLOW_WORK)/place.sha256 $(SYNTH_SDC) flow/macro_clock_split.tcl \
   flow/clock_tree.tcl flow/macro_timing.tcl
 ROUTE_INPUTS := $(FLOW_WORK)/cts.sha256

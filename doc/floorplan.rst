@@ -84,34 +84,52 @@ logic behind it.
 Keep-outs and regions
 ---------------------
 
-Rows end 2 um from every macro. The strip between two macros that stand back to back gets a hard
-placement blockage. During global placement each pin channel is held to 50% density, so that
-the wires of the macro pins can leave at its mouths. The legalizer takes every blockage as full,
-so these density limits are lifted before detailed placement. The macro placer of the flow leaves
-soft blockages over every narrow space between macros. These are removed, since the global
-placer treats them as full and would keep the capture registers out of the channels.
+Rows end 2 um from the sides of every macro and 3 um above and below it. The strip between two
+macros that stand back to back gets a hard placement blockage. During global placement each pin
+channel of the column is held to 50% density, so that the wires of the macro pins can leave at
+its mouths. A channel of the stack carries the read data, write data and masks of two 64-bit
+macros out of its two mouths, which leaves no tracks for logic of other units, so global
+placement puts cells only in its two capture strips, by a soft blockage over the 52 um between
+them. The legalizer takes every blockage as full, so the density limits and the soft blockages
+are lifted before detailed placement, and buffers of the channels' own nets may then go there.
+The macro placer of the flow leaves soft blockages over every narrow space between macros. These
+are removed first, since the global placer treats them as full and would keep the capture
+registers out of the channels.
 
 The corridor holds no cells from 100 um below the coefficient stack up to the top of its lower
 pair. The first global route overflowed where the corridor passes the stack's south-east corner,
 and most of the nets there belonged to evaluator logic that placement had pushed into the
-corridor beside the DAQ bus (see the first route in runs/).
+corridor beside the DAQ bus (see the first route in runs/). On the west side of the lower pair
+the channels' wires turn south in the same way, so a strip of the corridor's width and height
+there holds no cells either. Rows are cut under every hard placement blockage: with no cells to
+feed, their rails would only bring the supply via stacks down from the TopMetal1 straps, and these
+take more than half of the vertical tracks in the gcell column of each strap.
 
-Some registers are held in placement regions, which others may share:
+Some registers are held in placement regions. The placer keeps every cell that is not a member
+out of a region, so a region takes the logic that belongs beside its registers as well:
 
 ====================== ========================================================================
 Region                 Contents and size
 ====================== ========================================================================
 Capture, one a macro   the wrapper's read-data and strobe flops and the gates in front of their
                        data pins, in the 24 um half of the pin channel next to the macro's pins
-Pass-through stage 1   ``u_daq.stage1_q``, at the south edge across the span of ``daq_in``,
-                       29 rows (109.6 um) tall for 60% density
-Pass-through stage 2   ``u_daq.stage2_q``, at the north edge across the span of ``daq_out``
-Candidate lane L       the registers of ``u_pipeline.u_laneL``, east of superlayer L's three
-                       macros, as wide as half the group's height
+Pass-through stage 1   ``u_daq.stage1_q`` and the buffers of ``daq_in``, at the south edge across
+                       the span of ``daq_in``, 29 rows (109.6 um) tall for 60% density
+Pass-through stage 2   ``u_daq.stage2_q`` and the buffers of ``daq_out``, at the north edge
+                       across the span of ``daq_out``
 ====================== ========================================================================
 
+A tie cell whose pins all lie in one region joins it. The port buffers exist only once global
+placement starts, so they join their stage's region before detailed placement and are put at
+their pins. The candidate lanes have no region: a strip that held a lane's registers alone pushed
+the lane's logic out beyond its edges, and the hit writers beyond that, and their wires crossed
+its edges. Placement puts the hit writers next to their macros and the lanes east of them.
+
 The read data of a macro is valid 5.0 to 5.5 ns after the clock and must be captured in the same
-cycle, which is why the capture registers stand at the macro's pins.
+cycle, which is why the capture registers stand at the macro's pins. The global placer starts
+the cells of a region at its middle and can leave the bits in any order along a strip as long as
+a capture region, so after global placement each capture flop and the gates between it and its
+data pin are moved to the x of that pin, ahead of the scan chains and legalization.
 
 Pins
 ----
@@ -172,6 +190,11 @@ Global placement is timing-driven and routability-driven, with a target density 
 signal layers Metal1 to Metal5 have tracks on the cells' own grid (0.48 um across, 0.42 um up).
 The router keeps back 65% of Metal2, 50% of Metal3 and 15% of Metal4 and Metal5. After design
 repair, one round of setup repair runs before detailed placement.
+
+A tie cell drives at most eight pins. Synthesis leaves one tie-high cell on over 7,000 pins (the
+reset pins of the registers without a reset, and the SRAMs' A_DLY), which placement held with a
+tree of about 1,300 buffers spread over the die, so the floorplan step gives those pins tie
+cells of their own, eight at a time in the order of their instance names.
 
 The flow stops when a timing endpoint is unconstrained, a register is unclocked, a constraint
 matches no object, a macro is turned, loose or outside the core, or a supply pin is left

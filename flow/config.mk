@@ -25,13 +25,15 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
 export LIB_FILES = $(SLOW_LIB_FILES)
 
-# Synthesis shares each tie cell between up to eight pins, within the fanout limit, so the
-# flow keeps them as they are instead of giving every pin a tie of its own.
+# Each tie cell serves up to eight pins, within the fanout limit: synthesis shares them so, and
+# the floorplan hook splits the two that it leaves with more, instead of giving every pin a tie
+# of its own.
 export SKIP_REPAIR_TIE_FANOUT = 1
 export SKIP_REPORT_METRICS = 1
 
 # floorplan: outline, macros and pins from flow/floorplan.py
 include $(FLOORPLAN_DIR)/outline.mk
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/ties.tcl
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
 export IO_CONSTRAINTS = $(FLOORPLAN_DIR)/pins.tcl
@@ -50,7 +52,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/spares.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_placed.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/scan_chains.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/legalize.tcl

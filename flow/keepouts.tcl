@@ -1,7 +1,9 @@
 # Keep-outs between the macros, found from their placed outlines. Where two macros stand
 # back to back, the strip between them gets no cells: it is too narrow for useful logic and
-# its rows would be cut off from the routing on both sides. A shared pin channel keeps room
-# for the capture registers, but is held to half density so that its mouth stays routable.
+# its rows would be cut off from the routing on both sides. A shared pin channel of the
+# column keeps room for the capture registers, but is held to half density so that its mouth
+# stays routable. In a channel of the stack, global placement puts cells only in its capture
+# strips.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -21,36 +23,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-set back_gaps 0
-set channels 0
-foreach upper $macros {
-  set upper_box [$upper getBBox]
-  foreach lower $macros {
-    set lower_box [$lower getBBox]
-    if {$upper eq $lower} continue
-    set x0 [expr {max([$upper_box xMin], [$lower_box xMin])}]
-    set x1 [expr {min([$upper_box xMax], [$lower_box xMax])}]
-    set y0 [$lower_box yMax]
-    set y1 [$upper_box yMin]
-    set gap [expr {double($y1 - $y0) / $dbu}]
-    if {$x1 <= $x0 || $gap <= 0 || $gap > 80} continue
-    set region [list [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] \
-                     [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]
-    if {$gap < 30} {
-      create_blockage -region $region
-      incr back_gaps
-    } else {
-      create_blockage -region $region -max_density 50
-      incr channels
-    }
-  }
-}
-puts "keepouts: $soft soft blockages removed, $back_gaps back-to-back gaps blocked, $channels pin channels held to 50%"
-
-# Beside the lower pair of the stack, the corridor carries the DAQ bus north and the pair's
-# read data, which leaves the east mouth of its channel and turns south round the stack.
-# Logic placed there added as many wires again and overflowed the global route, so the
-# corridor keeps no cells from 100 um below the stack up to the top of that pair.
+# stack of the wide macros, south to north
 set core [$block getCoreArea]
 set stack {}
 foreach inst $macros {
@@ -62,6 +35,54 @@ set stack [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBo
 if {[llength $stack] != 4} {
   error "keepouts: the stack has [llength $stack] macros, expected 4"
 }
+
+# The read data, write data and masks of two 64-bit macros fill most of the tracks through a
+# stack channel's mouths, so global placement puts no logic between the capture strips next to
+# its macros' pins (24 um each, as in the capture regions). The blockage is soft, so that the
+# buffers of the channel's own nets can still go there once it is lifted for legalization.
+set capture_strip [expr {int(24.0 * $dbu)}]
+set back_gaps 0
+set channels 0
+set stack_channels 0
+foreach upper $macros {
+  set upper_box [$upper getBBox]
+  set lower ""
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {$other eq $upper || [$other_box xMax] <= [$upper_box xMin]
+        || [$other_box xMin] >= [$upper_box xMax] || [$other_box yMax] > [$upper_box yMin]} continue
+    if {$lower eq "" || [$other_box yMax] > [[$lower getBBox] yMax]} {
+      set lower $other
+    }
+  }
+  if {$lower eq ""} continue
+  set lower_box [$lower getBBox]
+  set x0 [expr {max([$upper_box xMin], [$lower_box xMin])}]
+  set x1 [expr {min([$upper_box xMax], [$lower_box xMax])}]
+  set y0 [$lower_box yMax]
+  set y1 [$upper_box yMin]
+  if {$y1 <= $y0} continue
+  set region [list [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] \
+                   [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]
+  if {[$upper getOrient] eq "MX" && [$lower getOrient] eq "R0"} {
+    create_blockage -region $region
+    incr back_gaps
+  } elseif {$upper in $stack && $lower in $stack} {
+    create_blockage -soft -region [list [lindex $region 0] [expr {double($y0 + $capture_strip) / $dbu}] \
+                                        [lindex $region 2] [expr {double($y1 - $capture_strip) / $dbu}]]
+    incr stack_channels
+  } else {
+    create_blockage -region $region -max_density 50
+    incr channels
+  }
+}
+puts "keepouts: $soft soft blockages removed, $back_gaps back-to-back gaps blocked,\
+  $channels column channels held to 50%, $stack_channels stack channels kept clear between their capture strips"
+
+# Beside the lower pair of the stack, the corridor carries the DAQ bus north and the pair's
+# read data, which leaves the east mouth of its channel and turns south round the stack.
+# Logic placed there added as many wires again and overflowed the global route, so the
+# corridor keeps no cells from 100 um below the stack up to the top of that pair.
 set east [tcl::mathfunc::max {*}[lmap inst $stack { [$inst getBBox] xMax }]]
 set corridor [list [expr {double($east) / $dbu + 2.0}] \
                    [expr {double([[[lindex $stack 0] getBBox] yMin]) / $dbu - 100.0}] \
@@ -69,3 +90,12 @@ set corridor [list [expr {double($east) / $dbu + 2.0}] \
                    [expr {double([[[lindex $stack 1] getBBox] yMax]) / $dbu}]]
 create_blockage -region $corridor
 puts "keepouts: corridor beside the lower stack pair blocked at $corridor"
+
+# On the west side of that pair the wires of both channels turn south in the same way, so a
+# strip as wide as the corridor and as tall keeps no cells either.
+set west [tcl::mathfunc::min {*}[lmap inst $stack { [$inst getBBox] xMin }]]
+set west_side [list [expr {double($west) / $dbu - ([lindex $corridor 2] - [lindex $corridor 0])}] \
+                    [lindex $corridor 1] \
+                    [expr {double($west) / $dbu}] [lindex $corridor 3]]
+create_blockage -region $west_side
+puts "keepouts: west side of the lower stack pair blocked at $west_side"

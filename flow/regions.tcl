@@ -135,40 +135,28 @@ foreach macro [$block getInsts] {
 }
 puts "capture regions: $captured flops and their load-enable gates next to their macros"
 
-# Each superlayer's candidate lane reads the two banks of its own group, so its registers
-# are kept in a strip east of that group in the west column, as wide as the group is tall
-# divided by two.
-set lanes 0
-for {set layer 0} {$layer < 4} {incr layer} {
-  set group_macros {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [string match "u_hit_writer${layer}.*" [$inst getName]]} {
-      lappend group_macros $inst
+# The candidate lanes get no region. The placer keeps every cell that is not a member out of
+# a region, so a strip for a lane's registers pushed the lane's logic out beyond its edges and
+# the hit writers out past it, and their wires crossed it.
+
+# A tie cell whose pins all lie in one region joins it, since the placer would keep it outside
+# and its wires would cross the region's edge.
+set ties 0
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_tie(hi|lo)$} [[$inst getMaster] getName]] || [$inst getGroup] ne "NULL"} continue
+  set groups {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {$load eq $iterm} continue
+      set group [[$load getInst] getGroup]
+      lappend groups [expr {$group eq "NULL" ? "" : [$group getName]}]
     }
   }
-  set members {}
-  foreach inst [$block getInsts] {
-    if {[string match "u_pipeline.u_lane${layer}.*" [$inst getName]]
-        && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-      lappend members $inst
-    }
+  set groups [lsort -unique $groups]
+  if {[llength $groups] == 1 && [lindex $groups 0] ne ""} {
+    [$block findGroup [lindex $groups 0]] addInst $inst
+    incr ties
   }
-  if {[llength $group_macros] != 3 || [llength $members] == 0} {
-    error "lane regions: superlayer $layer has [llength $group_macros] macros and\
-      [llength $members] lane registers"
-  }
-  set x0 {}
-  set y0 {}
-  set y1 {}
-  foreach inst $group_macros {
-    set box [$inst getBBox]
-    if {$x0 eq "" || [$box xMax] > $x0} { set x0 [$box xMax] }
-    if {$y0 eq "" || [$box yMin] < $y0} { set y0 [$box yMin] }
-    if {$y1 eq "" || [$box yMax] > $y1} { set y1 [$box yMax] }
-  }
-  set x0 [expr {$x0 + 2 * $dbu}]
-  set x1 [expr {$x0 + ($y1 - $y0) / 2}]
-  add_region $block lane_$layer $members $x0 $y0 $x1 $y1
-  incr lanes [llength $members]
 }
-puts "lane regions: $lanes registers east of their superlayer groups"
+puts "regions: $ties tie cells joined the region of their pins"

@@ -1,0 +1,79 @@
+# Capture cells at their macro pins, then the spare cells, once the logic has its global places
+set block [ord::get_db_block]
+
+# The placer starts every cell of a region at its middle, and in a strip as long and thin as
+# a capture region it can leave the bits in any order along it. Read data then ran up to
+# 500 um along a channel to its capture flop and back. Each bit's flop, and the cells between
+# it and its data pin, are moved to the pin's x here, ahead of the scan chains and the
+# legalizer. A cell that also drives other bits, such as a buffer of the strobe, stays.
+proc cells_behind {flop macro} {
+  set cells [list $flop]
+  set front [list [$flop findITerm D]]
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set next {}
+    foreach input $front {
+      set net [$input getNet]
+      if {$net eq "NULL"} continue
+      foreach driver [$net getITerms] {
+        set cell [$driver getInst]
+        if {![$driver isOutputSignal] || $cell eq $macro || [[$cell getMaster] isBlock]
+            || [regexp {^sg13g2_(s?df|dl|tie)} [[$cell getMaster] getName]]} continue
+        set shared 0
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && [$load getInst] ni $cells} {
+            set shared 1
+          }
+        }
+        if {$shared} continue
+        lappend cells $cell
+        foreach iterm [$cell getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend next $iterm
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $cells
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(.*)\.read_data_q\\?\[(\d+)\\?\]} [$inst getName] -> wrapper bit]} {
+    dict lappend flops $wrapper [list $bit $inst]
+  }
+}
+
+set moved 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set wrapper [regsub {\.u_macro$} [$macro getName] ""]
+  set strip [lindex [[$block findRegion capture_[regsub -all {\.} $wrapper _]] getBoundaries] 0]
+  if {![dict exists $flops $wrapper]} {
+    error "capture places: no capture flop for [$macro getName]"
+  }
+  foreach item [dict get $flops $wrapper] {
+    lassign $item bit flop
+    set pin [$macro findITerm "A_DOUT\[$bit\]"]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+      error "capture places: [$macro getName] has no connected A_DOUT\[$bit\]"
+    }
+    set pin_x [expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2}]
+    set cells [cells_behind $flop $macro]
+    foreach iterm [[$pin getNet] getITerms] {
+      if {[$iterm getInst] ne $macro} {
+        lappend cells [$iterm getInst]
+      }
+    }
+    foreach cell [lsort -unique $cells] {
+      set width [[$cell getMaster] getWidth]
+      set x [expr {min(max($pin_x - $width / 2, [$strip xMin]), [$strip xMax] - $width)}]
+      $cell setLocation $x [lindex [$cell getLocation] 1]
+      incr moved
+    }
+  }
+}
+puts "capture places: $moved cells moved to the x of their macro's data pins"
+
+source [file join [file dirname [info script]] spares.tcl]
