@@ -193,7 +193,7 @@ repair, one round of setup repair runs before detailed placement.
 
 A tie cell drives at most eight pins. Synthesis leaves one tie-high cell on over 7,000 pins (the
 reset pins of the registers without a reset, and the SRAMs' A_DLY), which placement held with a
-tree of about 1,300 buffers spread over the die, so the floorplan step gives those pins tie
+tree of over 1,100 buffers spread over the die, so the floorplan step gives those pins tie
 cells of their own, eight at a time in the order of their instance names.
 
 The flow stops when a timing endpoint is unconstrained, a register is unclocked, a constraint

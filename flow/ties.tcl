@@ -1,7 +1,7 @@
 # Tie cells of at most eight pins each
 # Synthesis leaves one tie-high cell on the reset pins of all the registers without a reset
-# and on the SRAMs' A_DLY pins, over 7,000 pins, and placement held them with a tree of some
-# 1,300 buffers across the die. Each tie keeps eight pins here, taken in the order of their
+# and on the SRAMs' A_DLY pins, over 7,000 pins, and placement held them with a tree of over
+# 1,100 buffers across the die. Each tie keeps eight pins here, taken in the order of their
 # instance names, so that a tie serves bits of one register and is placed among them.
 set block [ord::get_db_block]
 
