@@ -292,13 +292,18 @@ handoff: handoff-base $(if $(wildcard $(handoff_db_eco)),handoff-eco)
 
 handoff-base: handoff-views-base
 
-# The ECO database is built by the change order's own target, never from here, so a missing
-# input stops the hand-off before any view is written.
-handoff-eco:
-	@for input in $(handoff_db_eco) $(handoff_netlist_eco) $(handoff_gds_eco); do \
-	  [ -s $$input ] || { echo "handoff-eco: $$input is missing; the ECO revision is not built"; exit 1; }; \
-	done
-	@$(MAKE) --no-print-directory handoff-views-eco
+# While an input of the ECO revision is missing, its hand-off stops before any view is
+# written. The test is made as the Makefile is read, so that the views are made in this make
+# and not in a make of its own, which would not get options such as -o.
+handoff_eco_missing := $(filter-out $(wildcard $(handoff_db_eco) $(handoff_netlist_eco) $(handoff_gds_eco)), \
+  $(handoff_db_eco) $(handoff_netlist_eco) $(handoff_gds_eco))
+
+handoff-eco: $(if $(handoff_eco_missing),handoff-eco-missing,handoff-views-eco)
+
+.PHONY: handoff-eco-missing
+handoff-eco-missing:
+	@echo "handoff-eco: $(handoff_eco_missing) missing; the ECO revision is not built"
+	@exit 1
 
 # Read-back of a revision's views, once each: the LEF in the layout tool, the GDS in KLayout,
 # and each corner's Liberty view, and the netlist with its SPEF and SDC, in the timer with the
