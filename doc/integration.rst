@@ -218,13 +218,13 @@ ECO revision
 
 The change order adds ``DRIFT_CUT``, an 8-bit register at 0x0018 that resets to 0xFF, and a hit then counts only if its stored drift distance is at most that value (*Track fitter specification*, section "Drift-distance cut"). The compare sits at each lane's tag check. The change is made by a script on the routed base database, with pins, SRAM places and the clock tree frozen, so the outline, the pin map, the supply stripes and the clocks above hold for both revisions. At the reset value the ECO revision gives exactly the base revision's results, so software that never writes ``DRIFT_CUT`` sees no difference apart from the register itself.
 
-``make handoff-eco`` builds the ECO revision's views into ``build/handoff/eco`` from ``build/eco/final.odb``, ``final.v`` and ``final.gds`` with the same constraints, and stops while that database is missing. This section will give the ECO revision's figures (its slack, insertion, IR drop and read-back) once those views are built. None are given yet.
+``make handoff-eco`` builds the ECO revision's views into ``build/handoff/eco`` from ``build/eco/final.odb``, ``final.v`` and ``final.gds`` with the same constraints, and stops while any of them is missing. This section will give the ECO revision's figures (its slack, insertion, IR drop and read-back) once those views are built. None are given yet.
 
 Known limits
 ------------
 
 - Hold at the fast corner is narrow on the inputs. Sign-off run 5 has 0.035 ns on ``hit0_data[20]`` with a ``sg13g2_buf_4`` driver, and the views 0.003 ns with an ideal input edge. ``daq_in`` has 0.053 ns. The chip's launching registers must not be clocked earlier than the block's mean port-register arrival, and we recommend that the chip keep some delay of its own on these paths.
-- Global routing of the block ends with about 260 tracks of overflow (204 and 264 in runs 6 and 7 of the runs table), all on edges whose capacity the layer adjustments reduce. Detailed routing ends with no violation and sign-off's DRC is clean, so the overflow is a history of the flow, not a fault of the layout.
+- Global routing of the signed-off layout ended with about 260 tracks of overflow (204 and 264 in runs 6 and 7 of the runs table), all on edges whose capacity the layer adjustments reduce. Detailed routing ended with no violation and sign-off's DRC is clean, so the overflow is a history of the flow, not a fault of the layout. A later placement change (0907b91) ends global routing with no overflow, but its layout has not been signed off or handed off.
 - The SRAM branch leads the register leaves by 1.006 ns at the slow corner and 0.404 ns at the fast one (``make check-targets``), against the planned 0.47 ns. Every SRAM input still meets hold at the fast corner, the worst by 0.118 ns.
 - The views omit the bounds of the clock-domain crossings, which end on a clock or a register, so the views time those paths more tightly than the block's own constraints do.
 - Not checked: the views in a chip's top level (flat or hierarchical timing, DRC and LVS with the block in place, the TopMetal2 grid's join to the stripes), the static drop with the chip's real sources instead of ideal stripes, scan capture, and the ECO revision's views.

@@ -1,7 +1,9 @@
 Hand-off views and their read-back
 ==================================
 
-``make handoff`` now builds each revision's views into a folder of its own, ``build/handoff/base`` and ``build/handoff/eco``, from that revision's routed database, GDS and constraints. The base views below come from the routed layout of e2b5fa4 that sign-off run 5 judged (final DEF sha256 ``deb0b1e8...``), built with the scripts of 5a60a2b. The ECO revision has no routed database yet, and ``make handoff-eco`` stops with ``build/eco/final.odb is missing; the ECO revision is not built``. Its path was run once with the base database, netlist and GDS standing in for the ECO inputs, and gave a second set of views equal in size to the base set.
+``make handoff`` now builds each revision's views into a folder of its own, ``build/handoff/base`` and ``build/handoff/eco``, from that revision's routed database, GDS and constraints. The base views below come from the routed layout of e2b5fa4 that sign-off run 5 judged (final DEF sha256 ``deb0b1e8...``), built with the scripts of 5a60a2b. While the ECO revision's database, netlist or GDS is missing, ``make handoff-eco`` stops with ``handoff-eco: build/eco/final.odb ... missing; the ECO revision is not built``. Once they exist, ``make handoff`` builds both revisions.
+
+The first form of ``handoff-eco`` checked its inputs and then built the views in a make of its own. Such a make does not get ``-o``, so a call that held the base layout old with ``-o`` rebuilt the base flow from the working copy's scripts, and the change order's layout on top of it. The test now happens as the Makefile is read, and the views are made in the calling make. The ECO path was then run on a change-order database built from the working copy's script on the signed-off base layout, into ``build/handoff_work/eco_check``: every view was built and read back without a fault, and its netlist held the 72,469 cells of the flow's netlist and the 108 antenna diodes. That database is not the ECO revision's hand-off, and its figures are not given here.
 
 ``make handoff-readback-base`` then reads every view once:
 
@@ -87,4 +89,4 @@ flow's netlist with one cell renamed             the netlist script stops: diffe
 Not read or not checked
 -----------------------
 
-The views were not read into a chip's top level, so no flat or hierarchical timing across the boundary, no top-level DRC or LVS with the block in place and no check of the chip's grid against the supply pins was run. The read-back timer is OpenSTA outside sign-off, and its slack differs from sign-off's by up to 63 ps at the slow corner. The views are of the functional mode only, with ``scan_en`` and ``test_mode`` held at 0; the scan shift mode's constraints were not written as a view. The Liberty views leave out the exceptions that end on a clock or a register, which are the clock-domain crossings, so they bound those paths more tightly than the block's SDC does. The ECO revision's views were not built, since its database does not exist yet.
+The views were not read into a chip's top level, so no flat or hierarchical timing across the boundary, no top-level DRC or LVS with the block in place and no check of the chip's grid against the supply pins was run. The read-back timer is OpenSTA outside sign-off, and its slack differs from sign-off's by up to 63 ps at the slow corner. The views are of the functional mode only, with ``scan_en`` and ``test_mode`` held at 0; the scan shift mode's constraints were not written as a view. The Liberty views leave out the exceptions that end on a clock or a register, which are the clock-domain crossings, so they bound those paths more tightly than the block's SDC does. The ECO revision's views were not handed off, since its script was not settled.
