@@ -47,7 +47,10 @@ foreach line [split [read $handle] \n] {
   lappend sources $line
 }
 close $handle
-read_rtl -top track_fitter {*}$sources
+# Unpacked arrays are named by flat bit (fit_z[47], not fit_z[3][11]) as the RTL reader of the
+# sign-off checks names them, so that every register finds its partner there. A register that
+# drives a module's output then takes the port's name (u_regs.response_data).
+read_rtl -arrays bits -top track_fitter {*}$sources
 
 # functional constraints
 read_sdc -read_dir /opt/signoff $sdc_file
