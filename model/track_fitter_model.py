@@ -161,6 +161,20 @@ def candidate_z(offset, layer):
     return sat((offset * STEREO[layer]) >> 4, 12)
 
 
+class ClampError(ArithmeticError):
+    pass
+
+
+def check_unclamped(offset, layer):
+    """The segment pair around the crossing keeps an offset within 135 phi units and z within
+    481 mm, so the 12-bit clamp of z never acts. The RTL's clamp is left out of the coverage on
+    that ground, and every candidate the model forms checks it."""
+    z = (offset * STEREO[layer]) >> 4
+    if z != sat(z, 12):
+        raise ClampError("superlayer %d: offset %d gives z = %d, which the 12-bit clamp would cut"
+                         % (layer, offset, z))
+
+
 def cone_limit(arc, config):
     return config.z0_cut + ((arc * config.cot_cut) >> 8)
 
@@ -176,6 +190,7 @@ def lane(layer, win, tag, even_word, odd_word, config):
         wire = 64 * segment + 32
         dphi = (distance * DRIFT[layer]) >> 8
         for offset in (wire - dphi - win.phi, wire + dphi - win.phi):
+            check_unclamped(offset, layer)
             z = candidate_z(offset, layer)
             candidates.append((hit and abs(z) <= limit, z))
 

@@ -188,6 +188,30 @@ def test_track_through_banks():
     assert fitter.result_word(tfm.pack_track(1000, 0, 0x29, 9)) == 9 << 56 | 0x29 << 48 | 2 << 42
 
 
+def test_offset_bound():
+    # Every crossing azimuth with the largest drift distance on both hits: the offset from the
+    # crossing peaks at 96 + 39 = 135 phi units (phi 0, odd wire 96, superlayer 0), and z at
+    # (135 * 57) >> 4 = 480 mm, far inside the 12-bit range.
+    config = tfm.Config(z0_cut=0xFFF, cot_cut=0xFF)
+    largest = 0
+    for layer in range(tfm.SUPERLAYERS):
+        for phi in range(8192):
+            win = tfm.window(phi, 0, layer)
+            lane = tfm.lane(layer, win, 0x25, 0x25FF, 0x25FF, config)
+            largest = max([largest] + [abs(z) for _, z in lane.candidates])
+    assert largest == 480, largest
+
+
+def test_clamp_refused():
+    # a window whose segment pair lies far from its crossing would need the clamp
+    win = tfm.Window(4000, 450, 0)
+    try:
+        tfm.lane(0, win, 0x25, 0x2500, 0x2500, tfm.Config())
+    except tfm.ClampError:
+        return
+    raise AssertionError("the model formed a candidate that the 12-bit clamp would cut")
+
+
 if __name__ == "__main__":
     failures = 0
     for name, function in sorted(globals().items()):
