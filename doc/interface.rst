@@ -52,7 +52,7 @@ A hit is taken in every cycle in which ``hitL_valid`` is high. There is no back-
 
 ``result_valid`` stays high with ``result_data`` unchanged until a cycle in which ``result_ready`` is high. ``result_valid`` does not depend on ``result_ready`` in the same cycle. Results leave in the order in which their tracks were taken, one result for each track.
 
-While the core is in reset or clearing its hit banks, ``track_ready`` and ``result_valid`` are low and hits are ignored.
+While the core is in reset or clearing its hit banks, ``track_ready`` and ``result_valid`` are low and hits are ignored. The edge at which ``track_ready`` first rises after a core reset is given in *Track fitter specification*, section "Core reset".
 
 ``daq_out`` equals ``daq_in`` two ``clk`` cycles earlier. The pass-through has no reset, and ``daq_out`` is undefined for two cycles after power-up.
 

@@ -324,7 +324,7 @@ Hold uncertainty is 50 ps on every clock. Setup is checked at the slow corner (1
 Core reset
 ~~~~~~~~~~
 
-``rst_n`` asserts asynchronously and is released through a two-flop reset synchronizer on ``clk``. A reset of the core alone empties the queue, the track pipeline and the result buffer, holds ``track_ready`` and ``result_valid`` low, and drops hits. It leaves the x-t tables and the coefficient banks unchanged. After the release, the hit banks are cleared for 256 cycles, and ``track_ready`` rises when the clearing ends, at most 262 cycles after ``rst_n`` rises. The synchronized core-ready flag reaches the AHB side up to three AHB cycles later, so a transfer in those cycles can still end with ERROR. Registers return to their reset values.
+``rst_n`` asserts asynchronously and is released through a two-flop reset synchronizer on ``clk``. A reset of the core alone empties the queue, the track pipeline and the result buffer, holds ``track_ready`` and ``result_valid`` low, and drops hits. It leaves the x-t tables and the coefficient banks unchanged. After the release, the hit banks are cleared for 256 cycles, and ``track_ready`` rises when the clearing ends. Counting the first rising edge of ``clk`` after ``rst_n`` rises as edge 1, ``track_ready`` rises at edge 261, and a track offered at once is taken at edge 262. The 261 edges are two in the synchronizer, one in the SRAM reset register below, 256 of clearing, one for the core-ready flag and one for the queue's ready register. A release that misses the synchronizer's recovery or removal time is taken one edge earlier or later. With ``test_mode`` high the reset comes straight from the pin, and both counts are three edges smaller (258 and 259). The synchronized core-ready flag reaches the AHB side up to three AHB cycles later, so a transfer in those cycles can still end with ERROR. Registers return to their reset values.
 
 Flip-flops that drive SRAM inputs (address, data, mask, enables) take a reset whose assertion is also synchronous to ``clk``, one register after the synchronizer. An asynchronous assertion could change a macro's address or data inside its hold window during a write, and damage a table word that the reset must keep.
 
