@@ -158,6 +158,49 @@ check-floorplan-cases:
 	  [ $$outcome = $$expected ] || exit 1; \
 	done < build/floorplan_cases/cases.txt
 
+# The bench on a copy of the RTL with EVALUATORS = 2, which the RTL supports: every run must pass,
+# at the specification's 8 cycles a track and 46-cycle latency. The same copy with the lane's
+# arc-length register loaded in every cycle but its own must fail. One evaluator can't show that
+# fault, because the next track's arc length arrives only after the cycle that uses it.
+TWO_EVALUATORS := build/two_evaluators
+TWO_EVALUATORS_JOBS := 4
+TWO_EVALUATORS_BENCH := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
+  --output-split-cfuncs 1000 -j $(TWO_EVALUATORS_JOBS) --top-module tb_track_fitter -o bench
+
+.PHONY: check-two-evaluators
+
+check-two-evaluators:
+	rm -rf $(TWO_EVALUATORS)
+	mkdir -p $(TWO_EVALUATORS)
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	  > $(TWO_EVALUATORS)/runs.txt
+	for copy in good fault; do \
+	  dir=$(TWO_EVALUATORS)/$$copy; mkdir -p $$dir && cp -r rtl $$dir/rtl || exit 1; \
+	  sed -i 's/^  localparam int EVALUATORS = 1;$$/  localparam int EVALUATORS = 2;/' $$dir/rtl/track_fitter_pkg.sv; \
+	  grep -q '^  localparam int EVALUATORS = 2;$$' $$dir/rtl/track_fitter_pkg.sv || exit 1; \
+	  sed -e "s#^rtl/#$$dir/rtl/#" -e 's#\$$PDK_ROOT#$(PDK_ROOT)#' tb/files.f > $$dir/files.f; \
+	done
+	$(PYTHON) tests/cases/two_evaluators_fault.py $(TWO_EVALUATORS)/fault/rtl/track_pipeline.sv
+	for copy in good fault; do \
+	  dir=$(TWO_EVALUATORS)/$$copy; \
+	  $(TWO_EVALUATORS_BENCH) --Mdir $$dir/obj -f $$dir/files.f > $$dir/build.log 2>&1 \
+	    || { tail -20 $$dir/build.log; exit 1; }; \
+	  run=0; failed=0; \
+	  while read -r plusargs; do \
+	    run=$$((run + 1)); log=$$dir/run$$run.log; \
+	    if $$dir/obj/bench $$plusargs +period_ns=7.142 > $$log 2>&1 && grep -qx 'BENCH PASS' $$log \
+	        && ! grep -q 'BENCH FAIL\|%Error' $$log; \
+	    then echo "$$copy $$plusargs: pass"; else echo "$$copy $$plusargs: fail ($$log)"; failed=$$((failed + 1)); fi; \
+	  done < $(TWO_EVALUATORS)/runs.txt; \
+	  echo $$failed > $$dir/failed_runs; \
+	done
+	[ $$(cat $(TWO_EVALUATORS)/good/failed_runs) -eq 0 ]
+	for figure in 'track_interval_cycles 8' 'evaluators 2' 'latency_cycles 46'; do \
+	  grep -qx "FIGURE $$figure" $(TWO_EVALUATORS)/good/run*.log || { echo "no FIGURE $$figure"; exit 1; }; \
+	done
+	[ $$(cat $(TWO_EVALUATORS)/fault/failed_runs) -gt 0 ]
+
 clean:
 	rm -rf $(FLOW_WORK) build/floorplan_cases
 
