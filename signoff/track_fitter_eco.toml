@@ -95,7 +95,7 @@ extra_rules = false
 [[coverage.exclude]]
 module = "candidate_lane"
 text = ["z_shifted[index] > 17'sd2047", "z_shifted[index] < -17'sd2048"]
-reason = "the window reads the two segments around the crossing, so the offset is at most 135 phi units and z at most 481 mm; the 12-bit clamp never acts"
+reason = "the window reads the two segments around the crossing, so the offset is at most 135 phi units and z at most 481 mm; the 12-bit clamp never acts, which the reference model checks (check_unclamped) on every candidate of every case file"
 
 [[coverage.exclude]]
 module = "register_file"
