@@ -94,26 +94,26 @@ set_output_delay {*}$bus -min 0.0 [get_ports {scan_out[9]}]
 # no phase relation. Together they cover every path between the two clocks.
 
 # request, into the core's synchronizer
-set_max_delay 20.0 -ignore_clock_latency -from [get_cells u_ahb.request_q*] -to [get_cells u_regs.u_sync_request.meta_q*]
-set_false_path -hold -from [get_cells u_ahb.request_q*] -to [get_cells u_regs.u_sync_request.meta_q*]
+set_max_delay 20.0 -ignore_clock_latency -from [get_cells {u_ahb.request$*}] -to [get_cells u_regs.u_sync_request.meta_q*]
+set_false_path -hold -from [get_cells {u_ahb.request$*}] -to [get_cells u_regs.u_sync_request.meta_q*]
 
 # Held address, direction and write data. They are loaded no later than request rises, and
 # the core reads them only once request has come through its synchronizer.
-set held_request [get_cells {u_ahb.address_q* u_ahb.write_q* u_ahb.data_q*}]
+set held_request [get_cells {u_ahb.request_address* u_ahb.request_write* u_ahb.request_data*}]
 set_max_delay 20.0 -ignore_clock_latency -from $held_request -to [get_clocks clk]
 set_false_path -hold -from $held_request -to [get_clocks clk]
 
 # acknowledge, into the AHB side's synchronizer
-set_max_delay 20.0 -ignore_clock_latency -from [get_cells u_regs.acknowledge_q*] -to [get_cells u_ahb.u_sync_acknowledge.meta_q*]
-set_false_path -hold -from [get_cells u_regs.acknowledge_q*] -to [get_cells u_ahb.u_sync_acknowledge.meta_q*]
+set_max_delay 20.0 -ignore_clock_latency -from [get_cells {u_regs.acknowledge$*}] -to [get_cells u_ahb.u_sync_acknowledge.meta_q*]
+set_false_path -hold -from [get_cells {u_regs.acknowledge$*}] -to [get_cells u_ahb.u_sync_acknowledge.meta_q*]
 
 # core-ready flag, into the AHB side's synchronizer
-set_max_delay 20.0 -ignore_clock_latency -from [get_cells u_regs.core_ready_q*] -to [get_cells u_ahb.u_sync_ready.meta_q*]
-set_false_path -hold -from [get_cells u_regs.core_ready_q*] -to [get_cells u_ahb.u_sync_ready.meta_q*]
+set_max_delay 20.0 -ignore_clock_latency -from [get_cells {u_regs.core_ready$*}] -to [get_cells u_ahb.u_sync_ready.meta_q*]
+set_false_path -hold -from [get_cells {u_regs.core_ready$*}] -to [get_cells u_ahb.u_sync_ready.meta_q*]
 
 # Held read data and error flag. They are loaded no later than acknowledge rises, and the
 # AHB side takes them only once acknowledge has come through its synchronizer.
-set held_response [get_cells {u_regs.response_data_q* u_regs.response_error_q*}]
+set held_response [get_cells {u_regs.response_data* u_regs.response_error*}]
 set_max_delay 20.0 -ignore_clock_latency -from $held_response -to [get_clocks ahb_clk]
 set_false_path -hold -from $held_response -to [get_clocks ahb_clk]
 

@@ -40,7 +40,7 @@ proc cells_behind {flop macro} {
 
 set flops {}
 foreach inst [$block getInsts] {
-  if {[regexp {^(.*)\.read_data_q\\?\[(\d+)\\?\]} [$inst getName] -> wrapper bit]} {
+  if {[regexp {^(.*)\.read_data(?:_q)?\\?\[(\d+)\\?\]} [$inst getName] -> wrapper bit]} {
     dict lappend flops $wrapper [list $bit $inst]
   }
 }

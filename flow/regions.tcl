@@ -32,7 +32,7 @@ proc pin_span {block pattern} {
 # The pass-through's first stage sits at the south edge under daq_in and its second at the
 # north edge under daq_out. Each stage gets a region across the pins' span, tall enough for
 # its flops at 60% density.
-foreach {stage pattern edge} {stage1 daq_in* south stage2 daq_out* north} {
+foreach {stage registers pattern edge} {stage1 stage1_q daq_in* south stage2 daq_out daq_out* north} {
   lassign [pin_span $block $pattern] x0 x1
   set x0 [expr {max($x0 - 2 * $dbu, [$core xMin])}]
   set x1 [expr {min($x1 + 2 * $dbu, [$core xMax])}]
@@ -40,7 +40,7 @@ foreach {stage pattern edge} {stage1 daq_in* south stage2 daq_out* north} {
   set members {}
   set width 0
   foreach inst [$block getInsts] {
-    if {[string match "u_daq.${stage}_q*" [$inst getName]]
+    if {[string match "u_daq.${registers}*" [$inst getName]]
         && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
       lappend members $inst
       incr width [[$inst getMaster] getWidth]
@@ -76,7 +76,7 @@ foreach macro [$block getInsts] {
   set wrapper [regsub {\.u_macro$} [$macro getName] ""]
   set flops {}
   foreach inst [$block getInsts] {
-    if {([string match "${wrapper}.read_data_q*" [$inst getName]]
+    if {([string match "${wrapper}.read_data*" [$inst getName]]
          || [string match "${wrapper}.read_strobe_q*" [$inst getName]])
         && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
       lappend flops $inst

@@ -251,10 +251,10 @@ def check_pins(report, design):
 
 
 def check_daq(report, design, core):
-    for stage, edge_y, pins in (("stage1", core[1], "daq_in"), ("stage2", core[3], "daq_out")):
+    for stage, edge_y, pins in (("stage1_q", core[1], "daq_in"), ("daq_out", core[3], "daq_out")):
         xs = [x for name, (_, x, _) in design["pins"].items() if name.startswith(pins + "[")]
         flops = [(x, y) for name, (master, x, y, _) in design["components"].items()
-                 if name.startswith(f"u_daq.{stage}_q") and master.startswith("sg13g2_sdf")]
+                 if name.startswith(f"u_daq.{stage}") and master.startswith("sg13g2_sdf")]
         far = [1 for x, y in flops if abs(y - edge_y) > EDGE_REACH or
                not min(xs) - 20 <= x <= max(xs) + 20]
         report.check(flops and xs and not far,

@@ -102,7 +102,7 @@ def build(fault, scan):
             y = y0 + row * ROW if rows_up else y0 - (row + 1) * ROW
             cells.append((f"{prefix}[{index}]", master[0], x0 + (index % per_row) * master[1], y))
     fill("u_daq.stage1_q", FLOP, 96, corridor[0] + 4.8, corridor[1] - 4.8, CORE[1])
-    fill("u_daq.stage2_q", FLOP, 96, corridor[0] + 4.8, corridor[1] - 4.8, CORE[3], rows_up=False)
+    fill("u_daq.daq_out", FLOP, 96, corridor[0] + 4.8, corridor[1] - 4.8, CORE[3], rows_up=False)
     fill("u_pipeline.data_q", FLOP, 9500, 300.0, stack_x - 10.0, CORE[1] + 20 * ROW)
     for index in range(24):
         cells.append((f"spare_regs_flop_sdfbbp_1_{index}", SPARE_FLOP[0],
