@@ -3,8 +3,9 @@
 
 SIM_THREADS := 4
 SIM := poppy sim -f tb/cell_models.f --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
-SCAN_DIR := build/scan
-XPROP_DIR := build/xprop
+SCAN_NETLIST ?= $(PLACED_NETLIST)
+SCAN_DIR ?= build/scan
+XPROP_DIR ?= build/xprop
 XPROP_RTL ?= $(RTL_FILES)
 XPROP_NETLIST ?= $(SYNTH_NETLIST)
 
@@ -12,9 +13,9 @@ XPROP_NETLIST ?= $(SYNTH_NETLIST)
 
 # Each chain shifts for its own length, counted from the chain list. Only a run that reaches
 # its summary line passes.
-check-scan: $(PLACED_NETLIST) $(SCAN_CHAINS) tb/tb_scan_shift.sv tb/cell_models.f
+check-scan: $(SCAN_NETLIST) $(SCAN_CHAINS) tb/tb_scan_shift.sv tb/cell_models.f
 	mkdir -p $(SCAN_DIR)
-	$(SIM) $(PLACED_NETLIST) tb/tb_scan_shift.sv --top tb_scan_shift -nospecify \
+	$(SIM) $(SCAN_NETLIST) tb/tb_scan_shift.sv --top tb_scan_shift -nospecify \
 	  $$(awk '!/^#/ {count[$$1]++} END {for (k in count) printf "+length%d=%d ", k, count[k]}' $(SCAN_CHAINS)) \
 	  > $(SCAN_DIR)/shift.log 2>&1; status=$$?; grep '^scan:\|ERROR' $(SCAN_DIR)/shift.log; \
 	  [ $$status -eq 0 ] && grep -q '^scan: all 10 chains shift' $(SCAN_DIR)/shift.log
