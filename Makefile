@@ -142,8 +142,10 @@ doc/layout.png: $(PLACED_DEF) flow/picture.py
 # through the DEF and compares it with the chain list.
 SCAN_STATE ?= stitched
 
-check-floorplan: $(PLACED_DEF)
-	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --lef $(CELL_LEFS) \
+FLOORPLAN_DEF ?= $(PLACED_DEF)
+
+check-floorplan: $(FLOORPLAN_DEF)
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --lef $(CELL_LEFS) \
 	  --config flow/config.mk --scan $(SCAN_STATE) --chains $(SCAN_CHAINS)
 
 # The check on small layouts with one known fault each: each must fail, the good ones pass.
@@ -209,12 +211,15 @@ clean:
 MACRO_DRIVER_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach sram,256x16 256x64 64x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(sram)_c2_bm_bist_slow_1p08V_125C.lib)
 
+MACRO_DRIVER_NETLIST ?= $(SYNTH_NETLIST)
+MACRO_DRIVER_DIR ?= build/macro_driver_case
+
 .PHONY: check-macro-drivers
-check-macro-drivers: $(SYNTH_NETLIST)
-	$(PYTHON) scripts/check_macro_drivers.py $(SYNTH_NETLIST) --liberty $(MACRO_DRIVER_LIBS)
-	mkdir -p build/macro_driver_case
-	$(PYTHON) tests/cases/macro_driver_case.py $(SYNTH_NETLIST) build/macro_driver_case/bad.v
-	! $(PYTHON) scripts/check_macro_drivers.py build/macro_driver_case/bad.v --liberty $(MACRO_DRIVER_LIBS)
+check-macro-drivers: $(MACRO_DRIVER_NETLIST)
+	$(PYTHON) scripts/check_macro_drivers.py $(MACRO_DRIVER_NETLIST) --liberty $(MACRO_DRIVER_LIBS)
+	mkdir -p $(MACRO_DRIVER_DIR)
+	$(PYTHON) tests/cases/macro_driver_case.py $(MACRO_DRIVER_NETLIST) $(MACRO_DRIVER_DIR)/bad.v
+	! $(PYTHON) scripts/check_macro_drivers.py $(MACRO_DRIVER_DIR)/bad.v --liberty $(MACRO_DRIVER_LIBS)
 
 # Hand-off views of a routed revision: GDS, LEF abstract, netlist, and each corner's parasitics
 # and Liberty view, with the constraints as the chip reads them. Each revision gets a folder of
@@ -392,6 +397,85 @@ handoff-readback-%: handoff-%
 	cat $$work/summary.txt; \
 	if [ -n "$$failed" ]; then echo "handoff-readback-$*: failed:$$failed"; exit 1; fi; \
 	echo "handoff-readback-$*: every view read"
+
+# ECO revision: the change order as a script on the routed base database. The RTL patch is
+# applied to a copy of the sources for synthesis and the equivalence check, and the layout
+# stage works on copies in build/eco, so the base's sources, scripts and results stay as they
+# are. Like the base stages, the ECO runs again only when the content of its inputs changes.
+ECO_CORES := 4
+ECO_RTL_DIR := $(ECO_WORK)/synth/src
+ECO_RTL_READY := $(ECO_RTL_DIR)/patched
+ECO_RTL_FILES := $(addprefix $(ECO_RTL_DIR)/,$(RTL_FILES))
+ECO_FLOW_WORK := $(CURDIR)/$(ECO_WORK)/flow
+ECO_RESULTS := $(ECO_FLOW_WORK)/results/ihp-sg13g2/track_fitter/eco
+ECO_REPORTS := $(ECO_FLOW_WORK)/reports/ihp-sg13g2/track_fitter/eco
+ECO_ODB := $(handoff_db_eco)
+ECO_NETLIST := $(handoff_netlist_eco)
+ECO_GDS := $(handoff_gds_eco)
+ECO_DEF := $(ECO_WORK)/final.def
+ECO_INPUTS := $(FINAL_ODB) $(FLOW_RESULTS)/6_final.sdc $(SYNTH_SDC) flow/eco.tcl flow/config.mk \
+  flow/final_timing.tcl flow/macro_timing.tcl
+
+ECO_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO_FLOW_WORK) FLOW_VARIANT=eco \
+  FLOORPLAN_DIR=$(FLOORPLAN_DIR) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
+  NUM_CORES=$(ECO_CORES) OPENROAD_EXE=$(LAYOUT_EXE)
+
+.PHONY: eco eco-sources-rtl eco-checks
+
+eco: $(ECO_DEF)
+
+$(ECO_WORK)/rtl.sha256: FORCE
+	$(call update_stamp,eco/rtl.patch rtl/files.f $(RTL_FILES))
+
+$(ECO_RTL_READY): $(ECO_WORK)/rtl.sha256
+	rm -rf $(ECO_RTL_DIR)
+	mkdir -p $(ECO_RTL_DIR)
+	cp -r rtl $(ECO_RTL_DIR)/
+	cd $(ECO_RTL_DIR) && patch -p0 --batch --fuzz=0 --no-backup-if-mismatch < $(CURDIR)/eco/rtl.patch
+	touch $@
+
+eco-sources-rtl: $(ECO_RTL_READY)
+
+$(ECO_WORK)/eco.sha256: FORCE | $(FINAL_DEF)
+	$(call update_stamp,$(ECO_INPUTS))
+
+# The script writes the edited database as the ECO variant's 6_1_fill, and the flow's own final
+# report and GDS merge take it from there. The flow's run target reports no failure of its
+# script, so the database is checked for. The DEF is the stage's target and the database,
+# netlist and GDS come with it; they have no rule of their own, so that the hand-off of the ECO
+# revision never starts the ECO or the base flow.
+$(ECO_DEF): $(ECO_WORK)/eco.sha256
+	rm -rf $(ECO_FLOW_WORK) $(ECO_DEF) $(ECO_ODB) $(ECO_NETLIST) $(ECO_GDS)
+	mkdir -p $(ECO_RESULTS)
+	ECO_BASE_DB=$(abspath $(FINAL_ODB)) ECO_BASE_SDC=$(abspath $(FLOW_RESULTS)/6_final.sdc) \
+	  ECO_SDC=$(abspath $(SYNTH_SDC)) $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -s $(ECO_RESULTS)/6_1_fill.odb && test -s $(ECO_RESULTS)/6_1_fill.sdc
+	$(ECO_FLOW) do-6_report do-gds
+	grep -E 'setup|hold' $(ECO_REPORTS)/6_timing.rpt | head -2
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_ODB)
+	cp $(ECO_RESULTS)/6_final.v $(ECO_NETLIST)
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_GDS)
+	cp $(ECO_RESULTS)/6_final.def $@
+
+# synthesis of the patched RTL and the ECO netlist's equivalence
+include tools/eco.mk
+
+# The project's checks on the ECO layout. The chains are those of the base, since the ECO
+# keeps every flop's scan connections. The macro-driver check reads tie cells straight off the
+# netlist, and layout buffers the tied resets, so it takes the resynthesized netlist, which
+# holds the same registers. The files and the chain list are up to date by then, and -o keeps
+# each inner make from walking their chains again.
+ECO_CHECK := $(MAKE) --no-print-directory -o $(ECO_DEF) -o $(ECO_NETLIST) -o $(SCAN_CHAINS) \
+  -o $(ECO_SYNTH_NETLIST)
+
+eco-checks: $(ECO_DEF) $(ECO_RTL_READY) $(SCAN_CHAINS) $(ECO_SYNTH_NETLIST)
+	$(ECO_CHECK) check-scan SCAN_NETLIST=$(ECO_NETLIST) SCAN_DIR=$(ECO_WORK)/scan
+	$(ECO_CHECK) check-xprop XPROP_RTL="$(ECO_RTL_FILES)" XPROP_NETLIST=$(ECO_NETLIST) \
+	  XPROP_DIR=$(ECO_WORK)/xprop
+	$(ECO_CHECK) check-floorplan FLOORPLAN_DEF=$(ECO_DEF)
+	$(ECO_CHECK) check-macro-drivers MACRO_DRIVER_NETLIST=$(ECO_SYNTH_NETLIST) \
+	  MACRO_DRIVER_DIR=$(ECO_WORK)/macro_driver_case
 
 # Targets that sign-off does not judge, read from the routed layout's reports and the last
 # sign-off run. It takes the files as they stand and builds only the port budgets' timing: the

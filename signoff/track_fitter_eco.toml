@@ -142,3 +142,36 @@ reason = "reserved bits of the track word, replaced by the acceptance stamp when
 [[retimed]]
 registers = ["u_pipeline.*"]
 reason = "two-dimensional registers of the track pipeline are named by element in the netlist and by flat bit in the RTL; the placed netlist is proved equal to the RTL by the project's equivalence job"
+
+# Layout of the ECO revision, made by make eco on the routed base database. The sign-off
+# command reads the database through its DEF, as for the base. The synthesized netlist is that
+# of the patched RTL, which the final netlist is proved against.
+[files]
+synth = "build/eco/synth/track_fitter.v"
+def = "build/eco/final.def"
+gds = "build/eco/final.gds"
+
+# The change order freezes pins, macro places and the clock tree, and the ECO moves no cell of
+# the base. Placement needs no exception: the new cells take free sites, and only the filler
+# cells under them are removed, which the placement comparison does not count.
+[frozen]
+start = "build/flow/final.def"
+keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
+
+# at most 400 cells added or moved, and the other figures of the change recorded
+[[goal]]
+figure = "eco_cells_added_or_moved"
+value = "cells_added + cells_moved"
+max = 400
+
+[[goal]]
+figure = "eco_cells_removed"
+value = "cells_removed"
+
+[[goal]]
+figure = "eco_cells_resized"
+value = "cells_resized"
+
+[[goal]]
+figure = "eco_nets_rerouted"
+value = "nets_rerouted"
