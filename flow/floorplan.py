@@ -8,8 +8,10 @@ import re
 import sys
 from pathlib import Path
 
-UTILIZATION = 0.48
-ASPECT = 1.4
+# The core was sized at RTL freeze for 48% starting utilization at 1.4:1 and is fixed from
+# then on, so that later netlists of the same RTL keep the outline, macro places and pins.
+CORE_WIDTH = 1588.32
+CORE_HEIGHT = 2226.42
 
 # die margin around the core, in sites and rows
 MARGIN_SITES = 21
@@ -164,9 +166,12 @@ def main():
         else:
             cell_area += width * height
             cells += 1
-    core_area = (cell_area + macro_area) / UTILIZATION
-    core_width = snap_up(math.sqrt(core_area / ASPECT), site_width)
-    core_height = snap_up(core_width * ASPECT, row)
+    core_width = CORE_WIDTH
+    core_height = CORE_HEIGHT
+    if abs(core_width / site_width - round(core_width / site_width)) > 1e-6 or \
+            abs(core_height / row - round(core_height / row)) > 1e-6:
+        sys.exit("floorplan: the core is not a whole number of sites and rows")
+    utilization = (cell_area + macro_area) / (core_width * core_height)
     margin_x = MARGIN_SITES * site_width
     margin_y = MARGIN_ROWS * row
     core = (margin_x, margin_y, margin_x + core_width, margin_y + core_height)
@@ -266,7 +271,7 @@ def main():
         "cells": cells,
         "cell_area_um2": round(cell_area, 1),
         "macro_area_um2": round(macro_area, 1),
-        "utilization": UTILIZATION,
+        "utilization": round(utilization, 4),
         "core": [round(value, 3) for value in core],
         "die": [round(value, 3) for value in die],
         "core_width_um": round(core_width, 2),
@@ -281,7 +286,8 @@ def main():
     }
     (out / "floorplan.json").write_text(json.dumps(summary, indent=1) + "\n")
     print(f"floorplan: {cells} cells, {cell_area / 1e6:.3f} mm2 of cells and "
-          f"{macro_area / 1e6:.3f} mm2 of macros, core {core_width:.2f} x {core_height:.2f} um")
+          f"{macro_area / 1e6:.3f} mm2 of macros, core {core_width:.2f} x {core_height:.2f} um, "
+          f"starting utilization {100 * utilization:.1f}%")
 
 
 if __name__ == "__main__":

@@ -72,7 +72,10 @@ foreach upper $macros {
                                         [lindex $region 2] [expr {double($y1 - $capture_strip) / $dbu}]]
     incr stack_channels
   } else {
-    create_blockage -region $region -max_density 50
+    # The mouth gets the same limit one gcell (7.2 um) past the column's edge, where the
+    # wires of the macros' outermost pins turn into the channel.
+    set mouth [expr {min([$core xMax], $x1 + int(7.2 * $dbu))}]
+    create_blockage -region [lreplace $region 2 2 [expr {double($mouth) / $dbu}]] -max_density 50
     incr channels
   }
 }

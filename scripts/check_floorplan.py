@@ -7,6 +7,7 @@ import sys
 from pathlib import Path
 
 UTILIZATION = (0.46, 0.56)
+DIE = (1608.48, 2249.10)
 ASPECT = (1.37, 1.43)
 CHANNEL = {"column": (55.0, 70.0), "stack": (95.0, 110.0)}
 BACK_GAP = (5.0, 16.0)
@@ -121,6 +122,10 @@ def check_outline(report, design, sizes):
     core = (min(row[0] for row in rows), min(row[1] for row in rows),
             max(row[2] for row in rows), max(row[1] for row in rows) + 3.78)
     width, height = core[2] - core[0], core[3] - core[1]
+    die = design["die"]
+    report.check(abs(die[2] - die[0] - DIE[0]) < 0.005 and abs(die[3] - die[1] - DIE[1]) < 0.005,
+                 f"outline: die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, fixed at RTL "
+                 f"freeze as {DIE[0]:.2f} x {DIE[1]:.2f} um")
     report.check(ASPECT[0] <= height / width <= ASPECT[1],
                  f"outline: core {width:.1f} x {height:.1f} um, height/width {height / width:.3f}")
     area = 0.0
