@@ -90,6 +90,11 @@ The macro-driver check reports 532 failures on any routed netlist, the base's to
 buffers the tie cells on the reset pins of registers without a reset. ``make eco-checks`` therefore
 runs it on the resynthesized netlist of the patched RTL, where it passes and its faulty copy fails.
 
+After 22c3cd4 fixed the outline at its RTL-freeze size, the base was rebuilt again, and the same
+script, proofs, checks and sign-off groups passed on it unchanged (run 15): 207 cells added, none
+moved, removed or resized, 417 nets rerouted, sign-off setup +0.641 ns and hold +0.046 ns, against
++0.726 ns and +0.046 ns in the flow's report of that base.
+
 Checked and not checked
 -----------------------
 
