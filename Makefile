@@ -384,6 +384,7 @@ handoff-readback-%: handoff-%
 	    $(STA) -no_splash -exit flow/readback_netlist.tcl > $$work/netlist_$(corner).log 2>&1 \
 	    || failed="$$failed netlist_$(corner)"; \
 	  READBACK_WORK=$$work READBACK_CORNER=$(corner) READBACK_LIB=$$views/track_fitter_$(corner).lib \
+	    READBACK_DRIVER_LIB=$(word 1,$(call corner_libs,$(corner))) \
 	    READBACK_SDC=$$views/track_fitter.sdc READBACK_CLOCKS=$$work/clocks_$(corner).txt \
 	    $(STA) -no_splash -exit flow/readback_liberty.tcl > $$work/liberty_$(corner).log 2>&1 \
 	    || failed="$$failed liberty_$(corner)";) \
@@ -553,13 +554,35 @@ check-targets-cases:
 	  [ $$outcome = $$expected ] || exit 1; \
 	done < build/target_cases/cases.txt
 
-# Sign-off from a clean checkout: synthesis through the routed GDS, the sign-off run, then the
-# project's own checks and the hand-off views. Every step after the flow runs even when one
-# before it fails, and the target fails if any did. The run passes on its exit code alone, so
-# SIGNOFF OPEN counts only while every miss stands on the pending list.
+# The target check on the ECO revision: its own sign-off run, layout, reports and synthesized
+# netlist, with its port budgets timed apart from the base's.
+ECO_SIGNOFF_RUN := build/signoff/track_fitter_eco
+
+.PHONY: check-targets-eco
+
+check-targets-eco:
+	$(MAKE) --no-print-directory check-targets SIGNOFF_RUN=$(ECO_SIGNOFF_RUN) \
+	  PORT_DIR=build/targets_work/eco_port_budgets PORT_BUDGETS=build/targets_work/eco_port_budgets.tsv \
+	  FINAL_DEF=$(ECO_DEF) FLOW_REPORTS=$(ECO_REPORTS) SYNTH_DIR=$(ECO_SYNTH_DIR)
+
+# Sign-off of both revisions from a clean checkout. The base is built from synthesis to GDS
+# and signed off with the project's own checks and hand-off views; the ECO stage then runs on
+# the base's routed database and the ECO revision gets the same. Every step after the base
+# flow runs even when one before it fails, and the target fails if any did. A run passes on
+# its exit code alone, so SIGNOFF OPEN counts only while every miss stands on the pending list.
 SIGNOFF_JOBS := 8
 SIGNOFF_STEPS := check-scan check-xprop check-macro-drivers check-floorplan check-floorplan-cases \
-  check-targets check-targets-cases handoff
+  equivalence check-targets check-targets-cases handoff-readback-base
+ECO_SIGNOFF_STEPS := eco-checks eco-equivalence eco-equivalence-base check-targets-eco \
+  handoff-readback-eco
+
+# one sign-off run: CONFIGURATION LOG
+define signoff_run
+signoff run $(1) -j $(SIGNOFF_JOBS) > $(2) 2>&1; \
+status=$$?; verdict=$$(grep '^SIGNOFF ' $(2) | tail -1); \
+echo "$${verdict:-no verdict line in $(2)} (exit $$status)"; \
+if [ $$status -ne 0 ] || [ -z "$$verdict" ]; then failed="$$failed sign-off:$(1)"; fi
+endef
 
 .PHONY: signoff
 
@@ -567,14 +590,22 @@ signoff:
 	$(MAKE) --no-print-directory final
 	@mkdir -p build/signoff
 	@failed=""; \
-	signoff run signoff/track_fitter.toml -j $(SIGNOFF_JOBS) > build/signoff/track_fitter.log 2>&1; \
-	status=$$?; verdict=$$(grep '^SIGNOFF ' build/signoff/track_fitter.log | tail -1); \
-	echo "$${verdict:-no verdict line in build/signoff/track_fitter.log} (exit $$status)"; \
-	if [ $$status -ne 0 ] || [ -z "$$verdict" ]; then failed=" sign-off run"; fi; \
+	echo "=== base revision"; \
+	$(call signoff_run,signoff/track_fitter.toml,build/signoff/track_fitter.log); \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "=== $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
+	echo "=== ECO revision"; \
+	if $(MAKE) --no-print-directory eco eco-sources; then \
+	  $(call signoff_run,signoff/track_fitter_eco.toml,build/signoff/track_fitter_eco.log); \
+	  for step in $(ECO_SIGNOFF_STEPS); do \
+	    echo "=== $$step"; \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  done; \
+	else \
+	  failed="$$failed eco"; \
+	fi; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 

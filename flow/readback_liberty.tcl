@@ -107,6 +107,12 @@ foreach line [split [read $sdc_file] \n] {
 close $sdc_file
 puts "figure port_delays $moved"
 
+# The port budgets were closed with every input driven by a sg13g2_buf_4, which the views leave
+# out so that the chip counts its own drivers. The slack is judged with that driver here, as in
+# sign-off; with an ideal input edge the hit inputs' hold at the fast corner is a few ps shorter.
+read_liberty $::env(READBACK_DRIVER_LIB)
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+
 proc ns {seconds} {
   return [format %.4f [expr {$seconds * 1e9}]]
 }

@@ -54,6 +54,11 @@ if {$sdc_warnings} {
   lappend faults "$sdc_warnings warnings on reading the SDC"
 }
 
+# The port budgets were closed with every input driven by a sg13g2_buf_4, which the views leave
+# out so that the chip counts its own drivers. The slack is judged with that driver here, as in
+# sign-off; with an ideal input edge the hit inputs' hold at the fast corner is a few ps shorter.
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+
 # A name in the SPEF that the netlist lacks is a warning of the reader.
 log_begin $work/spef_$corner.log
 read_spef $::env(READBACK_SPEF)

@@ -105,7 +105,7 @@ reason = "a request meets the core idle but not ready only if it outlives a core
 # the AHB handshake: request and acknowledge levels and the core-ready flag
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.request_q", "u_regs.acknowledge_q", "u_regs.core_ready_q"]
+from = ["u_ahb.request", "u_regs.acknowledge", "u_regs.core_ready"]
 reason = "four-phase handshake levels and the core-ready flag, each through a two-flop synchronizer"
 
 [[crossing]]
@@ -117,12 +117,12 @@ reason = "the core reset asserts asynchronously and is released through the rese
 # words held steady while the handshake level that qualifies them crosses
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb.address_q", "u_ahb.write_q", "u_ahb.data_q"]
+from = ["u_ahb.request_address", "u_ahb.request_write", "u_ahb.request_data"]
 reason = "held by the AHB side from before request rises until acknowledge is seen; the core reads them only after its synchronized request"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.response_data_q", "u_regs.response_error_q"]
+from = ["u_regs.response_data", "u_regs.response_error"]
 reason = "held by the core from before acknowledge rises until request falls; the AHB side reads them only after its synchronized acknowledge"
 
 # inputs with no function in this block
@@ -135,13 +135,6 @@ reason = "only word transfers are served, so the byte offset is not used; SEQ an
 what = "unread_input"
 names = ["track_data[42]", "track_data[43]", "track_data[44]", "track_data[45]", "track_data[46]", "track_data[47]", "track_data[48]", "track_data[49]", "track_data[50]", "track_data[51]", "track_data[52]", "track_data[53]", "track_data[54]", "track_data[55]", "track_data[56]", "track_data[57]"]
 reason = "reserved bits of the track word, replaced by the acceptance stamp when the track is queued"
-
-# The netlist names each bit of a two-dimensional register by element (fit_z[0][0]) and the
-# RTL reader by flat bit (fit_z[47]), so these registers find no partner by name. The
-# equivalence proof of the placed netlist against the RTL (make equivalence) pairs them.
-[[retimed]]
-registers = ["u_pipeline.*"]
-reason = "two-dimensional registers of the track pipeline are named by element in the netlist and by flat bit in the RTL; the placed netlist is proved equal to the RTL by the project's equivalence job"
 
 # Layout of the ECO revision, made by make eco on the routed base database. The sign-off
 # command reads the database through its DEF, as for the base. The synthesized netlist is that
