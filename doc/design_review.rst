@@ -136,3 +136,58 @@ Changes made after the reviews
      - serious
      - Channels of 60 um in the west column and 100 um in the north-east stack (overflow 149).
      - Pin channels (runs/)
+
+Review of the signed-off layout
+-------------------------------
+
+The base layout of baf0a35 was read again once it had passed sign-off, since it is the start of the change order. Each finding below was decided by a run or a test, and the base was then rebuilt and signed off again (runs/, "Base closure").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 20
+     - The sign-off configuration declared the track pipeline's registers retimed, which nothing does. Synthesis named the bits of unpacked arrays by element (``fit_z[3][11]``) and the RTL reader of sign-off by flat bit (``fit_z[47]``), so 1,200 of 26,225 points of the RTL comparison rested on random runs.
+     - moderate
+     - Synthesis names unpacked arrays by flat bit, so every register pairs by name, and the exception is gone. Registers that drive a module port now carry the port's name, and the constraints and crossings name them so. The points still on random runs (1,091 of 25,788) are products that synthesis builds in another form; the equivalence proof of the placed netlist covers them in full.
+     - Sign-off run 6, rtl check; ``make equivalence``
+   * - 21
+     - Global routing overflowed by 211 tracks after its full route and by 193 before detailed routing: at lane 3's region, at the west mouth of the lower coefficient pair's channel, beside bank 0 and at the DAQ stage-2 edge.
+     - moderate
+     - No lane regions, a soft keep-out between the stack's capture strips, capture cells at their data pins, ties of eight pins, port buffers in their stage regions, a cell-free strip west of the lower pair, and the column channels' density limit one gcell past the column. Overflow 0 at both points.
+     - Global route without overflow, Base closure (runs/)
+   * - 22
+     - Rebuilding the base from a new netlist sized its core again from the cell area, so the outline moved by 1 to 4 um although it is fixed at RTL freeze.
+     - serious
+     - The core is fixed at 1588.32 x 2226.42 um in the floorplan script, and the floorplan check holds the die to 1608.48 x 2249.10 um (faulty case ``wider_die``).
+     - ``make check-floorplan``, ``make check-floorplan-cases``
+   * - 23
+     - Mutant 18 (the reset synchronizer's first stage stuck at 1) survived, because the release of ``track_ready`` after reset was only bounded.
+     - minor
+     - The specification gives the exact edge (``track_ready`` at the 261st ``clk`` edge after ``rst_n`` rises, a track taken at the 262nd, 259 in test mode), and the bench checks it after every core reset.
+     - Sign-off run 6, mutants (caught by ``+test=overflow``)
+   * - 24
+     - Mutants 32 (the table error flag cleared during an access) and 33 (a track-number bit toggled between starts) survived.
+     - minor
+     - Neither can be seen at the ports: the AHB side reads the flag only while acknowledge is high, where both values agree, and the start record always sees six cycles without a start between its load and its read, so the bit toggles an even number of times. The argument is written in runs/ ("Mutants and coverage"). The bench cannot check it by assertion, since it may not reach inside the design, so both stay survivors. A sweep of table accesses whose time-out meets the grant was added to ``+test=ahb``.
+     - Open: two survivors within the bars
+   * - 25
+     - Mutant 100 (a lane's arc-length register loaded every cycle) shows only at N = 2, which no sign-off run builds.
+     - minor
+     - ``make check-two-evaluators`` runs the bench on an N = 2 copy of the RTL with its own rate (8 cycles) and latency (46 cycles), and fails on a copy with the mutant (6 of 12 runs).
+     - ``make check-two-evaluators``
+   * - 26
+     - The coverage exclusion of the lanes' 12-bit z clamp rested on a bound that nothing checked.
+     - minor
+     - The reference model checks every candidate against the clamp (``check_unclamped``) when the case files are rebuilt, and its tests cover the largest offset (480 mm) and a refused one. A checker bound into the RTL was refused by sign-off's bench rules.
+     - Model tests, ``generate_cases.py --check``
+   * - 27
+     - The hand-off SPEF used the kit's corner rule files, which gave 2.6 times sign-off's wiring capacitance and a 14.5 ns minimum period in the views.
+     - serious
+     - The views use sign-off's extraction rules with its corner scaling, and ``make handoff-readback`` reads every view back and fails on a mismatch.
+     - Hand-off views (runs/)

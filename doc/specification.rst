@@ -22,21 +22,21 @@ Hits and tracks arrive independently. Hits are stored as they come, and each tra
    daq_in --> daq_pipe (2 stages) --> daq_out
    AHB --> ahb_slave ==(four-phase handshake)==> register_file, x-t tables, coefficient banks
 
-======================== ========= ==========================================================
-Unit                     Instances Function
-======================== ========= ==========================================================
-``hit_writer``           4         Registers a hit stream, converts drift time to distance through the superlayer's x-t table, and queues the word for the even or odd bank of the segment. Owns the bank's write buffer and scrubber.
-``track_queue``          1         64-entry FIFO of accepted tracks in the 64x64 SRAM, with a bypass register. Stamps each entry with its acceptance time.
-``window_unit``          1         Crossing azimuth, arc length and the segment pair to read in every superlayer.
-``candidate_lane``       4         Tag check, left and right z for both hits, cone cut, keeps two candidates. Gives the layer mask.
-``combination_evaluator`` N        Scores one of the 16 combinations a cycle by weighted residual sum of squares.
-``best_select``          1         Running minimum score and its combination, closed in one cycle.
-``track_fit``            1         Weighted least-squares fit, worst-residual test, and one refit.
-``result_buffer``        1         ceil((37 + I) / I) + 1 results, I = 16/N, reserved at each track's start.
-``ahb_slave``            1         AHB-Lite slave in the AHB domain.
-``register_file``        1         Control and status registers, and the AHB side of the tables, in the core domain.
-``daq_pipe``             1         The 96-bit pass-through with its two register stages.
-======================== ========= ==========================================================
+========================= ========= ==========================================================
+Unit                      Instances Function
+========================= ========= ==========================================================
+``hit_writer``            4         Registers a hit stream, converts drift time to distance through the superlayer's x-t table, and queues the word for the even or odd bank of the segment. Owns the bank's write buffer and scrubber.
+``track_queue``           1         64-entry FIFO of accepted tracks in the 64x64 SRAM, with a bypass register. Stamps each entry with its acceptance time.
+``window_unit``           1         Crossing azimuth, arc length and the segment pair to read in every superlayer.
+``candidate_lane``        4         Tag check, left and right z for both hits, cone cut, keeps two candidates. Gives the layer mask.
+``combination_evaluator`` N         Scores one of the 16 combinations a cycle by weighted residual sum of squares.
+``best_select``           1         Running minimum score and its combination, closed in one cycle.
+``track_fit``             1         Weighted least-squares fit, worst-residual test, and one refit.
+``result_buffer``         1         ceil((37 + I) / I) + 1 results, I = 16/N, reserved at each track's start.
+``ahb_slave``             1         AHB-Lite slave in the AHB domain.
+``register_file``         1         Control and status registers, and the AHB side of the tables, in the core domain.
+``daq_pipe``              1         The 96-bit pass-through with its two register stages.
+========================= ========= ==========================================================
 
 ``EVALUATORS`` (N) is a parameter of the design package. The plan allows 1 to 3, and the RTL supports 1 and 2. It is set to 1, the value that brings the cell count nearest the planned 32,000: at N = 2 the first synthesis gave 76,325 cells and at N = 1 64,888, since each evaluator takes about 11,000 to 17,000 cells. The block then takes one track every 16 cycles (8.75 M tracks/s), and the planned size is corrected to about 65,000 synthesized cells.
 
@@ -54,33 +54,33 @@ A unit has fewer cells placed than synthesized because layout removes the buffer
 ================================================= =========== ======
 Unit                                              Synthesized Placed
 ================================================= =========== ======
-Hit writers and slot tracker                            7,284  6,854
-Track queue                                               881    818
-Window unit                                             2,318  2,203
-Candidate lanes                                         9,892  9,627
-Coefficient banks                                         727    655
-Combination evaluator                                  17,509 16,509
-Best select                                               430    417
-Fit and refit                                          16,775 16,146
-Pipeline control and track records                      3,581  3,326
-Result buffer                                           1,587  1,441
-Register file and AHB side                              1,685  1,590
+Hit writers and slot tracker                            7,255  6,841
+Track queue                                               877    805
+Window unit                                             2,403  2,255
+Candidate lanes                                         9,909  9,656
+Coefficient banks                                         722    652
+Combination evaluator                                  17,435 16,431
+Best select                                               431    414
+Fit and refit                                          16,680 16,010
+Pipeline control and track records                      3,572  3,333
+Result buffer                                           1,463  1,329
+Register file and AHB side                              1,814  1,705
 DAQ stages                                                192    192
 Reset synchronizer                                          3      3
 Scan ties and scan port buffers                         1,960     20
-Clock tree buffers                                          0  1,401
-Repair buffers (slew, capacitance, fanout, setup)           0  8,689
-Hold buffers                                                0    197
+Clock tree buffers                                          0  1,338
+Repair buffers (slew, capacitance, fanout, setup)           0  7,011
+Hold buffers                                                0    352
 Spare cells                                                 0    296
-Other tie cells                                             2  1,376
+Other tie cells                                             2  2,293
 Port buffers                                                0    496
-Antenna diodes                                              0    108
-Total                                                  64,826 72,364
+Antenna diodes                                              0     78
+Total                                                  64,718 71,510
 ================================================= =========== ======
 
-The counts leave out the 152,360 filler cells of the layout and the 16 SRAM macros.
+The counts leave out the 148,486 filler cells of the layout and the 16 SRAM macros.
 
-Generated by ``make cells-by-unit`` from sign-off run 5 (e2b5fa4) of the base layout of baf0a35, with the synthesized netlist of sha256 bce1c7ca3f21 and the routed netlist of the layout whose DEF has sha256 deb0b1e81666.
+Generated by ``make cells-by-unit`` from sign-off run 6 (22c3cd4) of the base layout of 22c3cd4, with the synthesized netlist of sha256 ade9dd3f6316 and the routed netlist of the layout whose DEF has sha256 3d555a46e827.
 
 .. cells-by-unit end
 
@@ -279,27 +279,27 @@ Pipeline and latency
 
 The schedule is below, from the cycle in which a track is accepted to the cycle in which its result is first valid at ``result_data``, for a track that meets no contention. I is the start interval, 16/N. Every track runs the same schedule, refitted or not: the second fit pass always runs, and without a dropped layer it reads the same fit word again and gives the same result. Results therefore leave in start order with no stall path.
 
-=================================================== ============ ======= =======
-Step                                                 Cycle        N = 2   N = 1
-=================================================== ============ ======= =======
-Track accepted                                       0            0       0
-Bypass register, track at the queue head             2            2       2
-Start: result place reserved, age test               2            2       2
-Window unit (crossing, arc length, segment pair)     3 to 5       3-5     3-5
-Hit-bank read request, slot test                     6            6       6
-Hit data captured, candidate lanes                   9 to 12      9-12    9-12
-Projection-word read request                         13           13      13
-Projection word registered, candidates sorted        16           16      16
-Evaluators, N combinations a cycle                   17 to 16+I   17-24   17-32
-Best select                                          21 to 20+I   21-28   21-36
-Fit-word read request                                17+I         25      33
-Fit                                                  21+I to 25+I 29-33   37-41
-Worst-residual test, refit address                   26+I         34      42
-Refit-word read request                              27+I         35      43
-Refit                                                31+I to 35+I 39-43   47-51
-Result pushed into the result buffer                 37+I         45      53
-Result valid at the port                             38+I         46      54
-=================================================== ============ ======= =======
+==================================================== ============== ======= =======
+Step                                                 Cycle          N = 2   N = 1
+==================================================== ============== ======= =======
+Track accepted                                       0              0       0
+Bypass register, track at the queue head             2              2       2
+Start: result place reserved, age test               2              2       2
+Window unit (crossing, arc length, segment pair)     3 to 5         3-5     3-5
+Hit-bank read request, slot test                     6              6       6
+Hit data captured, candidate lanes                   9 to 12        9-12    9-12
+Projection-word read request                         13             13      13
+Projection word registered, candidates sorted        16             16      16
+Evaluators, N combinations a cycle                   17 to 16+I     17-24   17-32
+Best select                                          21 to 20+I     21-28   21-36
+Fit-word read request                                17+I           25      33
+Fit                                                  21+I to 25+I   29-33   37-41
+Worst-residual test, refit address                   26+I           34      42
+Refit-word read request                              27+I           35      43
+Refit                                                31+I to 35+I   39-43   47-51
+Result pushed into the result buffer                 37+I           45      53
+Result valid at the port                             38+I           46      54
+==================================================== ============== ======= =======
 
 The three coefficient reads are at offsets 11, 15+I and 25+I from the start. Their differences (4+I, 10 and 14+I) are no multiple of I at N = 1 or 2, so tracks started back to back never wait for a read cycle. A start is held while a track in flight would read in the same cycle as the new one.
 

@@ -21,6 +21,9 @@ Run  Commit   Stage reached             WNS     TNS   Hold   Overflow DRC   Area
 13   cc24474  ECO on run 12             +0.292  0     +0.035 \-       0     1,095,300   ECO layout
 14   cc24474  ECO on base of 72505b5    +0.579  0     +0.039 \-       0     1,088,800   ECO layout
 15   cc24474  ECO on base of 22c3cd4    +0.641  0     +0.046 \-       0     1,089,400   ECO layout
+16   0907b91  routed, GDS               +0.749  0     +0.071 0        0     1,090,583   Global route without overflow
+17   72505b5  sign-off, outline moved   +0.579  0     +0.039 1        0     1,086,000   Base closure
+18   22c3cd4  sign-off run 6            +0.671  0     +0.046 0        0     1,086,655   Base closure
 ==== ======== ========================= ======= ===== ====== ======== ===== =========== ===========================
 
 The overflow of runs 3 and 4 comes from a trial global route of the placed design. Runs 13 to 15 ran only the sign-off groups that the layout of a change order needs, and their ECO routes only the nets that it touched, with no overflow figure of its own. Synthesis slack is left out because it is taken with ideal wires before any repair.
