@@ -133,11 +133,6 @@ $(SCAN_CHAINS): $(PLACED_DEF)
 # scan shift and four-state runs, and the placed netlist's equivalence
 include tools/checks.mk
 
-picture: doc/layout.png
-
-doc/layout.png: $(PLACED_DEF) flow/picture.py
-	$(PYTHON) flow/picture.py --def $(PLACED_DEF) --lef $(CELL_LEFS) --out $@
-
 # The chains are stitched after global placement, and the check follows each of them
 # through the DEF and compares it with the chain list.
 SCAN_STATE ?= stitched
@@ -477,6 +472,12 @@ eco-checks: $(ECO_DEF) $(ECO_RTL_READY) $(SCAN_CHAINS) $(ECO_SYNTH_NETLIST)
 	$(ECO_CHECK) check-floorplan FLOORPLAN_DEF=$(ECO_DEF)
 	$(ECO_CHECK) check-macro-drivers MACRO_DRIVER_NETLIST=$(ECO_SYNTH_NETLIST) \
 	  MACRO_DRIVER_DIR=$(ECO_WORK)/macro_driver_case
+
+# The README's picture: the routed ECO revision, cells coloured by unit
+picture: doc/layout.png
+
+doc/layout.png: $(ECO_DEF) flow/picture.py
+	$(PYTHON) flow/picture.py --def $(ECO_DEF) --lef $(CELL_LEFS) --out $@
 
 # Targets that sign-off does not judge, read from the routed layout's reports and the last
 # sign-off run. It takes the files as they stand and builds only the port budgets' timing: the

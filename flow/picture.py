@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Picture of the placed layout, drawn from its DEF, with the cells coloured by unit."""
+"""Picture of a placed or routed layout, drawn from its DEF, with the cells coloured by unit."""
 
 import argparse
 import re
@@ -10,6 +10,7 @@ import klayout.lay as lay
 
 # first match wins: (label, colour, instance name pattern)
 UNITS = [
+    ("change-order cells", 0x00b0ff, r"eco_"),
     ("spare cells", 0xff00ff, r"spare_"),
     ("pass-through stages", 0x000000, r"u_daq\."),
     ("capture registers", 0xffd700, r".*\.read_(data|strobe)_q"),

@@ -16,3 +16,24 @@ track_fitter,synth_cells,64718
 track_fitter,timed_endpoints,34556
 track_fitter,track_rate,16
 track_fitter,wire_length_um,4.33377e+06
+track_fitter_eco,bench_evaluators,1
+track_fitter_eco,bench_latency_cycles,54
+track_fitter_eco,bench_track_interval_cycles,16
+track_fitter_eco,cell_area_um2,1.08942e+06
+track_fitter_eco,core_area_um2,3.53627e+06
+track_fitter_eco,die_area_um2,3.61763e+06
+track_fitter_eco,eco_cells_added_or_moved,207
+track_fitter_eco,eco_cells_removed,0
+track_fitter_eco,eco_cells_resized,0
+track_fitter_eco,eco_nets_rerouted,417
+track_fitter_eco,excepted_endpoints,2554
+track_fitter_eco,exceptions,28
+track_fitter_eco,hold_slack_ns,0.046088
+track_fitter_eco,max_delays_ns,27.142
+track_fitter_eco,period_ns,7.142
+track_fitter_eco,power_mw,36.6019
+track_fitter_eco,setup_slack_ns,0.640878
+track_fitter_eco,synth_cells,64708
+track_fitter_eco,timed_endpoints,34588
+track_fitter_eco,track_rate,16
+track_fitter_eco,wire_length_um,4.38733e+06

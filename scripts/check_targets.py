@@ -204,6 +204,11 @@ def main():
         run = read_report(args.report)
         signed = {name: digest for name, digest in run.get("inputs", {}).items()
                   if name.endswith(".def")}
+        # An ECO run also reads its start database; the layout is the DEF of that name.
+        named = {name: digest for name, digest in signed.items()
+                 if Path(args.layout).resolve() == Path(name).resolve()}
+        if len(named) == 1:
+            signed = named
         if len(signed) != 1:
             raise Unreadable("the report names no single DEF among its inputs")
         layout_name, layout_digest = next(iter(signed.items()))
