@@ -114,8 +114,35 @@ on run 14: the scan shift through all ten chains of the base's chain list, the f
 the patched RTL and the ECO netlist, the floorplan check on the ECO DEF, and the macro-driver check
 as above.
 
-Not run: the whole sign-off of the ECO revision, and so its equivalence against the resynthesized
-netlist, crossings, structure, DRC and LVS of the GDS, grid, power, IR drop and the netlist
-simulations. The new paths from the AHB side's held write data into the cut's flops follow the
-register file's other configuration writes and are bounded by the held-request delay, but
-the crossing check has not looked at them. Scan is checked by shift only.
+The whole sign-off of the ECO revision was not part of these runs. It followed on run 15 and is below.
+
+Whole sign-off run
+------------------
+
+The whole ``signoff run signoff/track_fitter_eco.toml -j 10 --record`` then ran on the ECO layout of run 15 (the configuration as committed in 80cfe29), with the lock compared, and gave SIGNOFF PASS with 30 checks passed. It covers what the partial runs above left out: equivalence with the resynthesized netlist (7,805 of 7,805 registers), the rtl check against the patched RTL (1,089 of 25,812 points on random runs, the same products as in the base), crossings, structure, DRC, LVS, grid, power, IR drop and the netlist simulations. The frozen check found no change to pins, pin order, outline, clock tree or the placement of any base cell.
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 559 s
+   PASS  goals        4 of 4 items passed
+   figures: ... setup_slack_ns=0.64088 hold_slack_ns=0.046088 ... eco_cells_added_or_moved=207
+   SIGNOFF PASS track_fitter_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+=============================== ========================= =========================
+Figure                          Base, sign-off run 6      ECO, whole run
+=============================== ========================= =========================
+Setup, slow                     +0.671 ns                 +0.641 ns
+Hold, fast                      +0.046 ns                 +0.046 ns
+Placed cells                    71,510                    71,717
+Cells added, moved              \-                        207, 0
+Cells removed, resized          \-                        0, 0
+Nets rerouted                   \-                        417
+Power, workload                 37.2 mW                   36.6 mW
+Static IR drop, VDD and VSS     0.117%, 0.132%            0.117%, 0.132%
+Mutants, all and control        28 of 30, 19 of 20        28 of 30, 19 of 20
+Coverage, lines and branches    769 of 769, 320 of 320    775 of 775, 324 of 324
+=============================== ========================= =========================
+
+The worst setup path of the ECO revision is the read-back of ``DRIFT_CUT``: from the AHB side's held address (``u_ahb.request_address[2]``) through the new index decode into ``u_regs.response_data[7]`` (0.641 ns under the held-request bound of one core period). The worst hold path is the base's scan input (0.046 ns). ``make eco-checks``, ``make eco-equivalence`` (EQUIVALENT), ``make eco-equivalence-base`` (NOT-EQUIVALENT, as it must be), ``make check-targets-eco`` (0 failed) and ``make handoff-readback-eco`` (every view read) passed on this layout.
+
+Still not checked: scan beyond shift, and the ECO views in a chip's top level.
