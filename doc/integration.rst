@@ -3,7 +3,7 @@ Track fitter integration notes
 
 The track fitter is a hard block of 1608.48 by 2249.10 um for one quadrant's Level-1 trigger ASIC. It takes hits on its west edge, tracks on its north edge, returns results on its east edge, and carries the DAQ readout bus from its south edge to its north edge in two register stages. It runs on two clocks, ``clk`` at 140 MHz and ``ahb_clk`` at 100 MHz, and is configured over an AHB-Lite slave at its south edge. Its function, ports and registers are in *Track fitter specification* and *Track fitter interface*.
 
-Unless a figure names another run, it comes from one of two runs on the same layout, the routed layout of e2b5fa4 that was signed off: sign-off run 5 (*Whole sign-off runs*), or the read-back of the hand-off views built from that layout at 5a60a2b (*Hand-off views and their read-back*).
+Unless a figure names another run, it belongs to the base revision and comes from one of two runs on its routed layout of 22c3cd4: sign-off run 6 (*Base closure*), or the read-back of the hand-off views built from that layout with the read-back scripts of 80cfe29 (*Hand-off views and their read-back*). The ECO revision's figures are in their own section below and come from ECO sign-off run 1 and the read-back of that revision's views.
 
 Size and layers
 ---------------
@@ -16,9 +16,9 @@ Die (the LEF outline)            1608.48 x 2249.10 um, 3.618 mm2, origin at the 
 Core (rows)                      1588.32 x 2226.42 um, 10.08 um in from the west and east
                                  edges, 11.34 um up from the south edge
 Macros                           16 SRAMs, 0.668 mm2
-Standard cells                   1.093 mm2, 72,380 instances in the hand-off netlist
-Utilization of the core          49.8%
-Power on the sustained workload  37.7 mW at the typical corner
+Standard cells                   1.087 mm2, 71,526 instances in the hand-off netlist
+Utilization of the core          49.6%
+Power on the sustained workload  37.2 mW at the typical corner
 ================================ =======================================================
 
 Signal routing inside the block uses Metal1 to Metal5, and the supply grid Metal5 and TopMetal1. The LEF abstract closes Metal1 to TopMetal1 over the whole outline, so the chip may route over the block on TopMetal2 only. The chip must not place its own TopMetal1 over the block, since the block's supply stripes take that layer across its full height.
@@ -57,18 +57,20 @@ The chip joins the stripes from its own TopMetal2 grid. Its TopMetal2 straps cro
 Static IR drop
 ~~~~~~~~~~~~~~
 
-Sign-off run 5 took the static drop on the sustained workload's power (37.7 mW, typical corner) with every TopMetal1 stripe held at the supply along its whole length:
+Sign-off run 6 took the static drop on the sustained workload's power (37.2 mW, typical corner) with every TopMetal1 stripe held at the supply along its whole length:
 
-====== ============ ========================= ===========================================
-Rail   Block's drop Worst point               Left to the chip of the 3% limit
-====== ============ ========================= ===========================================
-VDD    0.110%       1.33 mV, a clock buffer   2.89% (34.7 mV at 1.2 V)
-                    at (1549.4, 2123.9)
-VSS    0.139%       1.67 mV, an output buffer 2.86% (34.3 mV at 1.2 V)
-                    at (1596.0, 2120.8)
-====== ============ ========================= ===========================================
+====== ============ ============================== ===========================================
+Rail   Block's drop Worst point                    Left to the chip of the 3% limit
+====== ============ ============================== ===========================================
+VDD    0.117%       1.41 mV, the output buffer of  2.88% (34.6 mV at 1.2 V)
+                    ``daq_out[14]`` at
+                    (1514.4, 2230.4)
+VSS    0.132%       1.58 mV, the output buffer of  2.87% (34.4 mV at 1.2 V)
+                    ``daq_out[89]`` at
+                    (1593.2, 2233.8)
+====== ============ ============================== ===========================================
 
-The drops of the two levels add, so the chip's grid from its pads to the block's stripes must stay within the last column. The drop along a stripe between two of the chip's TopVia2 rows is part of the chip's share. As an estimate from the same power and the technology LEF's 0.021 ohm per square for TopMetal1, each stripe carries about 1.5 mA, and with rows of TopVia2 every 200 um the drop along it stays below 0.02 mV. A stripe joined only at its two ends would add about 2.2 mV (0.18%).
+Both worst points sit in the row of ``daq_out`` buffers at the north edge. The drops of the two levels add, so the chip's grid from its pads to the block's stripes must stay within the last column. The drop along a stripe between two of the chip's TopVia2 rows is part of the chip's share. As an estimate from the same power and the technology LEF's 0.021 ohm per square for TopMetal1, each stripe carries about 1.5 mA, and with rows of TopVia2 every 200 um the drop along it stays below 0.02 mV. A stripe joined only at its two ends would add about 2.2 mV (0.18%).
 
 Clocks
 ------
@@ -82,33 +84,33 @@ Clock       Corner          Views, min    Views, max    Port          Port regis
                             (ns)          (ns)          registers,    within (ns)
                                                         mean (ns)
 =========== =============== ============= ============= ============= =================
-``clk``     slow            0.812         1.979         1.945         0.065
-``clk``     typical         0.519         1.224         1.243         0.062
-``clk``     fast            0.357         0.804         0.841         0.057
-``ahb_clk`` slow            0.561         0.576         0.654         0.006
-``ahb_clk`` typical         0.354         0.362         0.423         0.006
-``ahb_clk`` fast            0.240         0.247         0.294         0.008
+``clk``     slow            0.806         1.938         1.973         0.071
+``clk``     typical         0.506         1.202         1.253         0.045
+``clk``     fast            0.343         0.796         0.846         0.041
+``ahb_clk`` slow            0.595         0.613         0.797         0.010
+``ahb_clk`` typical         0.376         0.385         0.504         0.004
+``ahb_clk`` fast            0.254         0.259         0.336         0.006
 =========== =============== ============= ============= ============= =================
 
-The views are from the read-back, the last two columns from sign-off run 5. The chip's tree should clock the registers that talk to the block's ports at the block's mean port-register arrival after the edge at the block's clock pin, which means the block's clock pin is a sink whose insertion is that mean. The port budgets below count from that mean.
+The views are from the read-back, the last two columns from sign-off run 6. The views start the tree from an ideal edge at the pin. Sign-off times it with on-chip variation and with a ``sg13g2_buf_4`` driving the clock pin, as it drives every input, and its mean lies above the views' maximum on both clocks. Over all registers, ``clk`` spreads by 0.158 ns at the slow corner in sign-off run 6. The chip's tree should clock the registers that talk to the block's ports at the block's mean port-register arrival after the edge at the block's clock pin, which means the block's clock pin is a sink whose insertion is that mean. The port budgets below count from that mean.
 
-The Liberty views count every arc from the clock pin, with the block's tree inside the arc. Time them with the chip's clocks propagated to the block's pins. With an ideal clock, OpenSTA takes the view's clock tree path off the required time once more, and in the read-back the hit streams' hold then read 0.266 ns at the slow corner instead of 0.017 ns.
+The Liberty views count every arc from the clock pin, with the block's tree inside the arc. Time them with the chip's clocks propagated to the block's pins. With an ideal clock, OpenSTA takes the view's clock tree path off the required time once more, and in the read-back of sign-off run 5's views the hit streams' hold then read 0.266 ns at the slow corner instead of 0.017 ns.
 
 Port budgets
 ------------
 
-The block was closed to these budgets in both modes (``func`` and ``shift``). Each input budget is the latest time at which the input may settle, and each output budget the time that the chip's path after the port may take, both counted from the mean clock arrival at the block's port registers. The minimum delay is 0 ns everywhere, so an input must not change before that mean arrival, and an output is held until then. Every input is assumed driven by ``sg13g2_buf_4`` and every output loaded with 20 fF. The slack columns are the worst of each interface from ``make port-budgets`` on sign-off run 5's netlist and parasitics, with that driver and load.
+The block was closed to these budgets in both modes (``func`` and ``shift``). Each input budget is the latest time at which the input may settle, and each output budget the time that the chip's path after the port may take, both counted from the mean clock arrival at the block's port registers. The minimum delay is 0 ns everywhere, so an input must not change before that mean arrival, and an output is held until then. Every input is assumed driven by ``sg13g2_buf_4`` and every output loaded with 20 fF. The slack columns are the worst of each interface from ``make check-targets`` (its ``make port-budgets`` step) on sign-off run 6's netlist and parasitics, with that driver and load.
 
 ============================ ============ ======== ========== ======= ============ ============
 Interface                    Clock        In (ns)  Out (ns)   Edge    Setup slack, Hold slack,
                                                                       slow (ns)    fast (ns)
 ============================ ============ ======== ========== ======= ============ ============
-Hit streams                  ``clk``      3.2      \-         west    0.792        0.034
-Track input                  ``clk``      2.9      2.9        north   0.902        0.083
-Result                       ``clk``      3.6      3.6        east    0.655        0.152
-``daq_in``                   ``clk``      3.9      \-         south   2.022        0.053
-``daq_out``                  ``clk``      \-       3.9        north   1.364        0.200
-AHB-Lite, ``ahb_h*``         ``ahb_clk``  4.5      4.5        south   3.236        0.141
+Hit streams                  ``clk``      3.2      \-         west    0.905        0.058
+Track input                  ``clk``      2.9      2.9        north   0.878        0.243
+Result                       ``clk``      3.6      3.6        east    0.732        0.162
+``daq_in``                   ``clk``      3.9      \-         south   1.933        0.081
+``daq_out``                  ``clk``      \-       3.9        north   2.196        0.169
+AHB-Lite, ``ahb_h*``         ``ahb_clk``  4.5      4.5        south   3.165        0.207
 ``ahb_rst_n``                ``ahb_clk``  4.5      \-         south   \-           \-
 Scan, chains 0 to 8          ``clk``      2.0      2.0        south   \-           \-
 Scan, chain 9                ``ahb_clk``  2.0      2.0        south   \-           \-
@@ -148,12 +150,12 @@ For shift, ``test_mode`` and ``scan_en`` are both 1, and both clocks run at 50 M
 DAQ pass-through
 ----------------
 
-The 96-bit DAQ readout bus enters at ``daq_in`` on the south edge and leaves at ``daq_out`` on the north edge two ``clk`` cycles later. Stage 1 sits at the south edge under ``daq_in`` and stage 2 at the north edge under ``daq_out``, and the bus between them runs in a corridor along the east edge that no SRAM enters. Bit n enters and leaves at the same x, so the chip's DAQ source should lie south of x = 1502.88 to 1594.08 um and its sink north of it. The stages have no reset, and ``daq_out`` is undefined for two cycles after power-up. Both ends have a 3.9 ns budget. The worst slacks are 2.022 ns on ``daq_in`` and 1.364 ns on ``daq_out`` at the slow corner, and 0.053 ns of hold on ``daq_in`` at the fast corner.
+The 96-bit DAQ readout bus enters at ``daq_in`` on the south edge and leaves at ``daq_out`` on the north edge two ``clk`` cycles later. Stage 1 sits at the south edge under ``daq_in`` and stage 2 at the north edge under ``daq_out``, and the bus between them runs in a corridor along the east edge that no SRAM enters. Bit n enters and leaves at the same x, so the chip's DAQ source should lie south of x = 1502.88 to 1594.08 um and its sink north of it. The stages have no reset, and ``daq_out`` is undefined for two cycles after power-up. Both ends have a 3.9 ns budget. The worst slacks are 1.933 ns on ``daq_in`` and 2.196 ns on ``daq_out`` at the slow corner, and 0.081 ns of hold on ``daq_in`` at the fast corner (``make check-targets`` on sign-off run 6's layout).
 
 Views
 -----
 
-``make handoff`` writes the views of a revision into ``build/handoff/REVISION`` from that revision's routed database. All come from one database, and ``make handoff-readback`` reads each of them back once.
+``make handoff`` writes the views of a revision into ``build/handoff/REVISION`` from that revision's routed database. All come from one database, and ``make handoff-readback-base`` and ``make handoff-readback-eco`` read each of them back once.
 
 ============================================ =========================================================
 View                                         Content
@@ -181,7 +183,7 @@ fast_1p32V_m40C   ``fast_1p32V_m40C``            ``fast_1p32V_m55C``          no
 
 The cell libraries are the flow's copies of the kit's, and the SRAM views the kit's. The kit has no SRAM view at -40 C, so the fast corner takes the one at -55 C, as the flow and sign-off do. Each Liberty view was written in a session that held only its own corner's libraries, and the read-back found clock-to-output and insertion falling from slow to fast.
 
-The Liberty views and the SDC are of the functional mode, with ``scan_en`` and ``test_mode`` held at 0. They were written from the constraints without driving cells, so the chip counts its own drivers. The written SDC gives the port budgets as numbers against reference registers inside the block, and serves for timing the block alone from its netlist and SPEF. It does not belong in the chip's constraints. The scan shift constraints are the project's ``constraints/shift.sdc``.
+The Liberty views and the SDC are of the functional mode, with ``scan_en`` and ``test_mode`` held at 0. They were written from the constraints without driving cells, so the chip counts its own drivers. The read-back times them with a ``sg13g2_buf_4`` on every input, the driver that the port budgets were closed to (see Known limits). The written SDC gives the port budgets as numbers against reference registers inside the block, and serves for timing the block alone from its netlist and SPEF. It does not belong in the chip's constraints. The scan shift constraints are the project's ``constraints/shift.sdc``.
 
 Extraction
 ~~~~~~~~~~
@@ -189,42 +191,103 @@ Extraction
 The hand-off SPEF and sign-off extract from the same rules, the flow's nominal ``IHP_rcx_patterns.rules``, with the via resistances of the technology LEF (22 ohm a contact, 20 ohm a via from Via1 to Via4, 4 ohm TopVia1, 2.2 ohm TopVia2). Both take the slow and fast corners as the nominal capacitance times 1.12 and 0.88. The hand-off extraction is the router's, and sign-off's is its own, so the two differ a little:
 
 ================= =================== ================= ===========
-Wiring, pF        Hand-off SPEF       Sign-off run 5    Difference
+Wiring, pF        Hand-off SPEF       Sign-off run 6    Difference
 ================= =================== ================= ===========
-slow              798.4               787.0             +1.5%
-typical           712.8               702.6             +1.5%
-fast              627.3               618.3             +1.5%
+slow              716.1               704.1             +1.7%
+typical           639.4               628.6             +1.7%
+fast              562.7               553.2             +1.7%
 ================= =================== ================= ===========
 
-The kit also has three corner rule files for the same extractor. They give about 2.6 times this capacitance, and views written from them showed a setup miss of 7.3 ns at the slow corner (*Hand-off views and their read-back*), so they are not used.
+The hand-off figure is the sum of the SPEF's net totals. The kit also has three corner rule files for the same extractor. On the layout of sign-off run 5 they gave about 2.6 times this capacitance, and views written from them showed a setup miss of 7.3 ns at the slow corner (*Hand-off views and their read-back*), so they are not used.
 
 Slack read from the views
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 =================================== ========= ========= =========
-Read-back at 5a60a2b                slow      typical   fast
+Read-back of the base views         slow      typical   fast
 =================================== ========= ========= =========
-setup, netlist with SPEF (ns)       +0.229    +1.749    +2.335
-hold, netlist with SPEF (ns)        +0.018    +0.017    +0.003
-``clk`` minimum period, view (ns)   6.94      4.26      2.79
-setup, sign-off run 5 (ns)          +0.292    +1.705    +2.304
-hold, sign-off run 5 (ns)           +0.184    +0.091    +0.035
+setup, netlist with SPEF (ns)       +0.602    +1.784    +2.345
+hold, netlist with SPEF (ns)        +0.175    +0.080    +0.028
+``clk`` minimum period, view (ns)   6.54      4.10      2.73
+setup, sign-off run 6 (ns)          +0.671    +1.737    +2.301
+hold, sign-off run 6 (ns)           +0.204    +0.104    +0.046
 =================================== ========= ========= =========
 
-The worst hold in both is on the hit streams. The views see it with an ideal input edge and sign-off with a ``sg13g2_buf_4`` driver, which is why the views' margin is smaller.
+Both readings drive every input with a ``sg13g2_buf_4``. The worst hold in both is ``scan_in[0]`` into the first flop of its chain, and the hit streams follow, at about 0.04 ns in the read-back (``hit2_data[16]``) and 0.058 ns in ``make check-targets``. At the slow corner the worst setup in both is the same evaluator path (into ``u_pipeline.u_evaluator[0].u_unit.term_q1[3][22]``), and at the other corners an input. The read-back is timed outside sign-off, from the hand-off SPEF and against the written SDC's reference registers. Its hold margins and its setup margin at the slow corner are the smaller ones.
 
 ECO revision
 ------------
 
-The change order adds ``DRIFT_CUT``, an 8-bit register at 0x0018 that resets to 0xFF, and a hit then counts only if its stored drift distance is at most that value (*Track fitter specification*, section "Drift-distance cut"). The compare sits at each lane's tag check. The change is made by a script on the routed base database, with pins, SRAM places and the clock tree frozen, so the outline, the pin map, the supply stripes and the clocks above hold for both revisions. At the reset value the ECO revision gives exactly the base revision's results, so software that never writes ``DRIFT_CUT`` sees no difference apart from the register itself.
+The change order adds ``DRIFT_CUT``, an 8-bit register at 0x0018 that resets to 0xFF, and a hit then counts only if its stored drift distance is at most that value (*Track fitter specification*, section "Drift-distance cut"). The compare sits at each lane's tag check. The change is made by a script on the routed base database, with pins, SRAM places and the clock tree frozen, so the outline, the pin map, the supply stripes and the clocks above hold for both revisions.
 
-``make handoff-eco`` builds the ECO revision's views into ``build/handoff/eco`` from ``build/eco/final.odb``, ``final.v`` and ``final.gds`` with the same constraints, and stops while any of them is missing. This section will give the ECO revision's figures (its slack, insertion, IR drop and read-back) once those views are built. None are given yet.
+The ECO revision was made by ``make eco`` on the routed database of sign-off run 6 and signed off as ECO sign-off run 1 (checkout at e6a0307, SIGNOFF PASS with 30 checks passed, *ECO layout: the drift-distance cut*). It adds 207 cells and routes 417 nets again, and it moves, removes and resizes none. Sign-off's frozen check found the pins, the pin order, the outline, the clock tree and the place of every base cell unchanged.
+
+================================== ========================= =========================
+Figure                             Base, sign-off run 6      ECO, ECO sign-off run 1
+================================== ========================= =========================
+Setup, slow                        +0.671 ns                 +0.641 ns
+Hold, fast                         +0.046 ns                 +0.046 ns
+Standard cells                     1.087 mm2, 71,510 placed  1.089 mm2, 71,717 placed
+Utilization of the core            49.6%                     49.7%
+Wiring at the slow corner          704.1 pF                  714.9 pF
+Static IR drop, VDD and VSS        0.117%, 0.132%            0.117%, 0.132%
+``clk`` mean arrival, slow         1.973 ns                  1.974 ns
+``clk`` spread, all registers      0.158 ns                  0.159 ns
+SRAM branch ahead, slow and fast   1.015 ns, 0.423 ns        1.015 ns, 0.423 ns
+Power, workload                    37.2 mW                   36.6 mW
+================================== ========================= =========================
+
+The ECO revision's worst setup path is the read-back of ``DRIFT_CUT``, from the AHB side's held address (``u_ahb.request_address[2]``) through the new decode into ``u_regs.response_data[7]``, under the held-request bound of one core period. It starts and ends inside the block. The worst hold is the base's scan input path. The SRAM branch figures are from ``make check-targets`` and ``make check-targets-eco``. The ECO revision's power comes from its own workload run, 775 us long in sign-off's report against the base's 406 us, so the two powers do not compare like for like. Its worst VDD point is the base's, and its worst VSS point the output buffer of ``daq_out[95]`` at (1594.6, 2234.2) with 1.59 mV, which leaves the chip 2.87% (34.4 mV) on VSS as in the base.
+
+Clock insertion and skew as in the clock table above, for the ECO revision (views from its read-back, the last two columns from ECO sign-off run 1):
+
+=========== =============== ============= ============= ============= =================
+Clock       Corner          Views, min    Views, max    Port          Port registers
+                            (ns)          (ns)          registers,    within (ns)
+                                                        mean (ns)
+=========== =============== ============= ============= ============= =================
+``clk``     slow            0.806         1.938         1.974         0.070
+``clk``     typical         0.506         1.203         1.253         0.046
+``clk``     fast            0.343         0.797         0.846         0.041
+``ahb_clk`` slow            0.596         0.614         0.797         0.009
+``ahb_clk`` typical         0.376         0.386         0.504         0.004
+``ahb_clk`` fast            0.254         0.259         0.336         0.005
+=========== =============== ============= ============= ============= =================
+
+Every figure lies within 1 ps of the base revision's, so the chip's tree serves both revisions alike. The port budgets are the same, and ``make check-targets-eco`` gives these slacks on the netlist and parasitics of ECO sign-off run 1, with the same driver and load:
+
+============================ ============ ============
+Interface                    Setup slack, Hold slack,
+                             slow (ns)    fast (ns)
+============================ ============ ============
+Hit streams                  0.869        0.059
+Track input                  0.878        0.244
+Result                       0.732        0.162
+``daq_in``                   1.932        0.081
+``daq_out``                  2.197        0.169
+AHB-Lite, ``ahb_h*``         3.161        0.207
+============================ ============ ============
+
+``make handoff-eco`` builds the ECO revision's views into ``build/handoff/eco`` from ``build/eco/final.odb``, ``final.v`` and ``final.gds`` with the same constraints and scripts as the base's, and ``make handoff-readback-eco`` reads them back. To the chip they are the same block. The LEF abstract and the written SDC are byte for byte the base revision's, so the outline, pins, obstructions and supply stripes do not change, and each Liberty view has the same 547 pins and 1,041 arcs. Inside, the netlist has 71,733 instances (207 more than the base's, with 78 antenna diodes in each) and 72,251 nets (220 more), and the GDS has 220,111 cell instances against 220,012. ``DRIFT_CUT`` is held by the register file's eight spare flops, which keep their names (bit n in ``spare_regs_flop_sdfbbp_1_n``) and their places in the scan chains, so the chain table above holds for both revisions. The hand-off SPEF holds 726.8 pF of wiring at the slow corner against sign-off's 714.9 pF (+1.7%), and the same at the other corners.
+
+=================================== ========= ========= =========
+Read-back of the ECO views          slow      typical   fast
+=================================== ========= ========= =========
+setup, netlist with SPEF (ns)       +0.602    +1.783    +2.345
+hold, netlist with SPEF (ns)        +0.177    +0.081    +0.029
+``clk`` minimum period, view (ns)   6.54      4.10      2.73
+setup, ECO sign-off run 1 (ns)      +0.641    +1.737    +2.301
+hold, ECO sign-off run 1 (ns)       +0.205    +0.104    +0.046
+=================================== ========= ========= =========
+
+The read-back's worst setup at the slow corner is the base's evaluator path. It reads the ``DRIFT_CUT`` read-back path at about 0.72 ns, where sign-off has 0.641 ns. At the reset value the ECO revision gives the base revision's results, so software that never writes ``DRIFT_CUT`` sees no difference apart from the register itself.
 
 Known limits
 ------------
 
-- Hold at the fast corner is narrow on the inputs. Sign-off run 5 has 0.035 ns on ``hit0_data[20]`` with a ``sg13g2_buf_4`` driver, and the views 0.003 ns with an ideal input edge. ``daq_in`` has 0.053 ns. The chip's launching registers must not be clocked earlier than the block's mean port-register arrival, and we recommend that the chip keep some delay of its own on these paths.
-- Global routing of the signed-off layout ended with about 260 tracks of overflow (204 and 264 in runs 6 and 7 of the runs table), all on edges whose capacity the layer adjustments reduce. Detailed routing ended with no violation and sign-off's DRC is clean, so the overflow is a history of the flow, not a fault of the layout. A later placement change (0907b91) ends global routing with no overflow, but its layout has not been signed off or handed off.
-- The SRAM branch leads the register leaves by 1.006 ns at the slow corner and 0.404 ns at the fast one (``make check-targets``), against the planned 0.47 ns. Every SRAM input still meets hold at the fast corner, the worst by 0.118 ns.
+- Hold at the fast corner is narrow on the inputs. In sign-off run 6 the block's worst hold is 0.046 ns, on ``scan_in[0]`` into the first flop of its chain, and ``make check-targets`` gives the hit streams 0.058 ns (``hit2_data[16]`` to ``u_hit_writer2.stage_tag_q[0][0]``) and ``daq_in`` 0.081 ns. The ECO revision has 0.046, 0.059 and 0.081 ns. The read-back of the views has +0.028 ns (base) and +0.029 ns (ECO). The chip's launching registers must not be clocked earlier than the block's mean port-register arrival, and we recommend that the chip keep some delay of its own on these paths.
+- Every hold figure above is taken with a ``sg13g2_buf_4`` driving every input. With an ideal input edge instead, the hit inputs' hold at the fast corner read -0.003 ns on the base views of sign-off run 6 (``hit2_data[16]`` to ``u_hit_writer2.stage_tag_q[0][0]``), against about +0.04 ns with the driver. The chip must therefore not drive the hit inputs with an edge faster than a ``sg13g2_buf_4`` gives into the block's input load, or it must add delay on those paths. The ideal-edge reading was taken on the base views only.
+- Global routing of the layout of sign-off run 6 ends with no overflow before detailed routing, also after every incremental repair (run 18 in *Runs*, and *Base closure*). Earlier layouts, that of sign-off run 5 among them, ended global routing with some 200 to 260 tracks of overflow on edges whose capacity the layer adjustments reduce, and with a clean detailed route (*Global route without overflow*). The ECO routes only the nets that it touches and has no global-route figure of its own.
+- The SRAM branch leads the register leaves by 1.015 ns at the slow corner and 0.423 ns at the fast one in both revisions (``make check-targets`` and ``make check-targets-eco``), against the planned 0.47 ns. Every SRAM input still meets hold at the fast corner, the worst by 0.165 ns (``A_ADDR[4]`` of ``u_hit_writer3.u_xt``) in the flow's final report of each layout.
 - The views omit the bounds of the clock-domain crossings, which end on a clock or a register, so the views time those paths more tightly than the block's own constraints do.
-- Not checked: the views in a chip's top level (flat or hierarchical timing, DRC and LVS with the block in place, the TopMetal2 grid's join to the stripes), the static drop with the chip's real sources instead of ideal stripes, scan capture, and the ECO revision's views.
+- Not checked: the views of either revision in a chip's top level (flat or hierarchical timing, DRC and LVS with the block in place, the TopMetal2 grid's join to the stripes), the static drop with the chip's real sources instead of ideal stripes, scan capture, and the hold of the ECO views with an ideal input edge. The figures here come from runs in the project's checkout. The release run from a clean checkout repeats them, and its record is not in these notes.

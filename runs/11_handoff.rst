@@ -90,3 +90,24 @@ Not read or not checked
 -----------------------
 
 The views were not read into a chip's top level, so no flat or hierarchical timing across the boundary, no top-level DRC or LVS with the block in place and no check of the chip's grid against the supply pins was run. The read-back timer is OpenSTA outside sign-off, and its slack differs from sign-off's by up to 63 ps at the slow corner. The views are of the functional mode only, with ``scan_en`` and ``test_mode`` held at 0; the scan shift mode's constraints were not written as a view. The Liberty views leave out the exceptions that end on a clock or a register, which are the clock-domain crossings, so they bound those paths more tightly than the block's SDC does. The ECO revision's views were not handed off, since its script was not settled.
+
+Re-run on the layouts of sign-off run 6 and the ECO revision
+------------------------------------------------------------
+
+After the base was rebuilt and signed off again as sign-off run 6 (22c3cd4), and the ECO revision was made on it by ``make eco`` and signed off as ECO sign-off run 1 (checkout at e6a0307), the views of both revisions were built with the view scripts of 5a60a2b and read back by ``make handoff-readback-base`` and ``make handoff-readback-eco``. Each came from the database of the layout that its sign-off judged (final DEF sha256 ``3d555a46...`` for the base and ``0eaeed32...`` for the ECO revision).
+
+The read-back changed in one point at 80cfe29. It now judges slack with every input driven by ``sg13g2_buf_4``, the driver that the port budgets were closed to and that sign-off and ``make check-targets`` use, in the netlist reading and in the wrapper round each Liberty view alike. The views are still written without driving cells, so that the chip counts its own. With an ideal input edge, the base views of run 6 read a hold slack of -0.0033 ns at the fast corner on the hit inputs (``hit2_data[16]`` to ``u_hit_writer2.stage_tag_q[0][0]``), and a negative slack fails the read-back. With the driver the same views read +0.028 ns as their worst hold at the fast corner, on ``scan_in[0]`` into the first flop of its chain (sign-off's worst hold path too), and that hit path about +0.04 ns. The log of the ideal-edge reading was overwritten by the later one and is not kept. The chip's side of this, a driver no faster than ``sg13g2_buf_4`` on the hit inputs or delay of its own, is in Known limits of *Track fitter integration notes*.
+
+Worst slack of the netlist with each corner's SPEF and the written SDC, in ns (``figure`` lines of the read-back logs in ``build/handoff_work/base`` and ``build/handoff_work/eco``):
+
+=========== ============ ============ ============ ============
+Corner      Base, setup  Base, hold   ECO, setup   ECO, hold
+=========== ============ ============ ============ ============
+slow        +0.602       +0.175       +0.602       +0.177
+typical     +1.784       +0.080       +1.783       +0.081
+fast        +2.345       +0.028       +2.345       +0.029
+=========== ============ ============ ============ ============
+
+Sign-off run 6 has +0.671 ns of setup at the slow corner on the same evaluator path, so the read-back is 0.069 ns tighter there. The Liberty views give the port slacks of the netlist to within 3 ps on inputs, 27 ps on output setup and 67 ps on output hold, the view being the more pessimistic. The minimum ``clk`` period of the views is 6.54, 4.10 and 2.73 ns in both revisions, and clock-to-output at ``scan_out[8]`` falls from 4.08 to 2.48 and 1.60 ns. Every other check passed in both: 547 ports against 547 LEF pins, 549 GDS labels each on its pin's layer, no warning on reading the SDC, SPEF or Liberty, and no loaded net without parasitics. The drivers without parasitics are outputs that drive nothing (230 in the base and 220 in the ECO revision). The ECO revision's LEF abstract and written SDC are byte for byte the base's. Its netlist has 207 more instances and 220 more nets, with the eight spare flops of the register file now holding ``DRIFT_CUT``.
+
+Not read: the hold of either revision's views with an ideal input edge after the change (only the base's earlier reading above), and the faulty-input cases of the table above, which were run on the views of 5a60a2b and not again on these. The views were again not read into a chip's top level, and scan shift is still not written as a view.
