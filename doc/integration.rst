@@ -220,7 +220,7 @@ ECO revision
 
 The change order adds ``DRIFT_CUT``, an 8-bit register at 0x0018 that resets to 0xFF, and a hit then counts only if its stored drift distance is at most that value (*Track fitter specification*, section "Drift-distance cut"). The compare sits at each lane's tag check. The change is made by a script on the routed base database, with pins, SRAM places and the clock tree frozen, so the outline, the pin map, the supply stripes and the clocks above hold for both revisions.
 
-The ECO revision was made by ``make eco`` on the routed database of sign-off run 6 and signed off as ECO sign-off run 1 (checkout at e6a0307, SIGNOFF PASS with 30 checks passed, *ECO layout: the drift-distance cut*). It adds 207 cells and routes 417 nets again, and it moves, removes and resizes none. Sign-off's frozen check found the pins, the pin order, the outline, the clock tree and the place of every base cell unchanged.
+The ECO revision was made by ``make eco`` on the routed database of sign-off run 6 and signed off as ECO sign-off run 1 (checkout at 80cfe29, SIGNOFF PASS with 30 checks passed, *ECO layout: the drift-distance cut*). It adds 207 cells and routes 417 nets again, and it moves, removes and resizes none. Sign-off's frozen check found the pins, the pin order, the outline, the clock tree and the place of every base cell unchanged.
 
 ================================== ========================= =========================
 Figure                             Base, sign-off run 6      ECO, ECO sign-off run 1

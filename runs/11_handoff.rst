@@ -94,7 +94,7 @@ The views were not read into a chip's top level, so no flat or hierarchical timi
 Re-run on the layouts of sign-off run 6 and the ECO revision
 ------------------------------------------------------------
 
-After the base was rebuilt and signed off again as sign-off run 6 (22c3cd4), and the ECO revision was made on it by ``make eco`` and signed off as ECO sign-off run 1 (checkout at e6a0307), the views of both revisions were built with the view scripts of 5a60a2b and read back by ``make handoff-readback-base`` and ``make handoff-readback-eco``. Each came from the database of the layout that its sign-off judged (final DEF sha256 ``3d555a46...`` for the base and ``0eaeed32...`` for the ECO revision).
+After the base was rebuilt and signed off again as sign-off run 6 (22c3cd4), and the ECO revision was made on it by ``make eco`` and signed off as ECO sign-off run 1 (checkout at 80cfe29), the views of both revisions were built with the view scripts of 5a60a2b and read back by ``make handoff-readback-base`` and ``make handoff-readback-eco``. Each came from the database of the layout that its sign-off judged (final DEF sha256 ``3d555a46...`` for the base and ``0eaeed32...`` for the ECO revision).
 
 The read-back changed in one point at 80cfe29. It now judges slack with every input driven by ``sg13g2_buf_4``, the driver that the port budgets were closed to and that sign-off and ``make check-targets`` use, in the netlist reading and in the wrapper round each Liberty view alike. The views are still written without driving cells, so that the chip counts its own. With an ideal input edge, the base views of run 6 read a hold slack of -0.0033 ns at the fast corner on the hit inputs (``hit2_data[16]`` to ``u_hit_writer2.stage_tag_q[0][0]``), and a negative slack fails the read-back. With the driver the same views read +0.028 ns as their worst hold at the fast corner, on ``scan_in[0]`` into the first flop of its chain (sign-off's worst hold path too), and that hit path about +0.04 ns. The log of the ideal-edge reading was overwritten by the later one and is not kept. The chip's side of this, a driver no faster than ``sg13g2_buf_4`` on the hit inputs or delay of its own, is in Known limits of *Track fitter integration notes*.
 

@@ -119,7 +119,7 @@ The whole sign-off of the ECO revision was not part of these runs. It followed o
 Whole sign-off run
 ------------------
 
-The whole ``signoff run signoff/track_fitter_eco.toml -j 10 --record`` then ran on the ECO layout of run 15 (the configuration as committed in 80cfe29), with the lock compared, and gave SIGNOFF PASS with 30 checks passed. It covers what the partial runs above left out: equivalence with the resynthesized netlist (7,805 of 7,805 registers), the rtl check against the patched RTL (1,089 of 25,812 points on random runs, the same products as in the base), crossings, structure, DRC, LVS, grid, power, IR drop and the netlist simulations. The frozen check found no change to pins, pin order, outline, clock tree or the placement of any base cell.
+ECO sign-off run 1, the whole ``signoff run signoff/track_fitter_eco.toml -j 10 --record``, then ran on the ECO layout of run 15 (the configuration as committed in 80cfe29), with the lock compared, and gave SIGNOFF PASS with 30 checks passed. It covers what the partial runs above left out: equivalence with the resynthesized netlist (7,805 of 7,805 registers), the rtl check against the patched RTL (1,089 of 25,812 points on random runs, the same products as in the base), crossings, structure, DRC, LVS, grid, power, IR drop and the netlist simulations. The frozen check found no change to pins, pin order, outline, clock tree or the placement of any base cell.
 
 .. code-block:: text
 

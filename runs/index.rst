@@ -24,7 +24,7 @@ Run  Commit   Stage reached             WNS     TNS   Hold   Overflow DRC   Area
 16   0907b91  routed, GDS               +0.749  0     +0.071 0        0     1,090,583   Global route without overflow
 17   72505b5  sign-off, outline moved   +0.579  0     +0.039 1        0     1,086,000   Base closure
 18   22c3cd4  sign-off run 6            +0.671  0     +0.046 0        0     1,086,655   Base closure
-19   80cfe29  ECO sign-off, whole run   +0.641  0     +0.046 \-       0     1,089,418   ECO layout
+19   80cfe29  ECO sign-off run 1        +0.641  0     +0.046 \-       0     1,089,418   ECO layout
 ==== ======== ========================= ======= ===== ====== ======== ===== =========== ===========================
 
 The overflow of runs 3 and 4 comes from a trial global route of the placed design. Runs 13 to 15 ran only the sign-off groups that the layout of a change order needs, and their ECO routes only the nets that it touched, with no overflow figure of its own. Synthesis slack is left out because it is taken with ideal wires before any repair.
