@@ -115,8 +115,9 @@ Capture, one a macro   the wrapper's read-data and strobe flops and the gates in
                        data pins, in the 24 um half of the pin channel next to the macro's pins
 Pass-through stage 1   ``u_daq.stage1_q`` and the buffers of ``daq_in``, at the south edge across
                        the span of ``daq_in``, 29 rows (109.6 um) tall for 60% density
-Pass-through stage 2   ``u_daq.stage2_q`` and the buffers of ``daq_out``, at the north edge
-                       across the span of ``daq_out``
+Pass-through stage 2   ``u_daq.stage2_q`` (named ``u_daq.daq_out`` in the netlist, after the
+                       port it drives) and the buffers of ``daq_out``, at the north edge across
+                       the span of ``daq_out``
 ====================== ========================================================================
 
 A tie cell whose pins all lie in one region joins it. The port buffers exist only once global
