@@ -568,9 +568,11 @@ check-targets-eco:
 
 # Sign-off of both revisions from a clean checkout. The base is built from synthesis to GDS
 # and signed off with the project's own checks and hand-off views; the ECO stage then runs on
-# the base's routed database and the ECO revision gets the same. Every step after the base
-# flow runs even when one before it fails, and the target fails if any did. A run passes on
-# its exit code alone, so SIGNOFF OPEN counts only while every miss stands on the pending list.
+# the base's routed database and the ECO revision gets the same. Its sign-off reads the
+# resynthesized netlist of the patched RTL, so that is built before its run. Every step after
+# the base flow runs even when one before it fails, and the target fails if any did. A run
+# passes on its exit code alone, so SIGNOFF OPEN counts only while every miss stands on the
+# pending list.
 SIGNOFF_JOBS := 8
 SIGNOFF_STEPS := check-scan check-xprop check-macro-drivers check-floorplan check-floorplan-cases \
   equivalence check-targets check-targets-cases handoff-readback-base
@@ -598,7 +600,7 @@ signoff:
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	echo "=== ECO revision"; \
-	if $(MAKE) --no-print-directory eco eco-sources; then \
+	if $(MAKE) --no-print-directory eco eco-synth eco-sources; then \
 	  $(call signoff_run,signoff/track_fitter_eco.toml,build/signoff/track_fitter_eco.log); \
 	  for step in $(ECO_SIGNOFF_STEPS); do \
 	    echo "=== $$step"; \
