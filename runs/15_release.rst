@@ -54,4 +54,15 @@ Static IR drop (worst rail)     0.132%                    0.132%
 Power, workload                 37.2 mW                   36.6 mW
 =============================== ========================= =========================
 
-Not done in this release: a second ``make signoff`` from a clean checkout with the fix of 1de02f0, in which the ECO revision's run would come inside the target. The extra rules of the kit's DRC deck are left out at a release of over 10,000 cells, as in every run.
+A second ``make signoff`` from a clean clone of 303adbe, which holds the fix, then passed in full (4,145 s, exit 0):
+
+.. code-block:: text
+
+   SIGNOFF PASS track_fitter: 30 passed; not applicable: frozen, rebuilt, levels, faults (exit 0)
+   SIGNOFF PASS track_fitter_eco: 31 passed; not applicable: rebuilt, levels, faults (exit 0)
+   === check-targets-eco
+   targets: 0 failed
+   handoff-readback-eco: every view read
+   signoff: every step passed
+
+Every project check of both revisions passed in it, with the same figures as above. The extra rules of the kit's DRC deck are left out at a release of over 10,000 cells, as in every run.

@@ -29,6 +29,7 @@ Run  Commit   Stage reached             WNS     TNS   Hold   Overflow DRC   Area
 21   882f218  release, ECO in make      \-      \-    \-     \-       \-    \-          Release 1.0
 22   882f218  release run, base         +0.671  0     +0.046 \-       0     1,086,655   Release 1.0
 23   882f218  release run, ECO          +0.641  0     +0.046 \-       0     1,089,418   Release 1.0
+24   303adbe  make signoff, both        +0.641  0     +0.046 0        0     1,089,418   Release 1.0
 ==== ======== ========================= ======= ===== ====== ======== ===== =========== ===========================
 
 The overflow of runs 3 and 4 comes from a trial global route of the placed design. Runs 13 to 15 ran only the sign-off groups that the layout of a change order needs, and their ECO routes only the nets that it touched, with no overflow figure of its own. Synthesis slack is left out because it is taken with ideal wires before any repair.
