@@ -32,6 +32,8 @@ check-xprop: $(XPROP_RTL) $(XPROP_NETLIST) tb/tb_xprop.sv tb/cell_models.f
 
 # The placed netlist, chains stitched, against the RTL. The job holds scan_en and test_mode
 # at 0 and takes scan_out off both designs.
+EQUIVALENCE_DIR ?= build/equivalence
+
 equivalence: $(PLACED_NETLIST)
-	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(PLACED_NETLIST) EQ_DIR=build/equivalence \
+	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(PLACED_NETLIST) EQ_DIR=$(EQUIVALENCE_DIR) \
 	  EQ_THREADS=$(SIM_THREADS)
