@@ -15,10 +15,15 @@ include tools/synth.mk
 LAYOUT_EXE ?= $(shell command -v openroad)
 
 # layout flow
+# A derivative runs these rules in a make of its own, with its own netlist, work folder,
+# variant and outline (see the two-evaluator derivative below).
 FLOW_WORK := $(CURDIR)/build/flow
-FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/track_fitter/base
-FLOW_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/track_fitter/base
-FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/track_fitter/base
+FLOW_VARIANT := base
+FLOORPLAN_ARGS :=
+FLOORPLAN_EXTRA_INPUTS :=
+FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/track_fitter/$(FLOW_VARIANT)
+FLOW_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/track_fitter/$(FLOW_VARIANT)
+FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/track_fitter/$(FLOW_VARIANT)
 FLOORPLAN_DIR := $(FLOW_WORK)/floorplan
 PLACED_DEF := $(FLOW_RESULTS)/placed.def
 PLACED_NETLIST := $(FLOW_RESULTS)/placed.v
@@ -32,14 +37,14 @@ CELL_LEFS := $(PLATFORM_LEF)/sg13g2_stdcell.lef \
 # instead: a stage runs again when the content of its inputs changes, as recorded in a hash
 # stamp, never for a newer date alone. -o keeps the flow from redoing synthesis on its own.
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
   FLOORPLAN_DIR=$(FLOORPLAN_DIR) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
   NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(LAYOUT_EXE) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(SYNTH_SDC) flow/config.mk flow/floorplan.py \
   flow/ties.tcl flow/tracks.tcl flow/route_layers.tcl flow/keepouts.tcl flow/regions.tcl \
-  flow/rows.tcl flow/power_grid.tcl $(wildcard tools/place.mk)
+  flow/rows.tcl flow/power_grid.tcl $(wildcard tools/place.mk) $(FLOORPLAN_EXTRA_INPUTS)
 PLACE_INPUTS := $(FLOW_WORK)/floorplan.sha256 flow/global_placed.tcl flow/spares.tcl \
   flow/scan_chains.tcl flow/repair.tcl flow/legalize.tcl flow/placed.tcl
 CTS_INPUTS := $(FLOW_WORK)/place.sha256 $(SYNTH_SDC) flow/macro_clock_split.tcl \
@@ -91,7 +96,7 @@ $(FLOW_WORK)/final.sha256: FORCE | $(FLOW_WORK)/route.sha256
 	$(call update_stamp,$(FINAL_INPUTS))
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_WORK)/floorplan.sha256
-	$(PYTHON) flow/floorplan.py --netlist $(SYNTH_NETLIST) --lef $(CELL_LEFS) --out $(FLOORPLAN_DIR)
+	$(PYTHON) flow/floorplan.py --netlist $(SYNTH_NETLIST) --lef $(CELL_LEFS) --out $(FLOORPLAN_DIR) $(FLOORPLAN_ARGS)
 	rm -f $(FLOW_RESULTS)/[123]_* $(PLACED_DEF)
 	mkdir -p $(FLOW_RESULTS)
 	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
@@ -138,10 +143,11 @@ include tools/checks.mk
 SCAN_STATE ?= stitched
 
 FLOORPLAN_DEF ?= $(PLACED_DEF)
+FLOORPLAN_CHECK_ARGS :=
 
 check-floorplan: $(FLOORPLAN_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --lef $(CELL_LEFS) \
-	  --config flow/config.mk --scan $(SCAN_STATE) --chains $(SCAN_CHAINS)
+	  --config flow/config.mk --scan $(SCAN_STATE) --chains $(SCAN_CHAINS) $(FLOORPLAN_CHECK_ARGS)
 
 # The check on small layouts with one known fault each: each must fail, the good ones pass.
 check-floorplan-cases:
@@ -155,7 +161,8 @@ check-floorplan-cases:
 	  [ $$outcome = $$expected ] || exit 1; \
 	done < build/floorplan_cases/cases.txt
 
-# The bench on a copy of the RTL with EVALUATORS = 2, which the RTL supports: every run must pass,
+# The bench on a copy of the RTL with EVALUATORS = 2 (made as the derivative's sources are, by
+# scripts/set_evaluators.py), which the RTL supports: every run must pass,
 # at the specification's 8 cycles a track and 46-cycle latency. The same copy with the lane's
 # arc-length register loaded in every cycle but its own must fail. One evaluator can't show that
 # fault, because the next track's arc length arrives only after the cycle that uses it.
@@ -173,9 +180,8 @@ check-two-evaluators:
 	$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
 	  > $(TWO_EVALUATORS)/runs.txt
 	for copy in good fault; do \
-	  dir=$(TWO_EVALUATORS)/$$copy; mkdir -p $$dir && cp -r rtl $$dir/rtl || exit 1; \
-	  sed -i 's/^  localparam int EVALUATORS = 1;$$/  localparam int EVALUATORS = 2;/' $$dir/rtl/track_fitter_pkg.sv; \
-	  grep -q '^  localparam int EVALUATORS = 2;$$' $$dir/rtl/track_fitter_pkg.sv || exit 1; \
+	  dir=$(TWO_EVALUATORS)/$$copy; mkdir -p $$dir || exit 1; \
+	  $(PYTHON) scripts/set_evaluators.py --rtl rtl --out $$dir/rtl --evaluators 2 || exit 1; \
 	  sed -e "s#^rtl/#$$dir/rtl/#" -e 's#\$$PDK_ROOT#$(PDK_ROOT)#' tb/files.f > $$dir/files.f; \
 	done
 	$(PYTHON) tests/cases/two_evaluators_fault.py $(TWO_EVALUATORS)/fault/rtl/track_pipeline.sv
@@ -484,6 +490,7 @@ doc/layout.png: $(ECO_DEF) flow/picture.py
 # report must name the digest of the current DEF, so a run of an older layout fails, and the
 # port budgets must be timed from that run's own netlist and parasitics.
 SIGNOFF_RUN := build/signoff/track_fitter
+TARGET_LIMITS := signoff/track_fitter.limits.toml
 SIGNOFF_REPORT := $(SIGNOFF_RUN)/report.json
 
 # Worst slack of each interface's port budget on the sign-off run's netlist and parasitics,
@@ -527,18 +534,22 @@ $(PORT_DIR)/%.tsv: $(PORT_NETLIST) $(PORT_SPEFS) $(PORT_DIR)/libraries.sha256 sc
 check-targets: $(PORT_BUDGETS)
 	$(PYTHON) scripts/check_targets.py --report $(SIGNOFF_REPORT) --def $(FINAL_DEF) \
 	  --timing $(FLOW_REPORTS)/6_timing.rpt --cells $(SYNTH_DIR)/cells.rpt --chains $(SCAN_CHAINS) \
-	  --ports $(PORT_BUDGETS) --limits signoff/track_fitter.limits.toml
+	  --ports $(PORT_BUDGETS) --limits $(TARGET_LIMITS)
 
-# Cells of the synthesized and the routed netlist by unit, written into the specification's
-# section on size. It reads the netlists as they stand and builds nothing, and the script stops
+# Cells of the synthesized and the routed netlist by unit, of the base and of the two-evaluator
+# derivative, written into the specification's section on size. It reads the netlists as they stand and builds nothing, and the script stops
 # unless the synthesized netlist is the one that the run's report names. CELLS_RUN names the
 # sign-off run in the table's note.
 CELLS_RUN ?= the last sign-off run
+CELLS_N2_RUN ?= the derivative's last sign-off run
+N2_SIGNOFF_RUN := build/signoff/track_fitter_n2
 
 cells-by-unit:
 	mkdir -p build/targets_work
 	$(PYTHON) scripts/cells_by_unit.py --synthesized $(SYNTH_NETLIST) --placed $(PORT_NETLIST) \
 	  --def $(SIGNOFF_RUN)/layout/final.def --report $(SIGNOFF_REPORT) --run "$(CELLS_RUN)" \
+	  --n2 $(N2_SYNTH_NETLIST) $(N2_SIGNOFF_RUN)/layout/final.v $(N2_SIGNOFF_RUN)/layout/final.def \
+	    $(N2_SIGNOFF_RUN)/report.json "$(CELLS_N2_RUN)" \
 	  --out build/targets_work/cells_by_unit.rst --document doc/specification.rst
 
 # The check on small inputs with one fault each: each must fail, the good one pass.
@@ -566,9 +577,11 @@ check-targets-eco:
 	  PORT_DIR=build/targets_work/eco_port_budgets PORT_BUDGETS=build/targets_work/eco_port_budgets.tsv \
 	  FINAL_DEF=$(ECO_DEF) FLOW_REPORTS=$(ECO_REPORTS) SYNTH_DIR=$(ECO_SYNTH_DIR)
 
-# Sign-off of both revisions from a clean checkout. The base is built from synthesis to GDS
-# and signed off with the project's own checks and hand-off views; the ECO stage then runs on
-# the base's routed database and the ECO revision gets the same. Its sign-off reads the
+# Sign-off of all three revisions from a clean checkout. The base is built from synthesis to
+# GDS and signed off with the project's own checks and hand-off views; the ECO stage then runs
+# on the base's routed database and the ECO revision gets the same; last the two-evaluator
+# derivative is built in its own folders and signed off with its own checks (its hand-off
+# views are not written yet). Its sign-off reads the
 # resynthesized netlist of the patched RTL, so that is built before its run. Every step after
 # the base flow runs even when one before it fails, and the target fails if any did. A run
 # passes on its exit code alone, so SIGNOFF OPEN counts only while every miss stands on the
@@ -578,6 +591,8 @@ SIGNOFF_STEPS := check-scan check-xprop check-macro-drivers check-floorplan chec
   equivalence check-targets check-targets-cases handoff-readback-base
 ECO_SIGNOFF_STEPS := eco-checks eco-equivalence eco-equivalence-base check-targets-eco \
   handoff-readback-eco
+N2_SIGNOFF_STEPS := n2-check-scan n2-check-xprop n2-check-macro-drivers n2-check-floorplan \
+  n2-check-floorplan-case n2-equivalence n2-check-targets check-two-evaluators
 
 # one sign-off run: CONFIGURATION LOG
 define signoff_run
@@ -609,6 +624,16 @@ signoff:
 	else \
 	  failed="$$failed eco"; \
 	fi; \
+	echo "=== two-evaluator derivative"; \
+	if $(MAKE) --no-print-directory n2-final; then \
+	  $(call signoff_run,signoff/track_fitter_n2.toml,build/signoff/track_fitter_n2.log); \
+	  for step in $(N2_SIGNOFF_STEPS); do \
+	    echo "=== $$step"; \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  done; \
+	else \
+	  failed="$$failed n2-final"; \
+	fi; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
@@ -639,3 +664,75 @@ eco-cases: eco-sources
 
 eco-cases-check: eco-sources
 	$(PYTHON) tests/cases/generate_eco_cases.py --source $(ECO_SOURCE) --check
+
+# Two-evaluator derivative (level track_fitter_n2): the frozen RTL with EVALUATORS = 2, set in a
+# copy of the sources by scripts/set_evaluators.py, so that the base's files stay as they are.
+# The copy is synthesized with the base's script and constraints, and laid out by the rules
+# above in a make of its own that names the derivative's netlist, sources, work folder, variant
+# and fixed outline. Its stages run again on the content of their inputs, as the base's do.
+include n2/outline.mk
+N2_WORK := build/n2
+N2_SRC := $(N2_WORK)/src
+N2_RTL_READY := $(N2_SRC)/ready
+N2_RTL_FILES := $(addprefix $(N2_SRC)/,$(RTL_FILES))
+N2_FLOW_WORK := $(CURDIR)/$(N2_WORK)/flow
+N2_RESULTS := $(N2_FLOW_WORK)/results/ihp-sg13g2/track_fitter/n2
+N2_REPORTS := $(N2_FLOW_WORK)/reports/ihp-sg13g2/track_fitter/n2
+N2_PLACED_DEF := $(N2_RESULTS)/placed.def
+N2_FINAL_DEF := $(N2_FLOW_WORK)/final.def
+
+.PHONY: n2-sources
+
+$(N2_WORK)/rtl.sha256: FORCE
+	$(call update_stamp,rtl/files.f $(RTL_FILES) scripts/set_evaluators.py)
+
+$(N2_RTL_READY): $(N2_WORK)/rtl.sha256
+	rm -f $@
+	$(PYTHON) scripts/set_evaluators.py --rtl rtl --out $(N2_SRC)/rtl --evaluators 2
+	touch $@
+
+n2-sources: $(N2_RTL_READY)
+
+include tools/n2.mk
+
+N2_MAKE = $(MAKE) --no-print-directory -o $(N2_SYNTH_NETLIST) SYNTH_NETLIST=$(N2_SYNTH_NETLIST) \
+  SYNTH_DIR=$(N2_SYNTH_DIR) RTL_FILES="$(N2_RTL_FILES)" FLOW_WORK=$(N2_FLOW_WORK) FLOW_VARIANT=n2 \
+  FLOORPLAN_ARGS="--core $(N2_CORE)" FLOORPLAN_EXTRA_INPUTS=n2/outline.mk \
+  FLOORPLAN_CHECK_ARGS="--die $(N2_DIE)"
+
+.PHONY: n2-floorplan n2-place n2-cts n2-route n2-final
+
+n2-floorplan n2-place n2-cts n2-route n2-final: n2-%: $(N2_SYNTH_NETLIST)
+	$(N2_MAKE) $*
+
+# The project's checks on the derivative's netlists and layout, each in the derivative's make
+# with folders of its own: n2-check-floorplan, n2-check-scan, n2-check-xprop,
+# n2-check-macro-drivers, n2-equivalence and n2-check-targets.
+N2_CHECKS := check-floorplan check-scan check-xprop check-macro-drivers equivalence check-targets
+N2_CHECK_MAKE = $(N2_MAKE) SCAN_DIR=$(N2_WORK)/scan XPROP_DIR=$(N2_WORK)/xprop \
+  MACRO_DRIVER_DIR=$(N2_WORK)/macro_driver_case EQUIVALENCE_DIR=$(N2_WORK)/equivalence \
+  SIGNOFF_RUN=build/signoff/track_fitter_n2 TARGET_LIMITS=signoff/track_fitter_n2.toml \
+  PORT_DIR=build/targets_work/n2_port_budgets PORT_BUDGETS=build/targets_work/n2_port_budgets.tsv
+
+.PHONY: $(addprefix n2-,$(N2_CHECKS)) n2-check-floorplan-case
+
+$(addprefix n2-,$(N2_CHECKS)): n2-%: $(N2_SYNTH_NETLIST) $(N2_RTL_READY)
+	$(N2_CHECK_MAKE) $*
+
+# The derivative's fixed outline must fail a layout of another die: the base-sized good case
+# of the floorplan cases fails the derivative's outline item, and only that item.
+n2-check-floorplan-case: check-floorplan-cases
+	$(PYTHON) scripts/check_floorplan.py --def build/floorplan_cases/good_unstitched.def --lef $(CELL_LEFS) \
+	  --config flow/config.mk --scan unstitched --die $(N2_DIE) > build/floorplan_cases/n2_outline.log; \
+	  status=$$?; grep FAIL build/floorplan_cases/n2_outline.log; \
+	  [ $$status -ne 0 ] && [ $$(grep -c '^FAIL' build/floorplan_cases/n2_outline.log) -eq 1 ] \
+	  && grep -q '^FAIL  outline: die .* fixed at RTL freeze as $(word 1,$(N2_DIE)) x $(word 2,$(N2_DIE)) um' \
+	    build/floorplan_cases/n2_outline.log
+
+# The derivative's picture, routed, cells coloured by unit (the second evaluator in pink)
+.PHONY: n2-picture
+
+n2-picture: doc/layout_n2.png
+
+doc/layout_n2.png: $(N2_FINAL_DEF) flow/picture.py
+	$(PYTHON) flow/picture.py --def $(N2_FINAL_DEF) --lef $(CELL_LEFS) --out $@ --width 480

@@ -10,8 +10,12 @@ from pathlib import Path
 
 # The core was sized at RTL freeze for 48% starting utilization at 1.4:1 and is fixed from
 # then on, so that later netlists of the same RTL keep the outline, macro places and pins.
+# A derivative gives its own fixed core with --core; --size prints the core that the freeze
+# rule gives for a netlist, for the freeze of a new RTL.
 CORE_WIDTH = 1588.32
 CORE_HEIGHT = 2226.42
+FREEZE_UTILIZATION = 0.48
+FREEZE_ASPECT = 1.4
 
 # die margin around the core, in sites and rows
 MARGIN_SITES = 21
@@ -146,8 +150,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--out")
+    parser.add_argument("--core", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        default=(CORE_WIDTH, CORE_HEIGHT), help="fixed core size, um")
+    parser.add_argument("--size", action="store_true",
+                        help="print the core that the freeze rule gives for the netlist, and stop")
     args = parser.parse_args()
+    if not args.size and not args.out:
+        parser.error("--out is needed unless --size is given")
 
     sizes, (site_width, row) = read_lef_sizes(args.lef)
     top, ports, instances = read_netlist(args.netlist)
@@ -166,8 +176,20 @@ def main():
         else:
             cell_area += width * height
             cells += 1
-    core_width = CORE_WIDTH
-    core_height = CORE_HEIGHT
+    if args.size:
+        core_area = (cell_area + macro_area) / FREEZE_UTILIZATION
+        width = snap_up(math.sqrt(core_area / FREEZE_ASPECT), site_width)
+        height = snap_up(width * FREEZE_ASPECT, row)
+        margin_x = MARGIN_SITES * site_width
+        margin_y = MARGIN_ROWS * row
+        die_width = width + 2 * margin_x
+        die_height = height + 2 * margin_y
+        print(f"freeze size: {cells} cells, {cell_area:.1f} um2 of cells and {macro_area:.1f} um2 "
+              f"of macros at {100 * FREEZE_UTILIZATION:.0f}% and {FREEZE_ASPECT}:1: core "
+              f"{width:.2f} x {height:.2f} um, die {die_width:.2f} x {die_height:.2f} um, "
+              f"die area {die_width * die_height:.0f} um2")
+        return
+    core_width, core_height = args.core
     if abs(core_width / site_width - round(core_width / site_width)) > 1e-6 or \
             abs(core_height / row - round(core_height / row)) > 1e-6:
         sys.exit("floorplan: the core is not a whole number of sites and rows")

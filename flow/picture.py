@@ -16,6 +16,7 @@ UNITS = [
     ("capture registers", 0xffd700, r".*\.read_(data|strobe)_q"),
     ("hit writers", 0x2ca02c, r"u_hit_writer"),
     ("candidate lanes", 0xff7f0e, r"u_pipeline\.u_lane"),
+    ("second evaluator", 0xe377c2, r"u_pipeline\.u_evaluator\[1\]"),
     ("evaluators", 0xd62728, r"u_pipeline\.u_evaluator"),
     ("window, select, fit", 0x8c564b, r"u_pipeline\."),
     ("AHB slave, register file", 0x9467bd, r"u_(ahb|regs)\."),

@@ -117,15 +117,15 @@ def settings(paths):
     return values
 
 
-def check_outline(report, design, sizes):
+def check_outline(report, design, sizes, fixed_die):
     rows = design["rows"]
     core = (min(row[0] for row in rows), min(row[1] for row in rows),
             max(row[2] for row in rows), max(row[1] for row in rows) + 3.78)
     width, height = core[2] - core[0], core[3] - core[1]
     die = design["die"]
-    report.check(abs(die[2] - die[0] - DIE[0]) < 0.005 and abs(die[3] - die[1] - DIE[1]) < 0.005,
+    report.check(abs(die[2] - die[0] - fixed_die[0]) < 0.005 and abs(die[3] - die[1] - fixed_die[1]) < 0.005,
                  f"outline: die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, fixed at RTL "
-                 f"freeze as {DIE[0]:.2f} x {DIE[1]:.2f} um")
+                 f"freeze as {fixed_die[0]:.2f} x {fixed_die[1]:.2f} um")
     report.check(ASPECT[0] <= height / width <= ASPECT[1],
                  f"outline: core {width:.1f} x {height:.1f} um, height/width {height / width:.3f}")
     area = 0.0
@@ -392,6 +392,8 @@ def main():
     parser.add_argument("--config", required=True, help="the flow's settings (config.mk)")
     parser.add_argument("--scan", choices=["stitched", "unstitched"], required=True)
     parser.add_argument("--chains", help="chain list of the stitched netlist")
+    parser.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"), default=DIE,
+                        help="the revision's fixed die, um (the base's by default)")
     args = parser.parse_args()
 
     report = Report()
@@ -407,7 +409,7 @@ def main():
         print(f"FAIL  DEF or LEF unreadable: no rows, no components or no size for {missing[:5]}")
         sys.exit(1)
 
-    core = check_outline(report, design, sizes)
+    core = check_outline(report, design, sizes, args.die)
     boxes = check_macros(report, design, sizes, core)
     check_keepouts(report, design, sizes, boxes)
     check_pins(report, design)

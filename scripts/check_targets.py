@@ -193,7 +193,7 @@ def main():
     parser.add_argument("--cells", required=True, help="cell report of synthesis")
     parser.add_argument("--chains", required=True, help="scan chain list")
     parser.add_argument("--ports", required=True, help="port budget slacks of the sign-off run's layout")
-    parser.add_argument("--limits", required=True, help="the locked limits with the goals")
+    parser.add_argument("--limits", required=True, help="the locked limits, or the configuration, that holds the die-area goal")
     args = parser.parse_args()
     report = Report()
     report_name = Path(args.report).name
