@@ -278,8 +278,8 @@ def table(columns, fills, macros, notes):
         return " ".join(text.ljust(width) if column == 0 else text.rjust(width)
                         for column, (text, width) in enumerate(zip(line, widths))).rstrip()
     text = [rule, row(header), rule] + [row(line) for line in lines] + [rule]
-    fill_text = " and ".join(f"the {fill:,} filler cells of the {revision}" for revision, fill in fills)
-    text += ["", f"The counts leave out {fill_text} and the {macros} SRAM macros.", ""]
+    fill_text = ", ".join(f"the {fill:,} filler cells of the {revision}" for revision, fill in fills)
+    text += ["", f"The counts leave out {fill_text}, and the {macros} SRAM macros.", ""]
     text += [" ".join(notes)]
     return "\n".join(text) + "\n"
 
