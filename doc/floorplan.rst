@@ -36,7 +36,10 @@ Core                            1587.36 x 2222.64 um
 Die                             1607.52 x 2245.32 um
 =============================== ==========================================================
 
-The outline is fixed at RTL freeze, after which the script's result is kept.
+The outline is fixed at RTL freeze, after which the script's result is kept: the netlist at the
+freeze gave a core of 1588.32 x 2226.42 um in a die of 1608.48 x 2249.10 um, and
+``flow/floorplan.py`` keeps that core for every later netlist. ``flow/floorplan.py --size`` prints
+what the rule gives for a netlist.
 
 Macros
 ------
@@ -201,3 +204,71 @@ The flow stops when a timing endpoint is unconstrained, a register is unclocked,
 matches no object, a macro is turned, loose or outside the core, or a supply pin is left
 unconnected. ``make check-floorplan`` holds the placed DEF to the floorplan above, and
 ``make check-floorplan-cases`` shows the check failing on small layouts with one fault each.
+
+Two-evaluator derivative
+------------------------
+
+The derivative ``track_fitter_n2`` is the frozen RTL with ``EVALUATORS = 2``. It is laid out by
+the same scripts with its own fixed outline (``n2/outline.mk``), so the edges, the pin order by
+interface, the west macro column, the north-east stack, the corridor, the keep-outs, the regions
+and the spares are those of the base, placed by the same rules on the larger core.
+
+Outline
+~~~~~~~
+
+The outline was sized by the rule above on the derivative's netlist at its freeze, which is the
+frozen RTL at N = 2 with no change (placed timing needed none; runs/, "Derivative first pass"):
+
+=============================== ==========================================================
+Figure                          Value
+=============================== ==========================================================
+Cells                           76,261 (cell area 1.188 mm2)
+Macro area                      0.668 mm2, the same 16 macros
+Core area                       (1.188 + 0.668) / 0.48 = 3.870 mm2
+Core                            1662.24 x 2328.48 um (height over width 1.401)
+Die                             1682.40 x 2351.16 um, 3,955,592 um2
+=============================== ==========================================================
+
+The die area is a goal of the derivative's sign-off (at most 3,955,600 um2), and
+``make n2-check-floorplan`` holds the die to this size; ``make n2-check-floorplan-case`` shows
+the check failing on a layout of the base's die.
+
+Evaluators and best select
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two evaluators get no region: the timing-driven placer puts them where their inputs and
+outputs pull them, as it does for the base's one evaluator. In the first pass (register
+positions of the routed layout, 10th to 90th percentile) both share the open south third of the
+core, interleaved rather than side by side:
+
+=============================== ======================= =========================================
+Unit (registers)                Centre (um)             Spread, x and y (um)
+=============================== ======================= =========================================
+Evaluator 0                     731, 311                421 to 1,072; 49 to 548
+Evaluator 1                     912, 365                442 to 1,416; 181 to 563
+Best select                     1,176, 243              1,134 to 1,233; 49 to 454
+Projection word register        805, 741                568 to 943; 612 to 832
+Candidate lanes                 600, 1,320              464 to 744; 881 to 1,799
+Fit and refit                   1,309, 1,129            1,105 to 1,489; 646 to 1,516
+Coefficient bank capture flops  1,169, 1,974            863 to 1,483; 1,830 to 2,185
+=============================== ======================= =========================================
+
+Both evaluators read the same inputs, the lanes' kept candidates and the projection word, and
+each evaluator's multipliers are most of its cells, so the placer spreads the pair over the
+largest free area, south of the lanes, with the lanes' outputs and the projection register on
+their north side. The best select takes one score and four z values from each evaluator in every
+cycle and decides within the cycle, so it sits at the east end of the evaluators' strip, between
+both score streams and the fit to its north-east. The layout picture of the derivative is
+``doc/layout_n2.png`` (``make n2-picture``), with the second evaluator in pink.
+
+Coefficient channel
+~~~~~~~~~~~~~~~~~~~
+
+The three coefficient banks stay in the north-east stack. Their read data is captured in each
+bank's pin channel, as in the base, and the 192-bit word then runs south-west to two registers:
+the projection word (loaded once a track) and the fit word (loaded for the fit and the refit). The channel
+from the stack to these registers carries the 192 bits of read data, a register-to-register path
+of one cycle over about 1,250 um. The projection register sits on the north edge of the
+evaluators' area, and each of its bits fans out there to the projection multipliers of both
+evaluators, which is the doubled fan-out of the two-evaluator grade. The fit word sits beside the
+fit.

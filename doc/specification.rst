@@ -40,6 +40,8 @@ Unit                      Instances Function
 
 ``EVALUATORS`` (N) is a parameter of the design package. The plan allows 1 to 3, and the RTL supports 1 and 2. It is set to 1, the value that brings the cell count nearest the planned 32,000: at N = 2 the first synthesis gave 76,325 cells and at N = 1 64,888, since each evaluator takes about 11,000 to 17,000 cells. The block then takes one track every 16 cycles (8.75 M tracks/s), and the planned size is corrected to about 65,000 synthesized cells.
 
+The two-evaluator derivative ``track_fitter_n2`` is the same frozen RTL with ``EVALUATORS = 2``: the same function, ports, clocks, modes, port budgets, edges and SRAM macros, and one track every 8 cycles (17.5 M tracks/s at 140 MHz) with a latency of 46 cycles without contention. Its netlist is synthesized from a copy of the sources in which only that setting differs. Its planned size is about 76,000 synthesized cells (76,261 at its freeze, 11,543 more than the base): the second evaluator adds 10,386, most of them its multipliers, the result buffer 629 for its larger number of result places, and the best select 273; the table below gives the derivative's cells by unit beside the base's. Its outline is fixed at its own freeze (*Track fitter floorplan*, section "Two-evaluator derivative").
+
 Cells by unit
 ~~~~~~~~~~~~~
 
@@ -51,36 +53,36 @@ A unit has fewer cells placed than synthesized because layout removes the buffer
 
 .. cells-by-unit begin
 
-================================================= =========== ======
-Unit                                              Synthesized Placed
-================================================= =========== ======
-Hit writers and slot tracker                            7,255  6,841
-Track queue                                               877    805
-Window unit                                             2,403  2,255
-Candidate lanes                                         9,909  9,656
-Coefficient banks                                         722    652
-Combination evaluator                                  17,435 16,431
-Best select                                               431    414
-Fit and refit                                          16,680 16,010
-Pipeline control and track records                      3,572  3,333
-Result buffer                                           1,463  1,329
-Register file and AHB side                              1,814  1,705
-DAQ stages                                                192    192
-Reset synchronizer                                          3      3
-Scan ties and scan port buffers                         1,960     20
-Clock tree buffers                                          0  1,338
-Repair buffers (slew, capacitance, fanout, setup)           0  7,011
-Hold buffers                                                0    352
-Spare cells                                                 0    296
-Other tie cells                                             2  2,293
-Port buffers                                                0    496
-Antenna diodes                                              0     78
-Total                                                  64,718 71,510
-================================================= =========== ======
+================================================= =========== ====== ================= ============
+Unit                                              Synthesized Placed N = 2 synthesized N = 2 placed
+================================================= =========== ====== ================= ============
+Hit writers and slot tracker                            7,255  6,841             7,344        6,831
+Track queue                                               877    805               891          811
+Window unit                                             2,403  2,255             2,340        2,240
+Candidate lanes                                         9,909  9,656             9,864        9,619
+Coefficient banks                                         722    652               716          667
+Combination evaluator                                  17,435 16,431            27,821       26,405
+Best select                                               431    414               704          675
+Fit and refit                                          16,680 16,010            16,759       16,008
+Pipeline control and track records                      3,572  3,333             3,511        3,319
+Result buffer                                           1,463  1,329             2,092        1,898
+Register file and AHB side                              1,814  1,705             1,814        1,691
+DAQ stages                                                192    192               192          192
+Reset synchronizer                                          3      3                 3            3
+Scan ties and scan port buffers                         1,960     20             2,208           20
+Clock tree buffers                                          0  1,338                 0        1,419
+Repair buffers (slew, capacitance, fanout, setup)           0  7,011                 0        8,725
+Hold buffers                                                0    352                 0          295
+Spare cells                                                 0    296                 0          296
+Other tie cells                                             2  2,293                 2        2,418
+Port buffers                                                0    496                 0          497
+Antenna diodes                                              0     78                 0           73
+Total                                                  64,718 71,510            76,261       84,102
+================================================= =========== ====== ================= ============
 
-The counts leave out the 148,486 filler cells of the layout and the 16 SRAM macros.
+The counts leave out the 148,486 filler cells of the base layout, the 166,478 filler cells of the derivative's layout, and the 16 SRAM macros.
 
-Generated by ``make cells-by-unit`` from sign-off run 6 (22c3cd4) of the base layout of 22c3cd4, with the synthesized netlist of sha256 ade9dd3f6316 and the routed netlist of the layout whose DEF has sha256 3d555a46e827.
+Generated by ``make cells-by-unit``. The base columns are from sign-off run 6 (22c3cd4) of the base layout of 22c3cd4, with the synthesized netlist of sha256 ade9dd3f6316 and the routed netlist of the layout whose DEF has sha256 3d555a46e827. The N = 2 columns are from the derivative's sign-off run 1 on its layout of 196665a, with the synthesized netlist of sha256 833bdfa28a7a and the routed netlist of the layout whose DEF has sha256 2ebecf4f4d95.
 
 .. cells-by-unit end
 

@@ -30,6 +30,9 @@ Run  Commit   Stage reached             WNS     TNS   Hold   Overflow DRC   Area
 22   882f218  release run, base         +0.671  0     +0.046 \-       0     1,086,655   Release 1.0
 23   882f218  release run, ECO          +0.641  0     +0.046 \-       0     1,089,418   Release 1.0
 24   303adbe  make signoff, both        +0.641  0     +0.046 0        0     1,089,418   Release 1.0
+25   196665a  synthesis, derivative N=2 \-      \-    \-     \-       \-    1,188,423   Derivative first pass
+26   196665a  placement, derivative     +0.846  0     \-     \-       \-    \-          Derivative first pass
+27   196665a  sign-off run, derivative  +0.745  0     +0.048 1        0     1,257,728   Derivative first pass
 ==== ======== ========================= ======= ===== ====== ======== ===== =========== ===========================
 
-The overflow of runs 3 and 4 comes from a trial global route of the placed design. Runs 13 to 15 ran only the sign-off groups that the layout of a change order needs, and their ECO routes only the nets that it touched, with no overflow figure of its own. Synthesis slack is left out because it is taken with ideal wires before any repair.
+The overflow of runs 3 and 4 comes from a trial global route of the placed design. Runs 13 to 15 ran only the sign-off groups that the layout of a change order needs, and their ECO routes only the nets that it touched, with no overflow figure of its own. Synthesis slack is left out because it is taken with ideal wires before any repair. The overflow of run 27 is one track over the router's adjusted capacity on one gcell edge, which still has free tracks.
