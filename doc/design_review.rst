@@ -140,7 +140,7 @@ Changes made after the reviews
 Review of the signed-off layout
 -------------------------------
 
-The base layout of baf0a35 was read again once it had passed sign-off, since it is the start of the change order. Each finding below was decided by a run or a test, and the base was then rebuilt and signed off again (runs/, "Base closure").
+The base layout of baf0a35 was read again once it had passed sign-off, since it is the start of the change order. Each finding below was decided by a run or a test, and the base was then rebuilt and signed off again (runs/, "Base closure"). Rows 28 and 29 were found later, on reading the records of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -191,3 +191,13 @@ The base layout of baf0a35 was read again once it had passed sign-off, since it 
      - serious
      - The views use sign-off's extraction rules with its corner scaling, and ``make handoff-readback`` reads every view back and fails on a mismatch.
      - Hand-off views (runs/)
+   * - 28
+     - The README's verdict row gave 29 and 30 checks passed, the counts of the checkout runs, while the release runs of both revisions passed 30 and 31.
+     - minor
+     - The row gives the release runs' counts and names them, and the note below the table says that the checkout runs wrote the record (``--record``) and so did not judge it.
+     - README, "Status"
+   * - 29
+     - The ECO revision's release excerpt cut its figures line inside a number (``eco_cells_added_or_moved=2``).
+     - minor
+     - The line is cut at a field boundary, marked where it is cut, and the excerpt's first line says where the change's figures are.
+     - runs/reports/release_track_fitter_eco.txt

@@ -213,4 +213,6 @@ mutants. The total was over 20 minutes, so the derivative's mutants moved to ``m
 (the whole sign-off run holds them): they are the base's mutants of the same RTL with one setting
 changed, which CI runs at N = 1, and ``make signoff`` runs both the derivative's whole sign-off
 run and ``make check-two-evaluators``, which catches the one mutant that shows only at N = 2
-(mutant 100). The derivative's bench and coverage stay in CI.
+(mutant 100). The derivative's bench and coverage stay in CI. In a clean clone of 85fd6e6, with
+nothing else running, CI then passed 25 of 25 steps in 13 min 58 s (838 s of steps; the
+derivative's took 218 s).
