@@ -22,9 +22,8 @@ results (``make n2-check-floorplan`` and the others below).
 
 The base's flow rules changed only in the variables that the derivative sets (its flow variant,
 outline arguments and extra floorplan input); with their defaults the base's commands are those
-of 1.0, and ``flow/floorplan.py`` without ``--core`` keeps the base's core. Whether the base and
-the ECO revision rebuild exactly is shown by a clean ``make signoff`` (section "Release build"
-below).
+of 1.0, and ``flow/floorplan.py`` without ``--core`` keeps the base's core. A clean ``make signoff`` rebuilt the base and the ECO
+revision exactly (section "Build of all three revisions" below).
 
 Trial synthesis at N = 2
 ------------------------
@@ -216,3 +215,36 @@ run and ``make check-two-evaluators``, which catches the one mutant that shows o
 (mutant 100). The derivative's bench and coverage stay in CI. In a clean clone of 85fd6e6, with
 nothing else running, CI then passed 25 of 25 steps in 13 min 58 s (838 s of steps; the
 derivative's took 218 s).
+
+Build of all three revisions
+----------------------------
+
+``make signoff`` in a clean clone of eec3c96, placed beside the locked inputs so that every run
+compared the lock, built and signed off the three revisions one after the other:
+
+====================== ================================================= =========================
+Revision               Sign-off run                                      Synthesized and routed
+                                                                         netlist, sha256
+====================== ================================================= =========================
+Base                   SIGNOFF PASS, 30 passed                           ade9dd3f6316, DEF
+                                                                         3d555a46e827
+ECO revision           SIGNOFF PASS, 31 passed                           1f6db0ad2629, DEF
+                                                                         0eaeed327423
+Derivative (N = 2)     SIGNOFF PASS, 30 passed (record compared)         833bdfa28a7a, DEF
+                                                                         2ebecf4f4d95
+====================== ================================================= =========================
+
+The base's synthesized netlist and routed DEF have the hashes that the specification gives for
+release 1.0, and the ECO revision's resynthesized netlist and DEF equal those of the checkout's
+build of 1.0, so the changes for the derivative moved neither. The derivative's netlist and DEF
+equal those of its sign-off run 1. The project's checks of the base and the ECO revision passed
+as in release 1.0 (scan shift, four-state, SRAM drivers, floorplan and its faulty cases,
+equivalence ``EQUIVALENT``, the ECO netlist ``EQUIVALENT`` to the patched RTL and the base
+netlist ``NOT-EQUIVALENT`` to it, check-targets of both, and both revisions' view read-back).
+The derivative's checks followed: scan shift through all 10 chains, the four-state run of RTL
+and netlist, the SRAM driver check, the floorplan check (0 failed) and its outline case, the
+equivalence of its placed netlist (``EQUIVALENT``), ``make n2-check-targets`` and
+``make check-two-evaluators``.
+The target ended with "signoff: every step passed" after 130 min 25 s on 8 threads a run
+(``SIGNOFF_JOBS``); ``make n2-check-targets`` reported 0 failed and ``make check-two-evaluators``
+passed all 12 runs of its good copy and failed 6 of 12 on its faulty one.

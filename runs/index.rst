@@ -33,6 +33,7 @@ Run  Commit   Stage reached             WNS     TNS   Hold   Overflow DRC   Area
 25   196665a  synthesis, derivative N=2 \-      \-    \-     \-       \-    1,188,423   Derivative first pass
 26   196665a  placement, derivative     +0.846  0     \-     \-       \-    \-          Derivative first pass
 27   196665a  sign-off run, derivative  +0.745  0     +0.048 1        0     1,257,728   Derivative first pass
+28   eec3c96  make signoff, all three   +0.745  0     +0.048 1        0     1,257,728   Derivative first pass
 ==== ======== ========================= ======= ===== ====== ======== ===== =========== ===========================
 
-The overflow of runs 3 and 4 comes from a trial global route of the placed design. Runs 13 to 15 ran only the sign-off groups that the layout of a change order needs, and their ECO routes only the nets that it touched, with no overflow figure of its own. Synthesis slack is left out because it is taken with ideal wires before any repair. The overflow of run 27 is one track over the router's adjusted capacity on one gcell edge, which still has free tracks.
+The overflow of runs 3 and 4 comes from a trial global route of the placed design. Runs 13 to 15 ran only the sign-off groups that the layout of a change order needs, and their ECO routes only the nets that it touched, with no overflow figure of its own. Synthesis slack is left out because it is taken with ideal wires before any repair. The figures of run 28 are the derivative's; its base and ECO runs equalled runs 22 and 23. The overflow of runs 27 and 28 is one track over the router's adjusted capacity on one gcell edge, which still has free tracks.
