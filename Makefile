@@ -19,6 +19,9 @@ LAYOUT_EXE ?= $(shell command -v openroad)
 # variant and outline (see the two-evaluator derivative below).
 FLOW_WORK := $(CURDIR)/build/flow
 FLOW_VARIANT := base
+# the layout settings and the constraints that the flow reads (synthesis reads SYNTH_SDC)
+FLOW_CONFIG := flow/config.mk
+FLOW_SDC := $(SYNTH_SDC)
 FLOORPLAN_ARGS :=
 FLOORPLAN_EXTRA_INPUTS :=
 FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/track_fitter/$(FLOW_VARIANT)
@@ -37,9 +40,10 @@ CELL_LEFS := $(PLATFORM_LEF)/sg13g2_stdcell.lef \
 # instead: a stage runs again when the content of its inputs changes, as recorded in a hash
 # stamp, never for a newer date alone. -o keeps the flow from redoing synthesis on its own.
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
   FLOORPLAN_DIR=$(FLOORPLAN_DIR) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
   NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(LAYOUT_EXE) \
+  $(if $(filter-out $(SYNTH_SDC),$(FLOW_SDC)),SDC_FILE=$(abspath $(FLOW_SDC))) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(SYNTH_SDC) flow/config.mk flow/floorplan.py \
@@ -100,7 +104,7 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_WORK)/floorplan.sha256
 	rm -f $(FLOW_RESULTS)/[123]_* $(PLACED_DEF)
 	mkdir -p $(FLOW_RESULTS)
 	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
-	cp $(SYNTH_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(FLOW) do-1_synth do-floorplan
 	if grep -E '$(UNMATCHED)' $(FLOW_LOGS)/1_synth.log; then rm -f $@; exit 1; fi
 
@@ -247,6 +251,12 @@ handoff_netlist_eco := $(ECO_WORK)/final.v
 handoff_gds_eco := $(ECO_WORK)/final.gds
 handoff_sdc_eco := constraints/func.sdc
 
+# Input hold with an ideal input edge at the views' read-back: judged for the derivative, whose
+# flow repairs hold for it, and reported for the base and the ECO revision as released.
+handoff_ideal_edge_base := report
+handoff_ideal_edge_eco := report
+handoff_ideal_edge_n2 := judge
+
 handoff_views = $(addprefix $(HANDOFF_ROOT)/$(1)/track_fitter,.gds .lef .v .sdc) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ROOT)/$(1)/track_fitter_$(corner).spef \
     $(HANDOFF_ROOT)/$(1)/track_fitter_$(corner).lib)
@@ -379,12 +389,14 @@ handoff-readback-%: handoff-%
 	  --pins $$work/pins.csv --map $(READBACK_GDS_LAYERS) > $$work/gds.log 2>&1 || failed="$$failed gds"; \
 	$(foreach corner,$(HANDOFF_CORNERS), \
 	  READBACK_WORK=$$work READBACK_CORNER=$(corner) READBACK_LIBS="$(call corner_libs,$(corner))" \
+	    READBACK_IDEAL_EDGE=$(handoff_ideal_edge_$*) \
 	    READBACK_NETLIST=$$views/track_fitter.v READBACK_SDC=$$views/track_fitter.sdc \
 	    READBACK_SPEF=$$views/track_fitter_$(corner).spef READBACK_PINS=$$work/pins.csv \
 	    READBACK_CLOCKS=$$work/clocks_$(corner).txt \
 	    $(STA) -no_splash -exit flow/readback_netlist.tcl > $$work/netlist_$(corner).log 2>&1 \
 	    || failed="$$failed netlist_$(corner)"; \
 	  READBACK_WORK=$$work READBACK_CORNER=$(corner) READBACK_LIB=$$views/track_fitter_$(corner).lib \
+	    READBACK_IDEAL_EDGE=$(handoff_ideal_edge_$*) \
 	    READBACK_DRIVER_LIB=$(word 1,$(call corner_libs,$(corner))) \
 	    READBACK_SDC=$$views/track_fitter.sdc READBACK_CLOCKS=$$work/clocks_$(corner).txt \
 	    $(STA) -no_splash -exit flow/readback_liberty.tcl > $$work/liberty_$(corner).log 2>&1 \
@@ -580,8 +592,8 @@ check-targets-eco:
 # Sign-off of all three revisions from a clean checkout. The base is built from synthesis to
 # GDS and signed off with the project's own checks and hand-off views; the ECO stage then runs
 # on the base's routed database and the ECO revision gets the same; last the two-evaluator
-# derivative is built in its own folders and signed off with its own checks (its hand-off
-# views are not written yet). Its sign-off reads the
+# derivative is built in its own folders and signed off with its own checks and hand-off
+# views. The ECO revision's sign-off reads the
 # resynthesized netlist of the patched RTL, so that is built before its run. Every step after
 # the base flow runs even when one before it fails, and the target fails if any did. A run
 # passes on its exit code alone, so SIGNOFF OPEN counts only while every miss stands on the
@@ -592,7 +604,7 @@ SIGNOFF_STEPS := check-scan check-xprop check-macro-drivers check-floorplan chec
 ECO_SIGNOFF_STEPS := eco-checks eco-equivalence eco-equivalence-base check-targets-eco \
   handoff-readback-eco
 N2_SIGNOFF_STEPS := n2-check-scan n2-check-xprop n2-check-macro-drivers n2-check-floorplan \
-  n2-check-floorplan-case n2-equivalence n2-check-targets check-two-evaluators
+  n2-check-floorplan-case n2-equivalence n2-check-targets check-two-evaluators handoff-readback-n2
 
 # one sign-off run: CONFIGURATION LOG
 define signoff_run
@@ -684,25 +696,37 @@ N2_FINAL_DEF := $(N2_FLOW_WORK)/final.def
 .PHONY: n2-sources
 
 $(N2_WORK)/rtl.sha256: FORCE
-	$(call update_stamp,rtl/files.f $(RTL_FILES) scripts/set_evaluators.py)
+	$(call update_stamp,rtl/files.f $(RTL_FILES) design.json scripts/set_evaluators.py)
 
+# The copy and the derivative's design description, which is the base's with the copy's files
+# and the derivative's layout settings (build/n2/src/design.json, named by its sign-off
+# configuration).
 $(N2_RTL_READY): $(N2_WORK)/rtl.sha256
 	rm -f $@
-	$(PYTHON) scripts/set_evaluators.py --rtl rtl --out $(N2_SRC)/rtl --evaluators 2
+	$(PYTHON) scripts/set_evaluators.py --rtl rtl --out $(N2_SRC)/rtl --evaluators 2 \
+	  --design design.json --design-out $(N2_SRC)/design.json --flow-config n2/config.mk
 	touch $@
 
 n2-sources: $(N2_RTL_READY)
+
+# The derivative's layout reads the functional constraints with the data inputs' driver on the
+# late edge only, so that its hold repair sees an ideal input edge as well as the driver.
+N2_FLOW_SDC := $(N2_WORK)/flow_func.sdc
+
+$(N2_FLOW_SDC): $(SYNTH_SDC) scripts/flow_sdc.py
+	$(PYTHON) scripts/flow_sdc.py --sdc $(SYNTH_SDC) --clocks clk ahb_clk --out $@
 
 include tools/n2.mk
 
 N2_MAKE = $(MAKE) --no-print-directory -o $(N2_SYNTH_NETLIST) SYNTH_NETLIST=$(N2_SYNTH_NETLIST) \
   SYNTH_DIR=$(N2_SYNTH_DIR) RTL_FILES="$(N2_RTL_FILES)" FLOW_WORK=$(N2_FLOW_WORK) FLOW_VARIANT=n2 \
-  FLOORPLAN_ARGS="--core $(N2_CORE)" FLOORPLAN_EXTRA_INPUTS=n2/outline.mk \
+  FLOW_CONFIG=n2/config.mk FLOW_SDC=$(N2_FLOW_SDC) FLOORPLAN_ARGS="--core $(N2_CORE)" \
+  FLOORPLAN_EXTRA_INPUTS="n2/outline.mk n2/config.mk $(N2_FLOW_SDC)" \
   FLOORPLAN_CHECK_ARGS="--die $(N2_DIE)"
 
 .PHONY: n2-floorplan n2-place n2-cts n2-route n2-final
 
-n2-floorplan n2-place n2-cts n2-route n2-final: n2-%: $(N2_SYNTH_NETLIST)
+n2-floorplan n2-place n2-cts n2-route n2-final: n2-%: $(N2_SYNTH_NETLIST) $(N2_FLOW_SDC)
 	$(N2_MAKE) $*
 
 # The project's checks on the derivative's netlists and layout, each in the derivative's make
@@ -736,3 +760,18 @@ n2-picture: doc/layout_n2.png
 
 doc/layout_n2.png: $(N2_FINAL_DEF) flow/picture.py
 	$(PYTHON) flow/picture.py --def $(N2_FINAL_DEF) --lef $(CELL_LEFS) --out $@ --width 480
+
+# The derivative's hand-off views, in build/handoff/n2, from its routed database by the base's
+# rules. make handoff-n2 brings the layout up to date first.
+handoff_db_n2 := $(N2_RESULTS)/6_final.odb
+handoff_netlist_n2 := $(N2_RESULTS)/6_final.v
+handoff_gds_n2 := $(N2_FLOW_WORK)/final.gds
+handoff_sdc_n2 := constraints/func.sdc
+
+$(eval $(call handoff_rules,n2))
+
+.PHONY: handoff-n2 handoff-views-n2
+
+handoff-n2:
+	$(MAKE) --no-print-directory n2-final
+	$(MAKE) --no-print-directory handoff-views-n2

@@ -76,4 +76,70 @@ foreach macro [$block getInsts] {
 }
 puts "capture places: $moved cells moved to the x of their macro's data pins"
 
+# Registers that a revision's settings name in PLACE_AT_LOADS (by the name before the bit index)
+# go to the middle of the cells that they drive. Global placement weighs a register's one input
+# wire as much as its wide fan-out, and left the derivative's projection register hundreds of
+# um from both evaluators' multipliers; buffering then put a weak buffer at the register and a
+# long wire behind it. The input side has the slack for the longer wire. The base names none.
+if {[info exists ::env(PLACE_AT_LOADS)] && [llength $::env(PLACE_AT_LOADS)]} {
+  set at_loads 0
+  set ties_added 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(.*?)\\?\[\d+\\?\]} [$inst getName] -> register]
+        || $register ni $::env(PLACE_AT_LOADS)
+        || ![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} continue
+    set xs {}
+    set ys {}
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach load [[$output getNet] getITerms] {
+        if {![$load isInputSignal] || [$load getInst] eq $inst} continue
+        lassign [[$load getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {![llength $xs]} {
+      error "places at loads: [$inst getName] drives no cell"
+    }
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $inst setLocation $x $y
+    incr at_loads
+    # A tie that the register shares with others (floorplan hook, eight pins a tie) would now
+    # span the registers' new places, so the register gets a tie of its own beside it, and the
+    # last register on a tie takes that tie along.
+    foreach input [$inst getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+      set tied [$input getNet]
+      set tie ""
+      foreach driver [$tied getITerms] {
+        if {[$driver isOutputSignal] && [regexp {^sg13g2_tie(hi|lo)$} [[[$driver getInst] getMaster] getName]]} {
+          set tie $driver
+        }
+      }
+      if {$tie eq ""} continue
+      if {[llength [$tied getITerms]] <= 2} {
+        [$tie getInst] setLocation $x $y
+        continue
+      }
+      set name tie_at_loads_$ties_added
+      set copy [odb::dbInst_create $block [[$tie getInst] getMaster] $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      [$copy findITerm [[$tie getMTerm] getName]] connect $net
+      $input disconnect
+      $input connect $net
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      incr ties_added
+    }
+  }
+  if {!$at_loads} {
+    error "places at loads: no register of $::env(PLACE_AT_LOADS) found"
+  }
+  global_connect
+  puts "places at loads: $at_loads registers of $::env(PLACE_AT_LOADS) moved to their loads,\
+    $ties_added tie cells added beside them"
+}
+
 source [file join [file dirname [info script]] spares.tcl]

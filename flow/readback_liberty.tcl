@@ -107,15 +107,28 @@ foreach line [split [read $sdc_file] \n] {
 close $sdc_file
 puts "figure port_delays $moved"
 
-# The port budgets were closed with every input driven by a sg13g2_buf_4, which the views leave
-# out so that the chip counts its own drivers. The slack is judged with that driver here, as in
-# sign-off; with an ideal input edge the hit inputs' hold at the fast corner is a few ps shorter.
-read_liberty $::env(READBACK_DRIVER_LIB)
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-
 proc ns {seconds} {
   return [format %.4f [expr {$seconds * 1e9}]]
 }
+
+# Input hold with an ideal input edge first, from the view as it stands without a driver. It is
+# judged where READBACK_IDEAL_EDGE is "judge" and reported otherwise.
+set path [lindex [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -sort_by_slack] 0]
+set slack [ns [$path slack]]
+puts "figure input_hold_ideal_edge_slack_ns $slack from [get_full_name [$path startpoint]]"
+if {$slack < 0} {
+  if {$::env(READBACK_IDEAL_EDGE) eq "judge"} {
+    lappend faults "input hold with an ideal input edge $slack ns"
+  } else {
+    puts "readback note: input hold with an ideal input edge $slack ns (reported, not judged)"
+  }
+}
+
+# The port budgets were closed with every input driven by a sg13g2_buf_4, which the views leave
+# out so that the chip counts its own drivers. The rest is judged with that driver, as in
+# sign-off.
+read_liberty $::env(READBACK_DRIVER_LIB)
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 
 foreach {kind delay from to} {
   input_setup max all_inputs {}

@@ -54,11 +54,6 @@ if {$sdc_warnings} {
   lappend faults "$sdc_warnings warnings on reading the SDC"
 }
 
-# The port budgets were closed with every input driven by a sg13g2_buf_4, which the views leave
-# out so that the chip counts its own drivers. The slack is judged with that driver here, as in
-# sign-off; with an ideal input edge the hit inputs' hold at the fast corner is a few ps shorter.
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-
 # A name in the SPEF that the netlist lacks is a warning of the reader.
 log_begin $work/spef_$corner.log
 read_spef $::env(READBACK_SPEF)
@@ -101,6 +96,29 @@ if {$unannotated || $partial} {
 proc ns {seconds} {
   return [format %.4f [expr {$seconds * 1e9}]]
 }
+
+# Input hold with an ideal input edge first: the views carry no driver, so each input, the
+# clocks too, starts from a zero transition, as from a strong flop of the chip beside the edge.
+# It is judged where READBACK_IDEAL_EDGE is "judge" and reported otherwise.
+proc ideal_edge_hold {} {
+  global faults
+  set path [lindex [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -sort_by_slack] 0]
+  set slack [ns [$path slack]]
+  puts "figure input_hold_ideal_edge_slack_ns $slack from [get_full_name [$path startpoint]] to [get_full_name [$path endpoint]]"
+  if {$slack < 0} {
+    if {$::env(READBACK_IDEAL_EDGE) eq "judge"} {
+      lappend faults "input hold with an ideal input edge $slack ns"
+    } else {
+      puts "readback note: input hold with an ideal input edge $slack ns (reported, not judged)"
+    }
+  }
+}
+ideal_edge_hold
+
+# The port budgets were closed with every input driven by a sg13g2_buf_4, which the views leave
+# out so that the chip counts its own drivers. The rest is judged with that driver, as in
+# sign-off.
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 
 # The views must show the block meeting its clocks and port budgets.
 foreach {kind side} {setup max hold min} {

@@ -1,8 +1,9 @@
 # Two-evaluator derivative: the frozen RTL with EVALUATORS = 2, in the copy of the sources that
-# make n2-sources writes to build/n2/src, with its own netlist, layout and limits, and the
-# base's modes, ports and settings
+# make n2-sources writes to build/n2/src with its design description (made from design.json),
+# with its own netlist, layout and limits, and the base's modes, ports and settings. The die
+# area fixed at its freeze is a goal of the locked limits.
 include = "signoff/track_fitter_n2.limits.toml"
-design = "n2/design.json"
+design = "build/n2/src/design.json"
 
 [files]
 synth = "build/n2/synth/track_fitter.v"
@@ -141,10 +142,3 @@ reason = "only word transfers are served, so the byte offset is not used; SEQ an
 what = "unread_input"
 names = ["track_data[42]", "track_data[43]", "track_data[44]", "track_data[45]", "track_data[46]", "track_data[47]", "track_data[48]", "track_data[49]", "track_data[50]", "track_data[51]", "track_data[52]", "track_data[53]", "track_data[54]", "track_data[55]", "track_data[56]", "track_data[57]"]
 reason = "reserved bits of the track word, replaced by the acceptance stamp when the track is queued"
-
-
-# Outline fixed at the derivative's freeze: 48% starting utilization on its netlist at 1.4:1,
-# a core of 1662.24 x 2328.48 um in a die of 1682.40 x 2351.16 um (n2/outline.mk)
-[[goal]]
-figure = "die_area_um2"
-max = 3955600
