@@ -400,7 +400,14 @@ handoff-readback-%: handoff-%
 	    READBACK_DRIVER_LIB=$(word 1,$(call corner_libs,$(corner))) \
 	    READBACK_SDC=$$views/track_fitter.sdc READBACK_CLOCKS=$$work/clocks_$(corner).txt \
 	    $(STA) -no_splash -exit flow/readback_liberty.tcl > $$work/liberty_$(corner).log 2>&1 \
-	    || failed="$$failed liberty_$(corner)";) \
+	    || failed="$$failed liberty_$(corner)"; \
+	  $(if $(handoff_shift_sdc_$*),READBACK_WORK=$$work READBACK_CORNER=shift_$(corner) \
+	    READBACK_LIBS="$(call corner_libs,$(corner))" READBACK_IDEAL_EDGE=$(handoff_ideal_edge_$*) \
+	    READBACK_NETLIST=$$views/track_fitter.v READBACK_SDC=$(handoff_shift_sdc_$*) \
+	    READBACK_SPEF=$$views/track_fitter_$(corner).spef READBACK_PINS=$$work/pins.csv \
+	    READBACK_CLOCKS=$$work/clocks_shift_$(corner).txt \
+	    $(STA) -no_splash -exit flow/readback_netlist.tcl > $$work/netlist_shift_$(corner).log 2>&1 \
+	    || failed="$$failed netlist_shift_$(corner)";)) \
 	for figure in clock_to_output_ns max_clock_tree_path_clk_ns; do \
 	  values=$$(for corner in $(HANDOFF_CORNERS); do \
 	    awk -v name=$$figure '$$1 == "figure" && $$2 == name {print $$3}' $$work/liberty_$$corner.log; done); \
@@ -770,8 +777,24 @@ handoff_sdc_n2 := constraints/func.sdc
 
 $(eval $(call handoff_rules,n2))
 
+# The derivative's views also hold the scan shift mode's constraints as the chip reads them,
+# written as the functional ones are, and read back with the netlist at each corner.
+handoff_shift_sdc_n2 := $(HANDOFF_ROOT)/n2/track_fitter_shift.sdc
+
+$(HANDOFF_ROOT)/n2/views_shift.sdc: constraints/shift.sdc
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+	! grep -n 'set_driving_cell' $@
+
+$(handoff_shift_sdc_n2): $(HANDOFF_ROOT)/n2/track_fitter_slow_1p08V_125C.spef \
+    $(HANDOFF_ROOT)/n2/views_shift.sdc flow/handoff_timing.tcl $(handoff_db_n2)
+	HANDOFF_LIBS="$(call corner_libs,slow_1p08V_125C)" HANDOFF_DB=$(handoff_db_n2) \
+	  HANDOFF_SDC=$(HANDOFF_ROOT)/n2/views_shift.sdc HANDOFF_SPEF=$< HANDOFF_CONSTRAINTS=$@ \
+	  $(LAYOUT_EXE) -threads $(HANDOFF_THREADS) -exit flow/handoff_timing.tcl > $(@D)/sdc_shift.log 2>&1 \
+	  || { tail -20 $(@D)/sdc_shift.log; rm -f $@; exit 1; }
+
 .PHONY: handoff-n2 handoff-views-n2
 
 handoff-n2:
 	$(MAKE) --no-print-directory n2-final
-	$(MAKE) --no-print-directory handoff-views-n2
+	$(MAKE) --no-print-directory handoff-views-n2 $(handoff_shift_sdc_n2)

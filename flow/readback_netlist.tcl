@@ -104,7 +104,7 @@ proc ideal_edge_hold {} {
   global faults
   set path [lindex [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -sort_by_slack] 0]
   set slack [ns [$path slack]]
-  puts "figure input_hold_ideal_edge_slack_ns $slack from [get_full_name [$path startpoint]] to [get_full_name [$path endpoint]]"
+  puts "figure input_hold_ideal_edge_slack_ns $slack from [get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
   if {$slack < 0} {
     if {$::env(READBACK_IDEAL_EDGE) eq "judge"} {
       lappend faults "input hold with an ideal input edge $slack ns"
