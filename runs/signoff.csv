@@ -40,18 +40,18 @@ track_fitter_eco,wire_length_um,4.38733e+06
 track_fitter_n2,bench_evaluators,2
 track_fitter_n2,bench_latency_cycles,46
 track_fitter_n2,bench_track_interval_cycles,8
-track_fitter_n2,cell_area_um2,1.25773e+06
+track_fitter_n2,cell_area_um2,1.26598e+06
 track_fitter_n2,core_area_um2,3.87049e+06
 track_fitter_n2,die_area_um2,3.95559e+06
 track_fitter_n2,excepted_endpoints,2492
 track_fitter_n2,exceptions,28
-track_fitter_n2,hold_slack_ns,0.048006
+track_fitter_n2,hold_slack_ns,0.06682
 track_fitter_n2,max_delays_ns,27.142
 track_fitter_n2,period_ns,7.142
-track_fitter_n2,power_mw,37.3176
-track_fitter_n2,setup_slack_ns,0.744698
+track_fitter_n2,power_mw,37.2827
+track_fitter_n2,setup_slack_ns,0.995112
 track_fitter_n2,synth_cells,76261
 track_fitter_n2,throughput_mtracks_per_s,17.5021
 track_fitter_n2,timed_endpoints,38516
 track_fitter_n2,track_rate,16
-track_fitter_n2,wire_length_um,4.99398e+06
+track_fitter_n2,wire_length_um,5.05183e+06
