@@ -742,7 +742,7 @@ n2-floorplan n2-place n2-cts n2-route n2-final: n2-%: $(N2_SYNTH_NETLIST) $(N2_F
 N2_CHECKS := check-floorplan check-scan check-xprop check-macro-drivers equivalence check-targets
 N2_CHECK_MAKE = $(N2_MAKE) SCAN_DIR=$(N2_WORK)/scan XPROP_DIR=$(N2_WORK)/xprop \
   MACRO_DRIVER_DIR=$(N2_WORK)/macro_driver_case EQUIVALENCE_DIR=$(N2_WORK)/equivalence \
-  SIGNOFF_RUN=build/signoff/track_fitter_n2 TARGET_LIMITS=signoff/track_fitter_n2.toml \
+  SIGNOFF_RUN=build/signoff/track_fitter_n2 TARGET_LIMITS=signoff/track_fitter_n2.limits.toml \
   PORT_DIR=build/targets_work/n2_port_budgets PORT_BUDGETS=build/targets_work/n2_port_budgets.tsv
 
 .PHONY: $(addprefix n2-,$(N2_CHECKS)) n2-check-floorplan-case
