@@ -201,3 +201,48 @@ The base layout of baf0a35 was read again once it had passed sign-off, since it 
      - minor
      - The line is cut at a field boundary, marked where it is cut, and the excerpt's first line says where the change's figures are.
      - runs/reports/release_track_fitter_eco.txt
+
+Review of the derivative's first pass
+-------------------------------------
+
+The first pass of the two-evaluator derivative (sign-off run 1 on the layout of 196665a) was read against the project's targets, and the plan's review of the derivative asked for a release run on every configuration from one clean checkout (D5: a release that runs the release bars on the derivative only, after changes that may touch the shared RTL). Each row names the run that settled it (runs/, "Derivative closure" and "Release 1.1").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 30
+     - Global routing of the derivative ended 1 track over the adjusted capacity on one Metal2 edge between the lanes and the fit, against the target of no overflow before detailed routing.
+     - minor
+     - The spot there came from a coefficient read-data bit running 900 um to the projection and fit-word registers; the projection register's move to its loads took it away, and a tie of its own for each moved register took away the next one. The last two edges lie beside the west SRAM column, where the end of scan chain 5 and the coefficient address run along the column past hit writer 1's read data. Not fixed: the router's capacity adjustment was left as it is.
+     - Open: runs A to C and B (fb5ee12); 2 tracks on 2 edges, detailed route clean
+   * - 31
+     - The hit inputs' hold read 3 ps short at the fast corner with an ideal input edge, which the flow's hold repair did not see and the views' read-back did not judge.
+     - serious
+     - The derivative's flow reads constraints with the data inputs' driver on the late edge only (``scripts/flow_sdc.py``), so hold is repaired for the ideal edge; the read-back reads input hold with an ideal edge and judges it for the derivative (it fails on the base's views at -0.0033 ns). The base is not changed.
+     - Sign-off run 2 of the derivative (+0.067 ns), ``make handoff-readback-n2`` (+0.074 ns ideal, +0.079 ns driver)
+   * - 32
+     - The worst register path went from the projection register through two drive-1 buffers (0.68 ns into 118 fF): the register sat 900 um from its loads, and repair stopped on paths that met.
+     - minor
+     - The projection register goes to its loads after global placement, and repair after the tree and global routing works to a 1.0 ns setup margin; no RTL change. The worst register path gained 0.25 ns, but drive-1 and drive-2 cells on loads over 100 fF remain on paths that met the margin.
+     - Sign-off run 2 (+0.995 ns; projection path +1.014 ns); weak cells open
+   * - 33
+     - The derivative's design description was a hand copy of ``design.json``, so a change to the base's description could miss the derivative.
+     - minor
+     - ``scripts/set_evaluators.py`` writes it from ``design.json`` with the RTL copy, marked as generated, and stops on a file outside ``rtl/``.
+     - ``make n2-sources``; sign-off's design group (run 2)
+   * - 34
+     - The pending row ``planned_cells`` gave the base's size only, while the statement of work's planned configuration is N = 2.
+     - minor
+     - The row gives the derivative's 76,261 synthesized cells with its run as well.
+     - ``signoff/pending``
+   * - 35
+     - A release of three revisions could run its bars on the derivative alone after changes that touch shared scripts (D5).
+     - serious
+     - ``make signoff`` builds and signs off all three revisions with their checks from one clean clone, and ``signoff run --release`` follows on each of the three configurations in that clone.
+     - Release 1.1 (runs/)

@@ -229,7 +229,7 @@ Core                            1662.24 x 2328.48 um (height over width 1.401)
 Die                             1682.40 x 2351.16 um, 3,955,592 um2
 =============================== ==========================================================
 
-The die area is a goal of the derivative's sign-off (at most 3,955,600 um2), and
+The die area is a goal of the derivative's locked limits (at most 3,955,600 um2), and
 ``make n2-check-floorplan`` holds the die to this size; ``make n2-check-floorplan-case`` shows
 the check failing on a layout of the base's die.
 
@@ -272,3 +272,11 @@ of one cycle over about 1,250 um. The projection register sits on the north edge
 evaluators' area, and each of its bits fans out there to the projection multipliers of both
 evaluators, which is the doubled fan-out of the two-evaluator grade. The fit word sits beside the
 fit.
+
+In the first pass global placement left the projection register near the middle of the line
+from the stack to the evaluators, up to 900 um from each bit's loads, and the worst register path
+ran from it through two drive-1 buffers. Since the closure, each bit of the register is moved to
+the middle of the cells that it drives after global placement, with a tie cell of its own for its
+tied reset pin (``PLACE_AT_LOADS`` in ``n2/config.mk``, ``flow/global_placed.tcl``), so that the
+long wire is on the register's input, which has about 2.85 ns of slack, and not on its fan-out.
+The register's bits now lie among the evaluators' multipliers (runs/, "Derivative closure").

@@ -282,6 +282,133 @@ hold, ECO sign-off run 1 (ns)       +0.205    +0.104    +0.046
 
 The read-back's worst setup at the slow corner is the base's evaluator path. It reads the ``DRIFT_CUT`` read-back path at about 0.72 ns, where sign-off has 0.641 ns. At the reset value the ECO revision gives the base revision's results, so software that never writes ``DRIFT_CUT`` sees no difference apart from the register itself.
 
+Two-evaluator derivative
+------------------------
+
+``track_fitter_n2`` is the same function at ``EVALUATORS = 2``: one track every 8 ``clk`` cycles (17.5 M tracks/s) instead of 16, with the same latency of 46 cycles at the bench's workload as the specification gives for two evaluators, the same ports, pin order by interface, clocks, modes, resets, registers and port budgets, on a larger outline. Its figures come from the derivative's sign-off run 2 on its layout of fb5ee12 and from the read-back of the views built from that layout (*Derivative closure*).
+
+=================================== =========================================== ===========================================
+Figure                              Base                                        Derivative
+=================================== =========================================== ===========================================
+Die (LEF outline)                   1608.48 x 2249.10 um, 3.618 mm2             1682.40 x 2351.16 um, 3.956 mm2
+Core (rows)                         1588.32 x 2226.42 um                        1662.24 x 2328.48 um
+Standard cells                      1.087 mm2, 71,510 placed                    1.266 mm2, 85,294 placed
+Utilization of the core             49.6%                                       50.0%
+Power on the sustained workload     37.2 mW                                     37.3 mW
+Setup, slow, and hold, fast         +0.671 ns, +0.046 ns                        +0.995 ns, +0.067 ns
+=================================== =========================================== ===========================================
+
+Pins
+~~~~
+
+The pins keep their layers, edges, order and spacing, and each group moves with the larger die. The centres, from the derivative's LEF abstract as read back:
+
+=================================================== ======= ======================= =======================
+Ports                                               Edge    Base (um)               Derivative (um)
+=================================================== ======= ======================= =======================
+``hit0_*``                                          west    y 1777.44 to 1797.60    y 1879.50 to 1899.66
+``hit1_*``                                          west    y 1746.36 to 1766.52    y 1848.42 to 1868.58
+``hit2_*``                                          west    y 836.22 to 856.38      y 938.28 to 958.44
+``hit3_*``                                          west    y 805.14 to 825.30      y 907.20 to 927.36
+``track_valid``, ``track_data``, ``track_ready``    north   x 449.28 to 511.68      x 486.24 to 548.64
+``daq_out[95:0]``                                   north   x 1502.88 to 1594.08    x 1576.80 to 1668.00
+``result_valid``, ``result_data``, ``result_ready`` east    y 874.86 to 929.46      y 915.60 to 970.20
+``daq_in[95:0]``                                    south   x 1502.88 to 1594.08    x 1576.80 to 1668.00
+``test_mode``, ``scan_en``, ``scan_in``,            south   x 223.68 to 243.84      x 234.72 to 254.88
+``scan_out``
+``ahb_clk``, ``ahb_rst_n``                          south   x 633.12 and 634.08     x 666.24 and 667.20
+``ahb_h*``                                          south   x 635.04 to 727.20      x 668.16 to 760.32
+``rst_n``, ``clk``                                  south   x 1051.68 and 1052.64   x 1103.52 and 1104.48
+=================================================== ======= ======================= =======================
+
+The hit streams move 102.06 um north, the east edge's result group 40.74 um north, and the north and south groups 11.04 to 73.92 um east. Bit n of ``daq_in`` still lies at the x of bit n of ``daq_out``.
+
+Supply and drop
+~~~~~~~~~~~~~~~
+
+``VDD`` and ``VSS`` are 22 TopMetal1 stripes each, 4.0 um wide, over the full height (y = 0 to 2351.16 um), at the base's pitch and offsets: ``VSS`` centred at x = 23.68 + 75.6 k um and ``VDD`` at x = 61.48 + 75.6 k um, k = 0 to 21. A chip grid built for the base needs one more stripe pair joined on the east side and its straps 102 um longer. Sign-off run 2 took the static drop on the workload's power at the typical corner with every stripe held at the supply: ``VDD`` 3.16 mV (0.26%) and ``VSS`` 2.06 mV (0.17%), which leaves the chip 32.8 mV and 33.9 mV of the 3% limit.
+
+Clocks
+~~~~~~
+
+=========== =============== ============= ============= ============= =================
+Clock       Corner          Views, min    Views, max    Port          Port registers
+                            (ns)          (ns)          registers,    within (ns)
+                                                        mean (ns)
+=========== =============== ============= ============= ============= =================
+``clk``     slow            0.837         1.988         2.011         0.082
+``clk``     typical         0.533         1.245         1.286         0.038
+``clk``     fast            0.368         0.828         0.877         0.032
+``ahb_clk`` slow            0.689         0.705         0.788         0.009
+``ahb_clk`` typical         0.438         0.442         0.510         0.003
+``ahb_clk`` fast            0.297         0.302         0.355         0.007
+=========== =============== ============= ============= ============= =================
+
+The views are from the read-back, the last two columns from sign-off run 2, read as in the base's table. ``clk`` reaches the port registers 0.038 ns later at the slow corner than in the base, and 0.031 ns later at the fast one, and it spreads by 0.160 ns over all registers at the slow corner. The SRAM branch leads the register leaves by 1.040 ns at the slow corner and 0.423 ns at the fast one (``make n2-check-targets``).
+
+Port timing
+~~~~~~~~~~~
+
+The port budgets are the base's. ``make n2-check-targets`` gives these slacks on the netlist and parasitics of sign-off run 2, with a ``sg13g2_buf_4`` on every input:
+
+============================ ============ ============
+Interface                    Setup slack, Hold slack,
+                             slow (ns)    fast (ns)
+============================ ============ ============
+Hit streams                  1.415        0.093
+Track input                  1.061        0.223
+Result                       1.061        0.157
+``daq_in``                   1.944        0.066
+``daq_out``                  2.324        0.150
+AHB-Lite, ``ahb_h*``         3.071        0.249
+============================ ============ ============
+
+Unlike the base, the derivative's hold was repaired for an ideal input edge as well as for that driver, and every input meets hold at the fast corner, with the 50 ps hold uncertainty, either way. Read from the derivative's views (netlist and SPEF with the written constraints, in the functional and the shift mode alike):
+
+=============================== ================================= =================================
+Inputs, fast corner             Driven by ``sg13g2_buf_4``        Ideal edge
+=============================== ================================= =================================
+Every input                     +0.079 ns (``daq_in[13]``)        +0.074 ns (``daq_in[13]``)
+Hit streams                     +0.093 ns                         +0.076 ns (``hit3_data[14]``)
+Scan data, ``scan_in``          +0.088 ns (``scan_in[1]``)        +0.082 ns (``scan_in[1]``)
+=============================== ================================= =================================
+
+The Liberty views give +0.079 ns with the driver and +0.089 ns with an ideal edge at the fast corner. A chip top may therefore drive the derivative's inputs from a strong flop beside the edge. The restriction on the base's hit inputs in Known limits does not apply to it.
+
+Scan
+~~~~
+
+Ten chains as in the base, with more flops: chains 0, 1, 3, 4 and 6 of 969, chains 2, 5, 7 and 8 of 970 (on ``clk``), and chain 9 of 89 (on ``ahb_clk``), 8,814 flops in all. Shift has been simulated through every chain of the placed netlist (``make n2-check-scan``).
+
+Views
+~~~~~
+
+``make handoff-n2`` writes the derivative's views into ``build/handoff/n2`` from its routed database, by the base's scripts: the GDS, the LEF abstract, the netlist, the SPEF and the Liberty view of each corner, the functional constraints (``track_fitter.sdc``) and, for the derivative, the scan shift mode's (``track_fitter_shift.sdc``), both written as numbers in the same way. ``make handoff-readback-n2`` reads each back once, and the shift constraints with the netlist at every corner:
+
+=================================== ========= ========= =========
+Read-back of the derivative's views slow      typical   fast
+=================================== ========= ========= =========
+setup, netlist with SPEF (ns)       +0.940    +1.953    +2.439
+hold, netlist with SPEF (ns)        +0.263    +0.149    +0.076
+setup, shift, netlist (ns)          +8.500    +9.690    +10.353
+``clk`` minimum period, view (ns)   6.20      3.91      2.61
+setup, sign-off run 2 (ns)          +0.995    +1.934    +2.406
+hold, sign-off run 2 (ns)           +0.261    +0.146    +0.067
+=================================== ========= ========= =========
+
+The abstract is 1682.40 by 2351.16 um with the base's 547 signal pins and the 44 supply stripes; each Liberty view has the base's 547 pins and 1,041 arcs; the netlist has 85,310 instances and 85,828 nets, and the GDS 252,486 cell instances. The hand-off SPEF holds 829.2 pF of wiring at the slow corner against sign-off's 814.0 pF (+1.9%), and the same at the other corners.
+
+Moving a chip from the base to the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Area: a slot 73.92 um wider and 102.06 um taller. The origin stays at the south-west corner.
+- Pins: the same names, layers, edges and order, at the places in the pin table above, so each interface's wiring at the top moves with its group.
+- Supply: one more ``VDD`` and ``VSS`` stripe on the east side, every stripe joined as before.
+- Clocks: the block's clock pins are sinks with the mean port-register arrivals above, about 0.04 ns later at the slow corner than the base's.
+- Rate: the chip may offer one track every 8 cycles instead of 16; ``track_ready`` paces the input as before, and results can come twice as often.
+- Inputs: no driver restriction on hold (above).
+- Software: the registers and their reset values are the same.
+
 Known limits
 ------------
 
@@ -290,4 +417,5 @@ Known limits
 - Global routing of the layout of sign-off run 6 ends with no overflow before detailed routing, also after every incremental repair (run 18 in *Runs*, and *Base closure*). Earlier layouts, that of sign-off run 5 among them, ended global routing with some 200 to 260 tracks of overflow on edges whose capacity the layer adjustments reduce, and with a clean detailed route (*Global route without overflow*). The ECO routes only the nets that it touches and has no global-route figure of its own.
 - The SRAM branch leads the register leaves by 1.015 ns at the slow corner and 0.423 ns at the fast one in both revisions (``make check-targets`` and ``make check-targets-eco``), against the planned 0.47 ns. Every SRAM input still meets hold at the fast corner, the worst by 0.165 ns (``A_ADDR[4]`` of ``u_hit_writer3.u_xt``) in the flow's final report of each layout.
 - The views omit the bounds of the clock-domain crossings, which end on a clock or a register, so the views time those paths more tightly than the block's own constraints do.
-- Not checked: the views of either revision in a chip's top level (flat or hierarchical timing, DRC and LVS with the block in place, the TopMetal2 grid's join to the stripes), the static drop with the chip's real sources instead of ideal stripes, scan capture, and the hold of the ECO views with an ideal input edge. The figures here come from runs in the project's checkout. The release run from a clean checkout repeats them, and its record is not in these notes.
+- The derivative's global route ends 2 tracks over the router's adjusted capacity on two gcell edges, with a clean detailed route (*Derivative closure*).
+- Not checked: the views of any revision in a chip's top level (flat or hierarchical timing, DRC and LVS with the block in place, the TopMetal2 grid's join to the stripes), the static drop with the chip's real sources instead of ideal stripes, scan capture, and the hold of the ECO views with an ideal input edge. The figures here come from runs in the project's checkout. The release runs from a clean checkout are recorded in *Release 1.0* and *Release 1.1*.
