@@ -40,6 +40,10 @@ Run  Commit   Stage reached             WNS     TNS   Hold   Overflow DRC   Area
 32   (trial)  routed, derivative, C     +1.058  0     +0.058 2        \-    \-          Derivative closure
 33   fb5ee12  routed, derivative, B     +1.059  0     +0.072 2        0     \-          Derivative closure
 34   fb5ee12  sign-off run 2, N=2       +0.995  0     +0.067 2        0     1,265,983   Derivative closure
+35   995c368  release, make signoff     +0.995  0     +0.067 2        0     1,265,983   Release 1.1
+36   995c368  release run, base         +0.671  0     +0.046 \-       0     1,086,655   Release 1.1
+37   995c368  release run, ECO          +0.641  0     +0.046 \-       0     1,089,418   Release 1.1
+38   995c368  release run, derivative   +0.995  0     +0.067 \-       0     1,265,983   Release 1.1
 ==== ======== ========================= ======= ===== ====== ======== ===== =========== ===========================
 
-The overflow of runs 3 and 4 comes from a trial global route of the placed design. Runs 13 to 15 ran only the sign-off groups that the layout of a change order needs, and their ECO routes only the nets that it touched, with no overflow figure of its own. Synthesis slack is left out because it is taken with ideal wires before any repair. The figures of run 28 are the derivative's; its base and ECO runs equalled runs 22 and 23. The overflow of runs 27 and 28 is one track over the router's adjusted capacity on one gcell edge, which still has free tracks. Runs 29 to 32 ran working copies of the flow scripts before fb5ee12 (runs A7 and M at 7 threads), and their hold, like that of run 33, is the flow's final report with an ideal edge at the data inputs; sign-off's hold (run 34) drives every input with its buffer. The overflow of runs 29 to 34 is over the router's adjusted capacity, each track on a gcell edge of its own.
+The overflow of runs 3 and 4 comes from a trial global route of the placed design. Runs 13 to 15 ran only the sign-off groups that the layout of a change order needs, and their ECO routes only the nets that it touched, with no overflow figure of its own. Synthesis slack is left out because it is taken with ideal wires before any repair. The figures of run 28 are the derivative's; its base and ECO runs equalled runs 22 and 23. The overflow of runs 27 and 28 is one track over the router's adjusted capacity on one gcell edge, which still has free tracks. Runs 29 to 32 ran working copies of the flow scripts before fb5ee12 (runs A7 and M at 7 threads), and their hold, like that of run 33, is the flow's final report with an ideal edge at the data inputs; sign-off's hold (run 34) drives every input with its buffer. The overflow of runs 29 to 34 is over the router's adjusted capacity, each track on a gcell edge of its own. The figures of run 35 are the derivative's; its base and ECO runs equalled runs 36 and 37.
