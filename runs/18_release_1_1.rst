@@ -106,8 +106,8 @@ Landing checks
 ``bash .ci/run`` in a clean clone of 995c368 passed 25 of 25 steps in 21 min 26 s, beside the
 release's ``make signoff`` at 12 threads, which slowed its two longest steps (the mutants and the
 equivalence proof). Alone, in a clean clone of 3991e2d, it passed 25 of 25 in 20 min 49 s, over
-the 20 minutes that it is held to: the mutants took 299 s and the equivalence proof 313 s, against
-about 190 s and 130 s at 85fd6e6. The wall clock of this machine also jumped by about half an hour
-during that run, so part of the time may not be CI's. Its four longest steps then got 12 threads
-instead of 8, the machine's 15 cores being otherwise idle during CI; see the README for the time
-measured with that setting.
+the 20 minutes that it is held to: the mutants took 299 s and the equivalence proof of the base's
+placed netlist 313 s, against 286 s and 45 s in the run on 16b9a0d (13 min 55 s in all), though
+the base's placement is the same; the cause of the proof's slowdown was not looked for. Its sign-off
+groups and the equivalence proof then got 12 threads instead of 8, the machine's 15 cores being
+otherwise idle during CI; see the README for the time measured with that setting.
