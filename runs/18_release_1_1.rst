@@ -110,4 +110,5 @@ the 20 minutes that it is held to: the mutants took 299 s and the equivalence pr
 placed netlist 313 s, against 286 s and 45 s in the run on 16b9a0d (13 min 55 s in all), though
 the base's placement is the same; the cause of the proof's slowdown was not looked for. Its sign-off
 groups and the equivalence proof then got 12 threads instead of 8, the machine's 15 cores being
-otherwise idle during CI; see the README for the time measured with that setting.
+otherwise idle during CI. With that setting it passed 25 of 25 in 12 min 5 s alone in a clean
+clone of 9ec85ba (the mutants 198 s, the equivalence proof 43 s).
