@@ -555,13 +555,17 @@ check-targets: $(PORT_BUDGETS)
 	  --timing $(FLOW_REPORTS)/6_timing.rpt --cells $(SYNTH_DIR)/cells.rpt --chains $(SCAN_CHAINS) \
 	  --ports $(PORT_BUDGETS) --limits $(TARGET_LIMITS)
 
-# Cells of the synthesized and the routed netlist by unit, of the base and of the two-evaluator
-# derivative, written into the specification's section on size. It reads the netlists as they stand and builds nothing, and the script stops
-# unless the synthesized netlist is the one that the run's report names. CELLS_RUN names the
-# sign-off run in the table's note.
+# Cells of the synthesized and the routed netlist by unit, of the base, the two-evaluator
+# derivative and the derivative's ECO revision, written into the specification's section on
+# size. It reads the netlists as they stand and builds nothing, and the script stops unless the
+# synthesized netlist is the one that the run's report names, and unless the ECO revision's
+# report names the derivative's DEF as its start. CELLS_RUN, CELLS_N2_RUN and CELLS_N2_ECO_RUN
+# name the sign-off runs in the table's note.
 CELLS_RUN ?= the last sign-off run
 CELLS_N2_RUN ?= the derivative's last sign-off run
+CELLS_N2_ECO_RUN ?= the derivative ECO revision's last sign-off run
 N2_SIGNOFF_RUN := build/signoff/track_fitter_n2
+N2_ECO_SIGNOFF_RUN := build/signoff/track_fitter_n2_eco
 
 cells-by-unit:
 	mkdir -p build/targets_work
@@ -569,6 +573,8 @@ cells-by-unit:
 	  --def $(SIGNOFF_RUN)/layout/final.def --report $(SIGNOFF_REPORT) --run "$(CELLS_RUN)" \
 	  --n2 $(N2_SYNTH_NETLIST) $(N2_SIGNOFF_RUN)/layout/final.v $(N2_SIGNOFF_RUN)/layout/final.def \
 	    $(N2_SIGNOFF_RUN)/report.json "$(CELLS_N2_RUN)" \
+	  --n2-eco $(N2_ECO_SYNTH_NETLIST) $(N2_ECO_SIGNOFF_RUN)/layout/final.v \
+	    $(N2_ECO_SIGNOFF_RUN)/layout/final.def $(N2_ECO_SIGNOFF_RUN)/report.json "$(CELLS_N2_ECO_RUN)" \
 	  --out build/targets_work/cells_by_unit.rst --document doc/specification.rst
 
 # The check on small inputs with one fault each: each must fail, the good one pass.
@@ -596,12 +602,13 @@ check-targets-eco:
 	  PORT_DIR=build/targets_work/eco_port_budgets PORT_BUDGETS=build/targets_work/eco_port_budgets.tsv \
 	  FINAL_DEF=$(ECO_DEF) FLOW_REPORTS=$(ECO_REPORTS) SYNTH_DIR=$(ECO_SYNTH_DIR)
 
-# Sign-off of all three revisions from a clean checkout. The base is built from synthesis to
+# Sign-off of all four revisions from a clean checkout. The base is built from synthesis to
 # GDS and signed off with the project's own checks and hand-off views; the ECO stage then runs
-# on the base's routed database and the ECO revision gets the same; last the two-evaluator
+# on the base's routed database and the ECO revision gets the same; then the two-evaluator
 # derivative is built in its own folders and signed off with its own checks and hand-off
-# views. The ECO revision's sign-off reads the
-# resynthesized netlist of the patched RTL, so that is built before its run. Every step after
+# views, and last the change order runs on the derivative's routed database and its revision
+# gets the same. An ECO revision's sign-off reads the resynthesized netlist of its patched RTL,
+# so that is built before its run. Every step after
 # the base flow runs even when one before it fails, and the target fails if any did. A run
 # passes on its exit code alone, so SIGNOFF OPEN counts only while every miss stands on the
 # pending list.
@@ -612,10 +619,16 @@ ECO_SIGNOFF_STEPS := eco-checks eco-equivalence eco-equivalence-base check-targe
   handoff-readback-eco
 N2_SIGNOFF_STEPS := n2-check-scan n2-check-xprop n2-check-macro-drivers n2-check-floorplan \
   n2-check-floorplan-case n2-equivalence n2-check-targets check-two-evaluators handoff-readback-n2
+N2_ECO_SIGNOFF_STEPS := n2-eco-checks n2-eco-equivalence n2-eco-equivalence-base n2-eco-check-targets \
+  n2-eco-sources-cases n2-eco-start-case n2-eco-route-case handoff-readback-n2_eco
+
+# RELEASE=1 runs each sign-off with the release bars, under which an open item fails.
+RELEASE :=
+SIGNOFF_ARGS := $(if $(RELEASE),--release)
 
 # one sign-off run: CONFIGURATION LOG
 define signoff_run
-signoff run $(1) -j $(SIGNOFF_JOBS) > $(2) 2>&1; \
+signoff run $(1) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) > $(2) 2>&1; \
 status=$$?; verdict=$$(grep '^SIGNOFF ' $(2) | tail -1); \
 echo "$${verdict:-no verdict line in $(2)} (exit $$status)"; \
 if [ $$status -ne 0 ] || [ -z "$$verdict" ]; then failed="$$failed sign-off:$(1)"; fi
@@ -652,6 +665,16 @@ signoff:
 	  done; \
 	else \
 	  failed="$$failed n2-final"; \
+	fi; \
+	echo "=== derivative ECO revision"; \
+	if $(MAKE) --no-print-directory n2-final && $(MAKE) --no-print-directory n2-eco n2-eco-synth; then \
+	  $(call signoff_run,signoff/track_fitter_n2_eco.toml,build/signoff/track_fitter_n2_eco.log); \
+	  for step in $(N2_ECO_SIGNOFF_STEPS); do \
+	    echo "=== $$step"; \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  done; \
+	else \
+	  failed="$$failed n2-eco"; \
 	fi; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
@@ -778,23 +801,214 @@ handoff_sdc_n2 := constraints/func.sdc
 $(eval $(call handoff_rules,n2))
 
 # The derivative's views also hold the scan shift mode's constraints as the chip reads them,
-# written as the functional ones are, and read back with the netlist at each corner.
-handoff_shift_sdc_n2 := $(HANDOFF_ROOT)/n2/track_fitter_shift.sdc
+# written as the functional ones are, and read back with the netlist at each corner. The rule
+# is made for the derivative and its ECO revision.
+define handoff_shift_rules
+handoff_shift_sdc_$(1) := $(HANDOFF_ROOT)/$(1)/track_fitter_shift.sdc
 
-$(HANDOFF_ROOT)/n2/views_shift.sdc: constraints/shift.sdc
-	mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
-	! grep -n 'set_driving_cell' $@
+$(HANDOFF_ROOT)/$(1)/views_shift.sdc: constraints/shift.sdc
+	mkdir -p $$(@D)
+	grep -v '^set_driving_cell' $$< > $$@
+	! grep -n 'set_driving_cell' $$@
 
-$(handoff_shift_sdc_n2): $(HANDOFF_ROOT)/n2/track_fitter_slow_1p08V_125C.spef \
-    $(HANDOFF_ROOT)/n2/views_shift.sdc flow/handoff_timing.tcl $(handoff_db_n2)
-	HANDOFF_LIBS="$(call corner_libs,slow_1p08V_125C)" HANDOFF_DB=$(handoff_db_n2) \
-	  HANDOFF_SDC=$(HANDOFF_ROOT)/n2/views_shift.sdc HANDOFF_SPEF=$< HANDOFF_CONSTRAINTS=$@ \
-	  $(LAYOUT_EXE) -threads $(HANDOFF_THREADS) -exit flow/handoff_timing.tcl > $(@D)/sdc_shift.log 2>&1 \
-	  || { tail -20 $(@D)/sdc_shift.log; rm -f $@; exit 1; }
+$(HANDOFF_ROOT)/$(1)/track_fitter_shift.sdc: $(HANDOFF_ROOT)/$(1)/track_fitter_slow_1p08V_125C.spef \
+    $(HANDOFF_ROOT)/$(1)/views_shift.sdc flow/handoff_timing.tcl $(handoff_db_$(1))
+	HANDOFF_LIBS="$$(call corner_libs,slow_1p08V_125C)" HANDOFF_DB=$(handoff_db_$(1)) \
+	  HANDOFF_SDC=$(HANDOFF_ROOT)/$(1)/views_shift.sdc HANDOFF_SPEF=$$< HANDOFF_CONSTRAINTS=$$@ \
+	  $$(LAYOUT_EXE) -threads $(HANDOFF_THREADS) -exit flow/handoff_timing.tcl > $$(@D)/sdc_shift.log 2>&1 \
+	  || { tail -20 $$(@D)/sdc_shift.log; rm -f $$@; exit 1; }
+endef
+
+$(eval $(call handoff_shift_rules,n2))
 
 .PHONY: handoff-n2 handoff-views-n2
 
 handoff-n2:
 	$(MAKE) --no-print-directory n2-final
 	$(MAKE) --no-print-directory handoff-views-n2 $(handoff_shift_sdc_n2)
+
+# Change order on the two-evaluator derivative (track_fitter_n2_eco). One copy of the sources is
+# both patched and at EVALUATORS = 2: the RTL, bench, model and the model's tests copied, the
+# change order's three patches applied with no fuzz, the count set, and the design description
+# written from the change order's (eco/design.json) with the derivative's layout settings. The
+# script stops on a patch that does not apply and unless the copy's package reads 2.
+N2_ECO_WORK := build/n2_eco
+N2_ECO_SRC := $(N2_ECO_WORK)/src
+N2_ECO_READY := $(N2_ECO_SRC)/ready
+N2_ECO_RTL_FILES := $(addprefix $(N2_ECO_SRC)/,$(RTL_FILES))
+N2_ECO_SOURCE_INPUTS := $(ECO_PATCHES) eco/design.json n2/config.mk scripts/eco_sources.py \
+  scripts/set_evaluators.py rtl/files.f $(RTL_FILES) $(wildcard tb/* model/*.py tests/model/*.py)
+
+.PHONY: n2-eco-sources n2-eco-sources-cases
+
+$(N2_ECO_WORK)/src.sha256: FORCE
+	$(call update_stamp,$(N2_ECO_SOURCE_INPUTS))
+
+$(N2_ECO_READY): $(N2_ECO_WORK)/src.sha256
+	rm -f $@
+	$(PYTHON) scripts/eco_sources.py --out $(N2_ECO_SRC) --patches $(ECO_PATCHES) --evaluators 2 \
+	  --design eco/design.json --design-from $(ECO_SOURCE) --design-out $(N2_ECO_SRC)/design.json \
+	  --flow-config n2/config.mk
+	touch $@
+
+n2-eco-sources: $(N2_ECO_READY)
+
+# The rule must stop on a patch whose context has changed, and on a package whose setting it
+# cannot read back as 2. Each case runs the script on a changed input in a scratch folder.
+N2_ECO_CASES := $(N2_ECO_WORK)/source_cases
+N2_ECO_SOURCES_ARGS = --evaluators 2 --design eco/design.json --design-from $(ECO_SOURCE) \
+  --flow-config n2/config.mk
+
+n2-eco-sources-cases:
+	rm -rf $(N2_ECO_CASES)
+	mkdir -p $(N2_ECO_CASES)/root/tests
+	awk '/^ / && !done {sub(/$$/, " changed"); done = 1} {print}' eco/rtl.patch > $(N2_ECO_CASES)/rtl.patch
+	! $(PYTHON) scripts/eco_sources.py --out $(N2_ECO_CASES)/patch --patches $(N2_ECO_CASES)/rtl.patch \
+	  eco/model.patch eco/bench.patch --design-out $(N2_ECO_CASES)/patch/design.json \
+	  $(N2_ECO_SOURCES_ARGS) > $(N2_ECO_CASES)/patch.log 2>&1
+	grep 'does not apply' $(N2_ECO_CASES)/patch.log
+	cp -r rtl tb model $(N2_ECO_CASES)/root/
+	cp -r tests/model $(N2_ECO_CASES)/root/tests/
+	sed -i 's/localparam int EVALUATORS = \([0-9]*\);/localparam int EVALUATORS = \1 ;/' \
+	  $(N2_ECO_CASES)/root/rtl/track_fitter_pkg.sv
+	! $(PYTHON) scripts/eco_sources.py --root $(N2_ECO_CASES)/root --out $(N2_ECO_CASES)/package \
+	  --patches $(ECO_PATCHES) --design-out $(N2_ECO_CASES)/package/design.json \
+	  $(N2_ECO_SOURCES_ARGS) > $(N2_ECO_CASES)/package.log 2>&1
+	grep 'evaluator setting is found 0 times' $(N2_ECO_CASES)/package.log
+
+# The change order's layout starts from the derivative's routed database as released. Its
+# synthesized netlist and routed DEF are checked against the released hashes first, and any
+# other build of them stops the stage.
+N2_RELEASED := n2/released.sha256
+N2_ECO_FLOW_WORK := $(CURDIR)/$(N2_ECO_WORK)/flow
+N2_ECO_RESULTS := $(N2_ECO_FLOW_WORK)/results/ihp-sg13g2/track_fitter/n2_eco
+N2_ECO_REPORTS := $(N2_ECO_FLOW_WORK)/reports/ihp-sg13g2/track_fitter/n2_eco
+N2_ECO_DEF := $(N2_ECO_WORK)/final.def
+N2_ECO_ODB := $(N2_ECO_WORK)/final.odb
+N2_ECO_NETLIST := $(N2_ECO_WORK)/final.v
+N2_ECO_GDS := $(N2_ECO_WORK)/final.gds
+N2_BASE_ODB := $(N2_RESULTS)/6_final.odb
+N2_BASE_SDC := $(N2_RESULTS)/6_final.sdc
+N2_ECO_INPUTS := $(N2_RELEASED) $(N2_BASE_ODB) $(N2_BASE_SDC) $(N2_FLOW_SDC) flow/eco.tcl \
+  flow/config.mk n2/config.mk flow/final_timing.tcl flow/macro_timing.tcl
+
+# The gcell edges beside the west SRAM column where the derivative's global route ended over
+# capacity, um: the stage reports the rerouted nets that cross them.
+N2_ECO_CORRIDOR := 244.8 1584.0 259.2 1591.2
+
+N2_ECO_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/n2/config.mk WORK_HOME=$(N2_ECO_FLOW_WORK) FLOW_VARIANT=n2_eco \
+  FLOORPLAN_DIR=$(N2_FLOW_WORK)/floorplan SYNTH_NETLIST_FILES=$(abspath $(N2_SYNTH_NETLIST)) \
+  NUM_CORES=$(ECO_CORES) OPENROAD_EXE=$(LAYOUT_EXE) SDC_FILE=$(abspath $(N2_FLOW_SDC))
+
+.PHONY: n2-eco n2-eco-start n2-eco-start-case
+
+n2-eco: $(N2_ECO_DEF)
+
+n2-eco-start:
+	sha256sum --check --strict $(N2_RELEASED)
+
+# The start check must stop on a changed file: a copy of the derivative's netlist with one
+# character changed, and an empty DEF, in a scratch folder.
+n2-eco-start-case: $(N2_SYNTH_NETLIST)
+	rm -rf $(N2_ECO_WORK)/start_case
+	mkdir -p $(N2_ECO_WORK)/start_case/$(dir $(N2_SYNTH_NETLIST)) $(N2_ECO_WORK)/start_case/$(dir $(N2_FINAL_DEF:$(CURDIR)/%=%))
+	sed '1s/^/ /' $(N2_SYNTH_NETLIST) > $(N2_ECO_WORK)/start_case/$(N2_SYNTH_NETLIST)
+	touch $(N2_ECO_WORK)/start_case/$(N2_FINAL_DEF:$(CURDIR)/%=%)
+	! (cd $(N2_ECO_WORK)/start_case && sha256sum --check --strict $(CURDIR)/$(N2_RELEASED))
+
+# The stage must stop on a route that leaves violations: the same stage in a scratch folder
+# with the detailed route cut short after one second.
+.PHONY: n2-eco-route-case
+n2-eco-route-case:
+	rm -rf $(N2_ECO_WORK)/route_case
+	! ECO_ROUTE_SECONDS=1 $(MAKE) --no-print-directory n2-eco N2_ECO_WORK=$(N2_ECO_WORK)/route_case \
+	  > $(N2_ECO_WORK)/route_case.log 2>&1
+	grep 'eco: detailed routing left [1-9][0-9]* violations' $(N2_ECO_WORK)/route_case.log | head -1
+	test ! -e $(N2_ECO_WORK)/route_case/final.def
+
+$(N2_ECO_WORK)/eco.sha256: FORCE
+	$(call update_stamp,$(N2_ECO_INPUTS))
+
+$(N2_ECO_DEF): $(N2_ECO_WORK)/eco.sha256
+	sha256sum --check --strict $(N2_RELEASED)
+	rm -rf $(N2_ECO_FLOW_WORK) $(N2_ECO_DEF) $(N2_ECO_ODB) $(N2_ECO_NETLIST) $(N2_ECO_GDS)
+	mkdir -p $(N2_ECO_RESULTS)
+	ECO_BASE_DB=$(N2_BASE_ODB) ECO_BASE_SDC=$(N2_BASE_SDC) ECO_SDC=$(abspath $(N2_FLOW_SDC)) \
+	  ECO_CORRIDOR="$(N2_ECO_CORRIDOR)" \
+	  $(N2_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -s $(N2_ECO_RESULTS)/6_1_fill.odb && test -s $(N2_ECO_RESULTS)/6_1_fill.sdc
+	$(N2_ECO_FLOW) do-6_report do-gds
+	grep -E 'setup|hold' $(N2_ECO_REPORTS)/6_timing.rpt | head -2
+	cp $(N2_ECO_RESULTS)/6_final.odb $(N2_ECO_ODB)
+	cp $(N2_ECO_RESULTS)/6_final.v $(N2_ECO_NETLIST)
+	cp $(N2_ECO_RESULTS)/6_final.gds $(N2_ECO_GDS)
+	cp $(N2_ECO_RESULTS)/6_final.def $@
+
+# The change order's own points: the cut's read data in the response word and on the bus, the
+# lanes' stage-1 hit registers, and the cut's register.
+N2_ECO_OWN_POINTS := 'ahb_hrdata\[[0-7]\]$$' 'u_regs\.response_data(_q)?\[[0-7]\]' \
+  'u_pipeline\.u_lane[0-9]+\.hit_q1\[[01]\]' '.*drift_cut'
+
+include tools/n2_eco.mk
+
+# The project's checks on the change order's layout, in the derivative's make. The chains are
+# the derivative's, since the ECO keeps every flop's scan connections; the macro-driver check
+# takes the resynthesized netlist, as for the base's ECO revision. -o keeps each inner make from
+# walking the files' chains again.
+N2_SCAN_CHAINS := $(N2_RESULTS)/scan_chains.txt
+N2_ECO_CHECK = $(N2_CHECK_MAKE) -o $(N2_ECO_DEF) -o $(N2_ECO_NETLIST) -o $(N2_SCAN_CHAINS) \
+  -o $(N2_ECO_SYNTH_NETLIST)
+
+.PHONY: n2-eco-checks n2-eco-check-targets
+
+n2-eco-checks: $(N2_ECO_DEF) $(N2_ECO_READY) $(N2_ECO_SYNTH_NETLIST)
+	$(N2_ECO_CHECK) check-scan SCAN_NETLIST=$(N2_ECO_NETLIST) SCAN_DIR=$(N2_ECO_WORK)/scan
+	$(N2_ECO_CHECK) check-xprop XPROP_RTL="$(N2_ECO_RTL_FILES)" XPROP_NETLIST=$(N2_ECO_NETLIST) \
+	  XPROP_DIR=$(N2_ECO_WORK)/xprop
+	$(N2_ECO_CHECK) check-floorplan FLOORPLAN_DEF=$(N2_ECO_DEF)
+	$(N2_ECO_CHECK) check-macro-drivers MACRO_DRIVER_NETLIST=$(N2_ECO_SYNTH_NETLIST) \
+	  MACRO_DRIVER_DIR=$(N2_ECO_WORK)/macro_driver_case
+
+# targets on its own sign-off run, layout, reports and netlist, with the derivative's limits
+n2-eco-check-targets:
+	$(N2_ECO_CHECK) check-targets SIGNOFF_RUN=build/signoff/track_fitter_n2_eco \
+	  PORT_DIR=build/targets_work/n2_eco_port_budgets PORT_BUDGETS=build/targets_work/n2_eco_port_budgets.tsv \
+	  FINAL_DEF=$(N2_ECO_DEF) FLOW_REPORTS=$(N2_ECO_REPORTS) SYNTH_DIR=$(N2_ECO_SYNTH_DIR)
+
+# Hand-off views of the change order's layout, in build/handoff/n2_eco, read back as the
+# derivative's are, with input hold at an ideal input edge judged. The abstract and the
+# constraints are compared with the derivative's.
+handoff_db_n2_eco := $(N2_ECO_ODB)
+handoff_netlist_n2_eco := $(N2_ECO_NETLIST)
+handoff_gds_n2_eco := $(N2_ECO_GDS)
+handoff_sdc_n2_eco := constraints/func.sdc
+handoff_ideal_edge_n2_eco := judge
+
+$(eval $(call handoff_rules,n2_eco))
+$(eval $(call handoff_shift_rules,n2_eco))
+
+$(N2_ECO_ODB) $(N2_ECO_NETLIST) $(N2_ECO_GDS): $(N2_ECO_DEF)
+
+.PHONY: handoff-n2_eco handoff-views-n2_eco
+
+handoff-n2_eco: $(N2_ECO_DEF)
+	$(MAKE) --no-print-directory handoff-views-n2_eco $(handoff_shift_sdc_n2_eco)
+	@for view in track_fitter.lef track_fitter.sdc track_fitter_shift.sdc; do \
+	  if cmp -s $(HANDOFF_ROOT)/n2/$$view $(HANDOFF_ROOT)/n2_eco/$$view; then \
+	    echo "$$view: the derivative's, byte for byte"; \
+	  elif [ -s $(HANDOFF_ROOT)/n2/$$view ]; then \
+	    echo "$$view: differs from the derivative's in $$(diff $(HANDOFF_ROOT)/n2/$$view $(HANDOFF_ROOT)/n2_eco/$$view | grep -c '^[<>]') lines"; \
+	  else \
+	    echo "$$view: the derivative's view is not built, not compared"; \
+	  fi; \
+	done
+
+# The change order's layout on the derivative, cells coloured by unit and the change order's
+# own in light blue, each in a dark blue ring
+.PHONY: n2-eco-picture
+
+n2-eco-picture: doc/layout_n2_eco.png
+
+doc/layout_n2_eco.png: $(N2_ECO_DEF) flow/picture.py
+	$(PYTHON) flow/picture.py --def $(N2_ECO_DEF) --lef $(CELL_LEFS) --out $@ --width 480 --mark 'eco_'

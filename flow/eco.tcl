@@ -52,7 +52,7 @@ global_route -start_incremental
 set base_cells {}
 foreach inst [$block getInsts] {
   dict set base_cells [$inst getName] [list [$inst getPlacementStatus] [$inst isDoNotTouch] \
-    [[$inst getMaster] getName]]
+    [[$inst getMaster] getName] [$inst getLocation]]
 }
 
 set base_nets {}
@@ -645,6 +645,20 @@ detailed_placement
 hold_base PLACED
 check_placement -verbose
 
+set moved {}
+dict for {name state} $base_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [lindex $state 3] eq "" ||
+      [[$inst getMaster] getName] in $::env(FILL_CELLS)} continue
+  if {[$inst getLocation] ne [lindex $state 3]} {
+    lappend moved $name
+  }
+}
+note "cells of the base moved: [llength $moved]"
+if {[llength $moved] > 0} {
+  error "eco: cells of the base moved: $moved"
+}
+
 set gaps_before [llength [$block getInsts]]
 filler_placement -prefix ECO_FILLER_ $fill_masters
 set fillers_added [expr {[llength [$block getInsts]] - $gaps_before}]
@@ -667,8 +681,103 @@ foreach name [dict keys $touched] {
   incr rerouted
 }
 note "$rerouted nets to route"
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1
+set congestion_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
+file delete -force $congestion_file
+
+# The routed database still holds the congestion markers of the last full global route, and
+# the router writes those into the report of a route that stores none of its own. They are
+# counted and removed first, so that the report holds this route's alone.
+foreach category [$block getMarkerCategories] {
+  if {[string match "Global route*" [$category getName]]} {
+    note "global route before the change: [llength [$category getAllMarkers]] markers in \"[$category getName]\""
+    odb::dbMarkerCategory_destroy $category
+  }
+}
+global_route -end_incremental -allow_congestion -verbose -congestion_report_file $congestion_file
+
+# Overflow of the incremental route: its report of each gcell edge over capacity, which it
+# writes only where it stored markers.
+set markers 0
+foreach category [$block getMarkerCategories] {
+  if {[string match "Global route*" [$category getName]]} {
+    incr markers [llength [$category getAllMarkers]]
+  }
+}
+proc overflow_edges {file} {
+  set edges {}
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  foreach {- srcs capacity usage x0 y0 x1 y1} [regexp -all -inline -line \
+      {^\s*srcs: (.*)\n\s*comment: capacity:(\d+) usage:(\d+) congestion:\d+\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    lappend edges [list $capacity $usage $x0 $y0 $x1 $y1 $srcs]
+  }
+  if {[llength $edges] != [regexp -all {violation type:} $text]} {
+    error "eco: $file has entries that were not read"
+  }
+  return $edges
+}
+set edges {}
+if {[file exists $congestion_file]} {
+  set edges [overflow_edges $congestion_file]
+}
+if {[llength $edges] != $markers} {
+  error "eco: the global route stored $markers markers and its report lists [llength $edges] edges"
+}
+set overflow 0
+foreach edge $edges {
+  incr overflow [expr {[lindex $edge 1] - [lindex $edge 0]}]
+}
+note "global route: $overflow tracks over capacity on [llength $edges] gcell edges"
+
+# The crowded corridor of the layout that the change starts from, if the settings name one
+# (ECO_CORRIDOR, x0 y0 x1 y1 in um): its edges over capacity, and the rerouted nets whose
+# guides cross it.
+if {[info exists ::env(ECO_CORRIDOR)] && $::env(ECO_CORRIDOR) ne ""} {
+  lassign $::env(ECO_CORRIDOR) cx0 cy0 cx1 cy1
+  foreach edge $edges {
+    lassign $edge capacity usage x0 y0 x1 y1 srcs
+    if {$x1 > $cx0 && $x0 < $cx1 && $y1 > $cy0 && $y0 < $cy1} {
+      note "corridor: edge ($x0, $y0) - ($x1, $y1) um, capacity $capacity, usage $usage: $srcs"
+    }
+  }
+  set box [list [expr {round($cx0 * $dbu)}] [expr {round($cy0 * $dbu)}] \
+    [expr {round($cx1 * $dbu)}] [expr {round($cy1 * $dbu)}]]
+  set crossing {}
+  foreach name [lsort [dict keys $touched]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    foreach guide [$net getGuides] {
+      set rect [$guide getBox]
+      if {[$rect xMax] > [lindex $box 0] && [$rect xMin] < [lindex $box 2] &&
+          [$rect yMax] > [lindex $box 1] && [$rect yMin] < [lindex $box 3]} {
+        lappend crossing $name
+        break
+      }
+    }
+  }
+  note "corridor: ($cx0, $cy0) - ($cx1, $cy1) um, [llength $crossing] rerouted nets cross it: $crossing"
+}
+
+set drc_file $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+# ECO_ROUTE_SECONDS bounds the detailed route's wall time; a route cut short leaves
+# violations, and the stage then stops.
+set time_limit {}
+if {[info exists ::env(ECO_ROUTE_SECONDS)] && $::env(ECO_ROUTE_SECONDS) ne ""} {
+  set time_limit [list -droute_time_limit $::env(ECO_ROUTE_SECONDS)]
+}
+detailed_route -output_drc $drc_file -droute_end_iter 64 -verbose 1 {*}$time_limit
+set stream [open $drc_file]
+set text [read $stream]
+close $stream
+set violations [regexp -all -line {^\s*violation type:} $text]
+if {$violations == 0 && [string trim $text] ne ""} {
+  error "eco: $drc_file holds text that was not read"
+}
+note "detailed route: $violations violations"
+if {$violations > 0} {
+  error "eco: detailed routing left $violations violations ($drc_file)"
+}
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.rpt
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 endpoint_slack routed

@@ -56,6 +56,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=640)
+    parser.add_argument("--mark", help="instance name pattern whose cells get a dark blue ring, to show them at a small scale")
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
@@ -68,6 +69,9 @@ def main():
     layers = {label: layout.layer(index + 1, 0) for index, (label, _) in enumerate(kinds)}
     outline = layout.layer(100, 0)
     top.shapes(outline).insert(db.DBox(die[0], die[1], die[2], die[3]))
+    rings = layout.layer(101, 0)
+    mark = re.compile(args.mark) if args.mark else None
+    marked = 0
 
     patterns = [(label, re.compile(pattern)) for label, _, pattern in UNITS]
     for name, master, x, y, orient in components:
@@ -81,6 +85,9 @@ def main():
         else:
             label = next((label for label, pattern in patterns if pattern.match(name)), OTHER[0])
         top.shapes(layers[label]).insert(db.DBox(x, y, x + width, y + height))
+        if mark and mark.match(name):
+            top.shapes(rings).insert(db.DBox(x - 6, y - 6, x + width + 6, y + height + 6))
+            marked += 1
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
@@ -103,11 +110,18 @@ def main():
     properties.dither_pattern = 1
     properties.width = 1
     view.insert_layer(view.end_layers(), properties)
+    properties = lay.LayerProperties()
+    properties.source = "101/0@1"
+    properties.frame_color = 0x0000a0
+    properties.dither_pattern = 1
+    properties.width = 1
+    view.insert_layer(view.end_layers(), properties)
     view.zoom_box(db.DBox(die[0] - 10, die[1] - 10, die[2] + 10, die[3] + 10))
     view.max_hier()
     height = int(args.width * (die[3] - die[1] + 20) / (die[2] - die[0] + 20))
     view.save_image(args.out, args.width, height)
-    print(f"picture: {len(components)} instances drawn into {args.out}")
+    print(f"picture: {len(components)} instances drawn into {args.out}"
+          + (f", {marked} of them ringed" if mark else ""))
 
 
 if __name__ == "__main__":

@@ -34,17 +34,24 @@ def main():
     if out.exists():
         shutil.rmtree(out)
     shutil.copytree(options.rtl, out)
-    package = out / "track_fitter_pkg.sv"
+    set_package(out, options.evaluators)
+    if options.design:
+        write_design(Path(options.design), Path(options.design_out), Path(options.rtl), out,
+                     options.flow_config)
+
+
+def set_package(rtl, evaluators):
+    """Rewrite the setting in the package of the RTL folder, then read it back."""
+    package = rtl / "track_fitter_pkg.sv"
     text = package.read_text()
     found = SETTING.findall(text)
     if len(found) != 1:
         raise SystemExit(f"{package}: the evaluator setting is found {len(found)} times, not once")
-    text = SETTING.sub(f"  localparam int EVALUATORS = {options.evaluators};", text)
-    package.write_text(text)
-    print(f"{out}: EVALUATORS = {options.evaluators} (was {found[0]})")
-    if options.design:
-        write_design(Path(options.design), Path(options.design_out), Path(options.rtl), out,
-                     options.flow_config)
+    package.write_text(SETTING.sub(f"  localparam int EVALUATORS = {evaluators};", text))
+    read = SETTING.findall(package.read_text())
+    if read != [str(evaluators)]:
+        raise SystemExit(f"{package}: reads {read} after the change, not {evaluators}")
+    print(f"{rtl}: EVALUATORS = {evaluators} (was {found[0]})")
 
 
 def write_design(base, derived, rtl, copy, flow_config):
