@@ -55,3 +55,25 @@ track_fitter_n2,throughput_mtracks_per_s,17.5021
 track_fitter_n2,timed_endpoints,38516
 track_fitter_n2,track_rate,16
 track_fitter_n2,wire_length_um,5.05183e+06
+track_fitter_n2_eco,bench_evaluators,2
+track_fitter_n2_eco,bench_latency_cycles,46
+track_fitter_n2_eco,bench_track_interval_cycles,8
+track_fitter_n2_eco,cell_area_um2,1.26875e+06
+track_fitter_n2_eco,core_area_um2,3.87049e+06
+track_fitter_n2_eco,die_area_um2,3.95559e+06
+track_fitter_n2_eco,eco_cells_added_or_moved,207
+track_fitter_n2_eco,eco_cells_removed,0
+track_fitter_n2_eco,eco_cells_resized,0
+track_fitter_n2_eco,eco_nets_rerouted,404
+track_fitter_n2_eco,excepted_endpoints,2540
+track_fitter_n2_eco,exceptions,28
+track_fitter_n2_eco,hold_slack_ns,0.067099
+track_fitter_n2_eco,max_delays_ns,27.142
+track_fitter_n2_eco,period_ns,7.142
+track_fitter_n2_eco,power_mw,36.6666
+track_fitter_n2_eco,setup_slack_ns,0.995112
+track_fitter_n2_eco,synth_cells,76478
+track_fitter_n2_eco,throughput_mtracks_per_s,17.5021
+track_fitter_n2_eco,timed_endpoints,38548
+track_fitter_n2_eco,track_rate,16
+track_fitter_n2_eco,wire_length_um,5.10675e+06
