@@ -246,3 +246,43 @@ The first pass of the two-evaluator derivative (sign-off run 1 on the layout of 
      - serious
      - ``make signoff`` builds and signs off all three revisions with their checks from one clean clone, and ``signoff run --release`` follows on each of the three configurations in that clone.
      - Release 1.1 (runs/)
+
+Review of the change order on the derivative
+--------------------------------------------
+
+The plan's review of the change order on the two-evaluator derivative gave findings E1 to E5. They are rows 36 to 40, each with the run or test that settled it (runs/, "Derivative change order").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 36
+     - The change order's write sweep spaced tracks against the previous track only; at N = 2 two gaps add up to a clash distance, so a track was held a cycle and the sweep's runs failed on contention (E1).
+     - serious
+     - The sweep's generator tests each start against every track in flight, as the pipeline's hold does. The locked base bench is unchanged.
+     - ``+test=ahb`` and ``+test=eco_write`` failed at N = 2 before the fix and pass after it; a copy that tests the previous track only fails them again; all 19 runs pass at N = 1 and N = 2 (*Derivative change order*)
+   * - 37
+     - No single copy of the sources was both patched and at N = 2, so the bench or the proof could take the N = 1 patched RTL or the unpatched N = 2 one (E2).
+     - serious
+     - ``make n2-eco-sources`` copies RTL, bench, model and model tests, applies the three patches with no fuzz, sets N = 2 and reads it back, and writes the design description from the change order's.
+     - ``make n2-eco-sources-cases`` (a changed patch and a changed package each stop it); sign-off run 1 of the derivative ECO revision
+   * - 38
+     - The negative proof compared against a reference that differs anyway, so it could not fail (E3).
+     - serious
+     - The released derivative's routed netlist is proved against the patched N = 2 RTL, and every failing point that the proof names must be the change order's own.
+     - ``make n2-eco-equivalence-base`` (9 points named, all own; 807 left undecided and reported); with the unpatched reference it ends ``EQUIVALENT`` and fails
+   * - 39
+     - The ECO's route through the derivative's crowded corridor was not measured (E4).
+     - minor
+     - The stage writes its incremental global route's overflow and the rerouted nets that cross the corridor, and stops on any detailed-route violation.
+     - ``make n2-eco`` (0 overflow over the 356 rerouted nets, 4 of them across the corridor, 0 violations); ``make n2-eco-route-case`` stops on 353; the full-route figure of the corridor is not available on a routed design
+   * - 40
+     - The ECO's start was whatever the build made (E5).
+     - serious
+     - The stage and the negative proof check the derivative's netlist and DEF against the released digests first.
+     - ``make n2-eco-start-case`` (a changed netlist stops it)

@@ -409,6 +409,27 @@ Moving a chip from the base to the derivative
 - Inputs: no driver restriction on hold (above).
 - Software: the registers and their reset values are the same.
 
+Change order on the derivative
+------------------------------
+
+``track_fitter_n2_eco`` is the derivative with the change order's drift-distance cut (``DRIFT_CUT`` at 0x0018, reset 0xFF), made by the ECO script on the derivative's routed database as released in 1.1. At the chip it is the derivative: ``make handoff-n2_eco`` writes the same kinds of view into ``build/handoff/n2_eco``, and its LEF abstract and its functional and shift constraints (``track_fitter.sdc``, ``track_fitter_shift.sdc``) are the derivative's byte for byte. The die, pins, supply stripes and clock tree are frozen, so the pin table and the supply section above hold unchanged. Figures are from the read-back of these views (``make handoff-readback-n2_eco``) and from the revision's sign-off run 1 (*Derivative change order*).
+
+What changes inside is 207 added cells on free sites of the derivative's layout (204 of the change order's gates and buffers, and 3 repair buffers) and 14 of its spare cells: eight spare scan flops with set of the register file, which hold the cut's bits on the clock leaves and in the scan chains that they already had, five spare multiplexers and a spare AND-OR-invert gate. No cell of the derivative moved. The register is on the AHB map at 0x0018 like any other, and software that never writes it sees the derivative's results, since the cut then passes every hit.
+
+=================================== ========= ========= =========
+Read-back of the ECO revision       slow      typical   fast
+=================================== ========= ========= =========
+setup, netlist with SPEF (ns)       +0.940    +1.953    +2.439
+hold, netlist with SPEF (ns)        +0.263    +0.149    +0.076
+setup, shift, netlist (ns)          +8.500    +9.690    +10.353
+input hold, driver (ns)             +0.279    +0.159    +0.079
+input hold, ideal edge (ns)         +0.227    +0.136    +0.074
+``clk`` tree, Liberty view (ns)     1.988     1.245     0.828
+``ahb_clk`` tree, Liberty view (ns) 0.704     0.442     0.302
+=================================== ========= ========= =========
+
+Every figure is within 1 ps of the derivative's views except the slow and typical ideal-edge input hold, 1 ps lower on ``hit3_data[14]``. The netlist has 85,517 instances and 86,049 nets (85,310 and 85,828 in the derivative), each Liberty view the derivative's 547 pins and arcs of every kind in the same numbers, and the GDS 252,610 cell instances. The Liberty views themselves differ from the derivative's in their numbers, so a chip that swaps the revisions reads the new ones.
+
 Known limits
 ------------
 

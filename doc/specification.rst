@@ -53,36 +53,37 @@ A unit has fewer cells placed than synthesized because layout removes the buffer
 
 .. cells-by-unit begin
 
-================================================= =========== ====== ================= ============
-Unit                                              Synthesized Placed N = 2 synthesized N = 2 placed
-================================================= =========== ====== ================= ============
-Hit writers and slot tracker                            7,255  6,841             7,344        6,849
-Track queue                                               877    805               891          809
-Window unit                                             2,403  2,255             2,340        2,262
-Candidate lanes                                         9,909  9,656             9,864        9,651
-Coefficient banks                                         722    652               716          667
-Combination evaluator                                  17,435 16,431            27,821       26,506
-Best select                                               431    414               704          669
-Fit and refit                                          16,680 16,010            16,759       16,072
-Pipeline control and track records                      3,572  3,333             3,511        3,378
-Result buffer                                           1,463  1,329             2,092        1,940
-Register file and AHB side                              1,814  1,705             1,814        1,692
-DAQ stages                                                192    192               192          192
-Reset synchronizer                                          3      3                 3            3
-Scan ties and scan port buffers                         1,960     20             2,208           20
-Clock tree buffers                                          0  1,338                 0        1,439
-Repair buffers (slew, capacitance, fanout, setup)           0  7,011                 0        9,533
-Hold buffers                                                0    352                 0          298
-Spare cells                                                 0    296                 0          296
-Other tie cells                                             2  2,293                 2        2,456
-Port buffers                                                0    496                 0          497
-Antenna diodes                                              0     78                 0           65
-Total                                                  64,718 71,510            76,261       85,294
-================================================= =========== ====== ================= ============
+================================================= =========== ====== ================= ============ ===================== ================
+Unit                                              Synthesized Placed N = 2 synthesized N = 2 placed N = 2 ECO synthesized N = 2 ECO placed
+================================================= =========== ====== ================= ============ ===================== ================
+Hit writers and slot tracker                            7,255  6,841             7,344        6,849                 7,329            6,851
+Track queue                                               877    805               891          809                   890              809
+Window unit                                             2,403  2,255             2,340        2,262                 2,347            2,262
+Candidate lanes                                         9,909  9,656             9,864        9,651                 9,955            9,647
+Coefficient banks                                         722    652               716          667                   723              667
+Combination evaluator                                  17,435 16,431            27,821       26,506                27,938           26,506
+Best select                                               431    414               704          669                   704              669
+Fit and refit                                          16,680 16,010            16,759       16,072                16,810           16,072
+Pipeline control and track records                      3,572  3,333             3,511        3,378                 3,524            3,380
+Result buffer                                           1,463  1,329             2,092        1,940                 2,013            1,940
+Register file and AHB side                              1,814  1,705             1,814        1,692                 1,838            1,692
+DAQ stages                                                192    192               192          192                   192              192
+Reset synchronizer                                          3      3                 3            3                     3                3
+Scan ties and scan port buffers                         1,960     20             2,208           20                 2,210               20
+Clock tree buffers                                          0  1,338                 0        1,439                     0            1,439
+Repair buffers (slew, capacitance, fanout, setup)           0  7,011                 0        9,533                     0            9,536
+Hold buffers                                                0    352                 0          298                     0              298
+Change-order cells                                          0      0                 0            0                     0              204
+Spare cells                                                 0    296                 0          296                     0              296
+Other tie cells                                             2  2,293                 2        2,456                     2            2,456
+Port buffers                                                0    496                 0          497                     0              497
+Antenna diodes                                              0     78                 0           65                     0               65
+Total                                                  64,718 71,510            76,261       85,294                76,478           85,501
+================================================= =========== ====== ================= ============ ===================== ================
 
-The counts leave out the 148,486 filler cells of the base layout, the 167,176 filler cells of the derivative's layout, and the 16 SRAM macros.
+The counts leave out the 148,486 filler cells of the base layout, the 167,176 filler cells of the derivative's layout, the 167,093 filler cells of the derivative ECO revision's layout, and the 16 SRAM macros.
 
-Generated by ``make cells-by-unit``. The base columns are from sign-off run 6 (22c3cd4) of the base layout of 22c3cd4, with the synthesized netlist of sha256 ade9dd3f6316 and the routed netlist of the layout whose DEF has sha256 3d555a46e827. The N = 2 columns are from the derivative's sign-off run 2 on its layout of fb5ee12, with the synthesized netlist of sha256 833bdfa28a7a and the routed netlist of the layout whose DEF has sha256 dd4e55afc46b.
+Generated by ``make cells-by-unit``. The base columns are from a sign-off run of the base layout of 22c3cd4, with the synthesized netlist of sha256 ade9dd3f6316 and the routed netlist of the layout whose DEF has sha256 3d555a46e827. The N = 2 columns are from the derivative's sign-off run 2 on its layout of fb5ee12, with the synthesized netlist of sha256 833bdfa28a7a and the routed netlist of the layout whose DEF has sha256 dd4e55afc46b. The N = 2 ECO columns are from the derivative ECO revision's sign-off run 1 (dd401d8), with the synthesized netlist of sha256 0dccf6382aeb and the routed netlist of the layout whose DEF has sha256 5de710cd16e1.
 
 .. cells-by-unit end
 
