@@ -81,7 +81,7 @@ and three from repair). The base's ECO on the base took 206 in its run 14 and 20
 The corridor is the pair of gcell edges at (244.8, 1584.0) and (252.0, 1584.0) um where the
 derivative's last full global route ended one track over on each. The database still holds that
 route's congestion markers (2, plus 10 from its intermediate rounds), and the router wrote them
-into the first run's report of the incremental route as if they were its own (GRT-1279). The
+into the first run's report of the incremental route as if they were its own. The
 script now counts and removes them before the route, so its report holds only what the incremental
 route finds. That route sees only the nets that it routes, not the wires already in place, so its
 zero says only that the 356 rerouted nets fit the grid's capacity. The nets that cross the
