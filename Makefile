@@ -1012,3 +1012,22 @@ n2-eco-picture: doc/layout_n2_eco.png
 
 doc/layout_n2_eco.png: $(N2_ECO_DEF) flow/picture.py
 	$(PYTHON) flow/picture.py --def $(N2_ECO_DEF) --lef $(CELL_LEFS) --out $@ --width 480 --mark 'eco_'
+
+# The corridor beside the west SRAM column before and after the change order, by one full global
+# route of each layout's copy (flow/full_global_route.tcl) on a fixed thread count, so that the
+# two figures count every net alike. Each edge over capacity is printed, the corridor's marked.
+.PHONY: n2-eco-corridor
+N2_ECO_ROUTE_THREADS := 2
+
+n2-eco-corridor: $(N2_ECO_DEF)
+	mkdir -p $(N2_ECO_WORK)/corridor
+	for revision in n2 n2_eco; do \
+	  db=$(N2_BASE_ODB); [ $$revision = n2_eco ] && db=$(N2_ECO_ODB); \
+	  ROUTE_DB=$$db ROUTE_REPORT=$(N2_ECO_WORK)/corridor/$$revision.rpt ROUTE_LAYERS=flow/route_layers.tcl \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	    $(LAYOUT_EXE) -threads $(N2_ECO_ROUTE_THREADS) -exit flow/full_global_route.tcl \
+	    > $(N2_ECO_WORK)/corridor/$$revision.log 2>&1 || { tail -20 $(N2_ECO_WORK)/corridor/$$revision.log; exit 1; }; \
+	  test -e $(N2_ECO_WORK)/corridor/$$revision.rpt || exit 1; \
+	  $(PYTHON) scripts/overflow_edges.py $(N2_ECO_WORK)/corridor/$$revision.rpt --label $$revision \
+	    --corridor $(N2_ECO_CORRIDOR) || exit 1; \
+	done

@@ -280,7 +280,7 @@ The plan's review of the change order on the two-evaluator derivative gave findi
      - The ECO's route through the derivative's crowded corridor was not measured (E4).
      - minor
      - The stage writes its incremental global route's overflow and the rerouted nets that cross the corridor, and stops on any detailed-route violation.
-     - ``make n2-eco`` (0 overflow over the 356 rerouted nets, 4 of them across the corridor, 0 violations); ``make n2-eco-route-case`` stops on 353; the full-route figure of the corridor is not available on a routed design
+     - ``make n2-eco`` (0 overflow over the 356 rerouted nets, 4 of them across the corridor, 0 violations); ``make n2-eco-route-case`` stops on 353; ``make n2-eco-corridor`` (a full route of each layout's copy: the corridor's west edge 2 tracks over before the change, 1 after)
    * - 40
      - The ECO's start was whatever the build made (E5).
      - serious

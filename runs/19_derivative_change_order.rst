@@ -70,7 +70,8 @@ fillers removed, placed in gaps    277, 194
 incremental global route           0 tracks over capacity on 0 edges; 11,656 of
                                    1,831,944 tracks used (0.64%)
 corridor (244.8 to 259.2, 1584.0)  4 rerouted nets cross it; no edge over capacity in the
-                                   incremental route
+                                   incremental route; a full route of the copy finds
+                                   its west edge 1 over (2 in the derivative's copy)
 detailed route                     0 violations
 ================================== =====================================================
 
@@ -88,6 +89,26 @@ zero says only that the 356 rerouted nets fit the grid's capacity. The nets that
 corridor are hit writer 1's ``u_even_bank.read_data[4]``, ``[5]`` and ``[7]`` and
 ``u_odd_bank.read_data[7]``, the capture nets that gain a compare input. The detailed router,
 which sees every wire, finished with no violation, and sign-off's DRC and routing checks passed.
+
+For a figure that counts every wire, ``make n2-eco-corridor`` routes a copy of each layout
+globally from scratch, wires removed, without timing, with the flow's layer adjustments and on 2
+threads (``flow/full_global_route.tcl``), and lists the edges over capacity
+(``scripts/overflow_edges.py``, which fails on an entry that it cannot read, seen once on a
+report with a usage figure taken out):
+
+.. code-block:: text
+
+   n2: (244.8, 1584.0) um, Vertical congestion, capacity 3, usage 5, in the corridor
+   n2: (244.8, 1836.0) um, Vertical congestion, capacity 3, usage 4
+   n2: 3 tracks over capacity on 2 gcell edges
+   n2_eco: (244.8, 1584.0) um, Vertical congestion, capacity 3, usage 4, in the corridor
+   n2_eco: 1 tracks over capacity on 1 gcell edges
+
+So a route of every net alike finds the corridor's west edge over capacity before and after the
+change order, by 2 tracks and by 1, and the change order adds no edge over capacity there or
+elsewhere. Such a route is not the flow's, whose repairs and extra rounds left the derivative 2
+tracks over on the corridor's two edges, so these figures compare the two layouts and do not
+replace that one.
 
 The stop on violations was seen once: ``make n2-eco-route-case`` runs the stage in a scratch folder
 with the detailed route cut to one second, and it stopped with "detailed routing left 353
@@ -177,9 +198,9 @@ derivative".
 Not done
 --------
 
-- The incremental global route gives no figure for the corridor's edges with every wire counted.
-  The router offers no full global route of a routed design, and the derivative's two edges over
-  capacity stay as listed for it.
+- The corridor's figure with every wire counted comes from a fresh route of each layout's copy,
+  not from the ECO stage's own route, and the derivative's two edges over capacity stay as listed
+  for it.
 - The negative proof does not decide the lanes' hit registers (above).
 - A whole sign-off of the base ran once by mistake during this work, when a dry run of ``make
   signoff`` executed its recipe, which calls make recursively. It passed (30 passed) with the
