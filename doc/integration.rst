@@ -435,8 +435,8 @@ Known limits
 
 - Hold at the fast corner is narrow on the inputs. In sign-off run 6 the block's worst hold is 0.046 ns, on ``scan_in[0]`` into the first flop of its chain, and ``make check-targets`` gives the hit streams 0.058 ns (``hit2_data[16]`` to ``u_hit_writer2.stage_tag_q[0][0]``) and ``daq_in`` 0.081 ns. The ECO revision has 0.046, 0.059 and 0.081 ns. The read-back of the views has +0.028 ns (base) and +0.029 ns (ECO). The chip's launching registers must not be clocked earlier than the block's mean port-register arrival, and we recommend that the chip keep some delay of its own on these paths.
 - Every hold figure above is taken with a ``sg13g2_buf_4`` driving every input. With an ideal input edge instead, the hit inputs' hold at the fast corner read -0.003 ns on the base views of sign-off run 6 (``hit2_data[16]`` to ``u_hit_writer2.stage_tag_q[0][0]``), against about +0.04 ns with the driver. The ECO views read -0.0026 ns on the same path (read-back in the release 1.1 run). The chip must therefore not drive these revisions' hit inputs with an edge faster than a ``sg13g2_buf_4`` gives into the block's input load, or it must add delay on those paths. Their read-back reports the ideal-edge figure without judging it. The derivative meets hold in both cases (section "Two-evaluator derivative").
-- Global routing of the layout of sign-off run 6 ends with no overflow before detailed routing, also after every incremental repair (run 18 in *Runs*, and *Base closure*). Earlier layouts, that of sign-off run 5 among them, ended global routing with some 200 to 260 tracks of overflow on edges whose capacity the layer adjustments reduce, and with a clean detailed route (*Global route without overflow*). The ECO routes only the nets that it touches and has no global-route figure of its own.
+- Global routing of the layout of sign-off run 6 ends with no overflow before detailed routing, also after every incremental repair (run 18 in *Runs*, and *Base closure*). Earlier layouts, that of sign-off run 5 among them, ended global routing with some 200 to 260 tracks of overflow on edges whose capacity the layer adjustments reduce, and with a clean detailed route (*Global route without overflow*). Each ECO revision routes only the nets that it touches, and its incremental global route, which counts only those nets, ended with no overflow.
 - The SRAM branch leads the register leaves by 1.015 ns at the slow corner and 0.423 ns at the fast one in both revisions (``make check-targets`` and ``make check-targets-eco``), against the planned 0.47 ns. Every SRAM input still meets hold at the fast corner, the worst by 0.165 ns (``A_ADDR[4]`` of ``u_hit_writer3.u_xt``) in the flow's final report of each layout.
 - The views omit the bounds of the clock-domain crossings, which end on a clock or a register, so the views time those paths more tightly than the block's own constraints do.
-- The derivative's global route ends 2 tracks over the router's adjusted capacity on two gcell edges, with a clean detailed route (*Derivative closure*).
-- Not checked: the views of any revision in a chip's top level (flat or hierarchical timing, DRC and LVS with the block in place, the TopMetal2 grid's join to the stripes), the static drop with the chip's real sources instead of ideal stripes, and scan capture. The figures here come from runs in the project's checkout. The release runs from a clean checkout are recorded in *Release 1.0* and *Release 1.1*.
+- The derivative's global route ends 2 tracks over the router's adjusted capacity on two gcell edges, with a clean detailed route (*Derivative closure*). Its ECO revision keeps that layout, and four of the nets that its change order reroutes cross those edges; its detailed route is clean too (*Derivative change order*).
+- Not checked: the views of any revision in a chip's top level (flat or hierarchical timing, DRC and LVS with the block in place, the TopMetal2 grid's join to the stripes), the static drop with the chip's real sources instead of ideal stripes, and scan capture. The figures here come from runs in the project's checkout. The release runs from a clean checkout are recorded in *Release 1.0*, *Release 1.1* and *Release 1.2*.
