@@ -98,4 +98,8 @@ Landing checks
 
 ``bash .ci/run`` passed 29 of 29 steps in 12 min 55 s alone in a clean clone of dd401d8, whose
 ``.ci/run`` is that of the release commit. The four new steps (the derivative ECO revision's source
-rule, its two stop cases and the start check's, and its lock, design and bench) took 73 s.
+rule, its two stop cases and the start check's, and its lock, design and bench) took 73 s. After
+the release, a clean clone of a8eb19f (the release record, with the same ``.ci/run``) passed 29 of
+29 in 16 min 9 s, also alone. Every step took longer there than in the first run, by a third on
+average (the early sign-off 86 s against 55 s, the derivative's bench 97 s against 70 s). The cause
+was not looked for.
