@@ -1031,3 +1031,33 @@ n2-eco-corridor: $(N2_ECO_DEF)
 	  $(PYTHON) scripts/overflow_edges.py $(N2_ECO_WORK)/corridor/$$revision.rpt --label $$revision \
 	    --corridor $(N2_ECO_CORRIDOR) || exit 1; \
 	done
+
+# Sign-off's power window of each revision is the traffic span of its workload run, from the
+# first track accepted to the last result taken, found by running the bench as sign-off does
+# (scripts/traffic_span.py). With SPAN_SIGNOFF_LOGS=1 the bench's own lines must also equal
+# those of the revision's last sign-off run. The case moves one end of the derivative's window
+# by a cycle and must fail.
+SPAN_WORK := build/traffic_span
+SPAN_JOBS := 4
+SPAN_SIGNOFF_LOGS :=
+SPAN_REVISIONS := track_fitter track_fitter_eco track_fitter_n2 track_fitter_n2_eco
+span_sources_track_fitter :=
+span_sources_track_fitter_eco := eco-sources
+span_sources_track_fitter_n2 := $(N2_RTL_READY)
+span_sources_track_fitter_n2_eco := $(N2_ECO_READY)
+
+.PHONY: check-power-window check-power-window-case $(addprefix check-power-window-,$(SPAN_REVISIONS))
+
+check-power-window: $(addprefix check-power-window-,$(SPAN_REVISIONS))
+
+.SECONDEXPANSION:
+$(addprefix check-power-window-,$(SPAN_REVISIONS)): check-power-window-%: $$(span_sources_$$*)
+	$(PYTHON) scripts/traffic_span.py --config signoff/$*.toml --work $(SPAN_WORK)/$* --jobs $(SPAN_JOBS) \
+	  --check $(if $(SPAN_SIGNOFF_LOGS),--signoff-log build/signoff/$*/activity/run.log)
+
+check-power-window-case: check-power-window-track_fitter_n2
+	sed 's/^to_ns = .*/to_ns = 402676.673/' signoff/track_fitter_n2.toml > $(SPAN_WORK)/moved.toml
+	! $(PYTHON) scripts/traffic_span.py --config $(SPAN_WORK)/moved.toml --work $(SPAN_WORK)/track_fitter_n2 \
+	  --reuse --check > $(SPAN_WORK)/moved.log
+	grep -x 'FAIL  $(SPAN_WORK)/moved.toml: \[power\] to_ns = 402676.673, the workload run gives 402669.531' \
+	  $(SPAN_WORK)/moved.log

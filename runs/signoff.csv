@@ -10,7 +10,7 @@ track_fitter,exceptions,28
 track_fitter,hold_slack_ns,0.045849
 track_fitter,max_delays_ns,27.142
 track_fitter,period_ns,7.142
-track_fitter,power_mw,37.1943
+track_fitter,power_mw,50.2619
 track_fitter,setup_slack_ns,0.671103
 track_fitter,synth_cells,64718
 track_fitter,timed_endpoints,34556
@@ -31,7 +31,7 @@ track_fitter_eco,exceptions,28
 track_fitter_eco,hold_slack_ns,0.046088
 track_fitter_eco,max_delays_ns,27.142
 track_fitter_eco,period_ns,7.142
-track_fitter_eco,power_mw,36.6019
+track_fitter_eco,power_mw,39.1923
 track_fitter_eco,setup_slack_ns,0.640878
 track_fitter_eco,synth_cells,64708
 track_fitter_eco,timed_endpoints,34588
@@ -48,7 +48,7 @@ track_fitter_n2,exceptions,28
 track_fitter_n2,hold_slack_ns,0.06682
 track_fitter_n2,max_delays_ns,27.142
 track_fitter_n2,period_ns,7.142
-track_fitter_n2,power_mw,37.2827
+track_fitter_n2,power_mw,51.7862
 track_fitter_n2,setup_slack_ns,0.995112
 track_fitter_n2,synth_cells,76261
 track_fitter_n2,throughput_mtracks_per_s,17.5021
@@ -70,7 +70,7 @@ track_fitter_n2_eco,exceptions,28
 track_fitter_n2_eco,hold_slack_ns,0.067099
 track_fitter_n2_eco,max_delays_ns,27.142
 track_fitter_n2_eco,period_ns,7.142
-track_fitter_n2_eco,power_mw,36.6666
+track_fitter_n2_eco,power_mw,39.3069
 track_fitter_n2_eco,setup_slack_ns,0.995112
 track_fitter_n2_eco,synth_cells,76478
 track_fitter_n2_eco,throughput_mtracks_per_s,17.5021

@@ -139,3 +139,10 @@ what = "unread_input"
 names = ["track_data[42]", "track_data[43]", "track_data[44]", "track_data[45]", "track_data[46]", "track_data[47]", "track_data[48]", "track_data[49]", "track_data[50]", "track_data[51]", "track_data[52]", "track_data[53]", "track_data[54]", "track_data[55]", "track_data[56]", "track_data[57]"]
 reason = "reserved bits of the track word, replaced by the acceptance stamp when the track is queued"
 
+
+# Power and IR drop over the workload run's traffic span, from the first track accepted to the
+# last result taken (scripts/traffic_span.py, which make check-power-window repeats). The run
+# before it is mostly the AHB table load with the track pipeline idle.
+[power]
+from_ns = 331306.667
+to_ns = 406290.525

@@ -168,3 +168,10 @@ value = "cells_resized"
 [[goal]]
 figure = "eco_nets_rerouted"
 value = "nets_rerouted"
+
+# Power and IR drop over the workload run's traffic span, from the first track accepted to the
+# last result taken (scripts/traffic_span.py, which make check-power-window repeats). The run
+# before it is mostly the AHB table load with the track pipeline idle.
+[power]
+from_ns = 331306.667
+to_ns = 774603.465
