@@ -106,6 +106,15 @@ close $report
 # hold at the macro inputs before and after repair
 macro_hold_table $block $::env(REPORTS_DIR)/4_macro_hold_tree.tsv
 
+# A revision's settings may name limits for weak drivers (WEAK_LIMITS_SDC), which design
+# repair meets on the built tree before timing repair. The derivative's and the base's name none.
+if {[info exists ::env(WEAK_LIMITS_SDC)] && $::env(WEAK_LIMITS_SDC) ne ""} {
+  read_sdc $::env(WEAK_LIMITS_SDC)
+  repair_design_helper
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 repair_timing_helper -setup
 
 set before_hold {}

@@ -142,4 +142,81 @@ if {[info exists ::env(PLACE_AT_LOADS)] && [llength $::env(PLACE_AT_LOADS)]} {
     $ties_added tie cells added beside them"
 }
 
+# Registers that a revision's settings name in BUFFER_AT_LOADS (by the name before the bit
+# index) get a buffer at each far group of their loads. The derivative's coefficient address
+# drives two muxes beside the north and two beside the south hit-writer SRAMs, 940 um apart,
+# and one wire to all four ran along the crowded channel east of the west SRAM column. Loads
+# are found behind buffers, grouped where they lie more than GROUP_GAP apart in y, and a group
+# over FAR_LOADS from its driver gets a buffer of its own at its middle, kept from repair.
+if {[info exists ::env(BUFFER_AT_LOADS)] && [llength $::env(BUFFER_AT_LOADS)]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set group_gap [expr {300 * $dbu}]
+  set far_loads [expr {300 * $dbu}]
+  set load_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(.*?)\\?\[\d+\\?\]} [$inst getName] -> register]
+        || $register ni $::env(BUFFER_AT_LOADS)
+        || ![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} continue
+    set nets [list [[$inst findITerm Q] getNet]]
+    set loads {}
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getInst] eq $inst} continue
+        set load [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$load getMaster] getName]]} {
+          lappend nets [[$load findITerm X] getNet]
+        } else {
+          lassign [$load getLocation] x y
+          lappend loads [list $iterm $net $x $y]
+        }
+      }
+    }
+    set groups {}
+    set group {}
+    foreach load [lsort -integer -index 3 $loads] {
+      if {[llength $group] && [lindex $load 3] - [lindex $group end 3] > $group_gap} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $load
+    }
+    if {[llength $group]} {
+      lappend groups $group
+    }
+    foreach group $groups {
+      foreach net [lsort -unique [lmap load $group {lindex $load 1}]] {
+        set pins [lsearch -all -inline -index 1 $group $net]
+        set x [expr {round([tcl::mathop::+ {*}[lmap load $pins {lindex $load 2}]] / double([llength $pins]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap load $pins {lindex $load 3}]] / double([llength $pins]))}]
+        set driver ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        lassign [$driver getLocation] driver_x driver_y
+        if {abs($x - $driver_x) + abs($y - $driver_y) <= $far_loads} continue
+        set name load_group_$added
+        insert_buffer -buffer_cell sg13g2_buf_4 -buffer_name $name -net_name ${name}_net \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -load_pins [lmap load $pins {get_pins [[[lindex $load 0] getInst] getName]/[[[lindex $load 0] getMTerm] getName]}]
+        foreach iterm [[[lindex $pins 0 0] getNet] getITerms] {
+          if {[$iterm isOutputSignal]} {
+            [$iterm getInst] setDoNotTouch 1
+          }
+        }
+        incr added
+      }
+    }
+  }
+  if {!$added} {
+    error "buffers at loads: no far group of $::env(BUFFER_AT_LOADS) found"
+  }
+  puts "buffers at loads: $added buffers for far groups of $::env(BUFFER_AT_LOADS)"
+}
+
 source [file join [file dirname [info script]] spares.tcl]

@@ -140,15 +140,42 @@ proc serpentine {flops} {
   return [lmap item $ordered {lindex $item 2}]
 }
 
+# With SCAN_CHAIN_SHAPE = strips, each column is cut into three strips side by side instead,
+# of the same counts, and each chain runs up the west half of its strip and back down the
+# east half, so that both of its ends lie at the south edge with the scan ports. Blocks leave
+# the upper chains' ends up to 1,900 um from their ports.
+proc strip_chain {flops} {
+  set by_x [lsort -integer -index 1 [lmap inst $flops {list $inst {*}[location $inst]}]]
+  lassign [split_even $by_x 2] west east
+  set up [serpentine [lmap item $west {lindex $item 0}]]
+  set down [lreverse [serpentine [lmap item $east {lindex $item 0}]]]
+  return [concat $up $down]
+}
+
+set chain_shape blocks
+if {[info exists ::env(SCAN_CHAIN_SHAPE)] && $::env(SCAN_CHAIN_SHAPE) ne ""} {
+  set chain_shape $::env(SCAN_CHAIN_SHAPE)
+}
+if {$chain_shape ni {blocks strips}} {
+  error "scan chains: unknown SCAN_CHAIN_SHAPE '$chain_shape'"
+}
+
 set chains {}
 set by_x [lsort -integer -index 1 [lmap inst [dict get $domains clk] {list $inst {*}[location $inst]}]]
 foreach column [split_even $by_x 3] {
+  if {$chain_shape eq "strips"} {
+    foreach part [split_even $column [expr {$core_chains / 3}]] {
+      lappend chains [strip_chain [lmap item $part {lindex $item 0}]]
+    }
+    continue
+  }
   set by_y [lsort -integer -index 2 $column]
   foreach part [split_even $by_y [expr {$core_chains / 3}]] {
     lappend chains [serpentine [lmap item $part {lindex $item 0}]]
   }
 }
 lappend chains [serpentine [dict get $domains ahb_clk]]
+puts "scan chains: $chain_shape"
 
 # A synchronizer's first stage must never end a chain, where it would drive scan_out. It
 # is moved right in front of the flop that it feeds, which then reads it on both D and
@@ -163,11 +190,20 @@ foreach chain $chains {
 }
 foreach inst $first_stages {
   set next {}
-  set output [[$inst findITerm Q] getNet]
-  if {$output ne "NULL"} {
+  # Placement may have put a buffer between the stages: the second stage is then found
+  # behind it.
+  set outputs [list [[$inst findITerm Q] getNet]]
+  while {[llength $outputs]} {
+    set output [lindex $outputs 0]
+    set outputs [lrange $outputs 1 end]
+    if {$output eq "NULL"} continue
     foreach iterm [$output getITerms] {
-      if {[[$iterm getMTerm] getName] eq "D" && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
-        lappend next [$iterm getInst]
+      set load [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "D" && [string match sg13g2_sdf* [[$load getMaster] getName]]} {
+        lappend next $load
+      } elseif {$pin eq "A" && [string match sg13g2_buf_* [[$load getMaster] getName]]} {
+        lappend outputs [[$load findITerm X] getNet]
       }
     }
   }
