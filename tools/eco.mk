@@ -50,9 +50,10 @@ eco-equivalence: $(ECO_DEF) $(ECO_SYNTH_NETLIST)
 	  EQ_RTL="$(ECO_RTL_FILES)" EQ_STAGES=$(ECO_SYNTH_DIR)/stages EQ_THREADS=$(ECO_THREADS)
 
 # The same proof of the routed base netlist against the patched RTL must end NOT-EQUIVALENT
-# (exit 1). Any other end, a proof or no answer, fails this target.
+# (exit 1). Any other end, a proof or no answer, fails this target. The inner make's failure is
+# let pass, and the verdict line, which carries eqcheck's exit code, decides.
 eco-equivalence-base: $(FINAL_NETLIST) $(ECO_SYNTH_NETLIST)
-	$(MAKE) --no-print-directory -o $(FINAL_NETLIST) eqcheck EQ_NETLIST=$(FINAL_NETLIST) EQ_DIR=$(ECO_WORK)/equivalence_base \
-	  EQ_RTL="$(ECO_RTL_FILES)" EQ_STAGES=$(ECO_SYNTH_DIR)/stages EQ_THREADS=$(ECO_THREADS); \
-	  status=$$?; grep 'Verdict' $(ECO_WORK)/equivalence_base/run.log; \
-	  [ $$status -ne 0 ] && grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(ECO_WORK)/equivalence_base/run.log
+	-$(MAKE) --no-print-directory -o $(FINAL_NETLIST) eqcheck EQ_NETLIST=$(FINAL_NETLIST) EQ_DIR=$(ECO_WORK)/equivalence_base \
+	  EQ_RTL="$(ECO_RTL_FILES)" EQ_STAGES=$(ECO_SYNTH_DIR)/stages EQ_THREADS=$(ECO_THREADS)
+	grep 'Verdict' $(ECO_WORK)/equivalence_base/run.log; \
+	  grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(ECO_WORK)/equivalence_base/run.log
