@@ -39,7 +39,7 @@ CELL_LEFS := $(PLATFORM_LEF)/sg13g2_stdcell.lef \
 # The flow's stages are run through its do- targets, which always run, and make decides here
 # instead: a stage runs again when the content of its inputs changes, as recorded in a hash
 # stamp, never for a newer date alone. -o keeps the flow from redoing synthesis on its own.
-FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+FLOW_ARGS := --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
   FLOORPLAN_DIR=$(FLOORPLAN_DIR) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
   NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(LAYOUT_EXE) \
@@ -105,29 +105,29 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_WORK)/floorplan.sha256
 	mkdir -p $(FLOW_RESULTS)
 	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
 	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
-	$(FLOW) do-1_synth do-floorplan
+	$(MAKE) $(FLOW_ARGS) do-1_synth do-floorplan
 	if grep -E '$(UNMATCHED)' $(FLOW_LOGS)/1_synth.log; then rm -f $@; exit 1; fi
 
 $(PLACED_DEF): $(FLOW_WORK)/place.sha256 $(FLOW_RESULTS)/2_floorplan.odb
 	rm -f $(FLOW_RESULTS)/3_* $(PLACED_DEF)
-	$(FLOW) do-place
+	$(MAKE) $(FLOW_ARGS) do-place
 	grep -E 'worst slack|tns' $(FLOW_REPORTS)/3_placed.rpt
 
 # clock trees, with the macro branch and timing repair in the tree's hook
 $(CTS_ODB): $(FLOW_WORK)/cts.sha256 $(PLACED_DEF)
 	rm -f $(FLOW_RESULTS)/[456]_* $(FINAL_DEF) $(FINAL_GDS)
-	$(FLOW) do-cts
+	$(MAKE) $(FLOW_ARGS) do-cts
 	head -4 $(FLOW_REPORTS)/4_clock_tree.rpt
 
 # global and detailed routing, antennas and filler
 $(ROUTE_ODB): $(FLOW_WORK)/route.sha256 $(CTS_ODB)
 	rm -f $(FLOW_RESULTS)/[56]_* $(FINAL_DEF) $(FINAL_GDS)
-	$(FLOW) do-route
+	$(MAKE) $(FLOW_ARGS) do-route
 
 # final report, DEF and GDS for sign-off
 $(FINAL_DEF): $(FLOW_WORK)/final.sha256 $(ROUTE_ODB)
 	rm -f $(FLOW_RESULTS)/6_* $(FINAL_DEF) $(FINAL_GDS)
-	$(FLOW) do-finish do-gds
+	$(MAKE) $(FLOW_ARGS) do-finish do-gds
 	cp $(FLOW_RESULTS)/6_final.def $(FINAL_DEF)
 	cp $(FLOW_RESULTS)/6_final.gds $(FINAL_GDS)
 
@@ -437,7 +437,7 @@ ECO_DEF := $(ECO_WORK)/final.def
 ECO_INPUTS := $(FINAL_ODB) $(FLOW_RESULTS)/6_final.sdc $(SYNTH_SDC) flow/eco.tcl flow/config.mk \
   flow/final_timing.tcl flow/macro_timing.tcl
 
-ECO_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ECO_FLOW_ARGS := --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO_FLOW_WORK) FLOW_VARIANT=eco \
   FLOORPLAN_DIR=$(FLOORPLAN_DIR) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
   NUM_CORES=$(ECO_CORES) OPENROAD_EXE=$(LAYOUT_EXE)
@@ -470,9 +470,9 @@ $(ECO_DEF): $(ECO_WORK)/eco.sha256
 	rm -rf $(ECO_FLOW_WORK) $(ECO_DEF) $(ECO_ODB) $(ECO_NETLIST) $(ECO_GDS)
 	mkdir -p $(ECO_RESULTS)
 	ECO_BASE_DB=$(abspath $(FINAL_ODB)) ECO_BASE_SDC=$(abspath $(FLOW_RESULTS)/6_final.sdc) \
-	  ECO_SDC=$(abspath $(SYNTH_SDC)) $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	  ECO_SDC=$(abspath $(SYNTH_SDC)) $(MAKE) $(ECO_FLOW_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -s $(ECO_RESULTS)/6_1_fill.odb && test -s $(ECO_RESULTS)/6_1_fill.sdc
-	$(ECO_FLOW) do-6_report do-gds
+	$(MAKE) $(ECO_FLOW_ARGS) do-6_report do-gds
 	grep -E 'setup|hold' $(ECO_REPORTS)/6_timing.rpt | head -2
 	cp $(ECO_RESULTS)/6_final.odb $(ECO_ODB)
 	cp $(ECO_RESULTS)/6_final.v $(ECO_NETLIST)
@@ -487,15 +487,15 @@ include tools/eco.mk
 # netlist, and layout buffers the tied resets, so it takes the resynthesized netlist, which
 # holds the same registers. The files and the chain list are up to date by then, and -o keeps
 # each inner make from walking their chains again.
-ECO_CHECK := $(MAKE) --no-print-directory -o $(ECO_DEF) -o $(ECO_NETLIST) -o $(SCAN_CHAINS) \
+ECO_CHECK_ARGS := --no-print-directory -o $(ECO_DEF) -o $(ECO_NETLIST) -o $(SCAN_CHAINS) \
   -o $(ECO_SYNTH_NETLIST)
 
 eco-checks: $(ECO_DEF) $(ECO_RTL_READY) $(SCAN_CHAINS) $(ECO_SYNTH_NETLIST)
-	$(ECO_CHECK) check-scan SCAN_NETLIST=$(ECO_NETLIST) SCAN_DIR=$(ECO_WORK)/scan
-	$(ECO_CHECK) check-xprop XPROP_RTL="$(ECO_RTL_FILES)" XPROP_NETLIST=$(ECO_NETLIST) \
+	$(MAKE) $(ECO_CHECK_ARGS) check-scan SCAN_NETLIST=$(ECO_NETLIST) SCAN_DIR=$(ECO_WORK)/scan
+	$(MAKE) $(ECO_CHECK_ARGS) check-xprop XPROP_RTL="$(ECO_RTL_FILES)" XPROP_NETLIST=$(ECO_NETLIST) \
 	  XPROP_DIR=$(ECO_WORK)/xprop
-	$(ECO_CHECK) check-floorplan FLOORPLAN_DEF=$(ECO_DEF)
-	$(ECO_CHECK) check-macro-drivers MACRO_DRIVER_NETLIST=$(ECO_SYNTH_NETLIST) \
+	$(MAKE) $(ECO_CHECK_ARGS) check-floorplan FLOORPLAN_DEF=$(ECO_DEF)
+	$(MAKE) $(ECO_CHECK_ARGS) check-macro-drivers MACRO_DRIVER_NETLIST=$(ECO_SYNTH_NETLIST) \
 	  MACRO_DRIVER_DIR=$(ECO_WORK)/macro_driver_case
 
 # The README's picture: the routed ECO revision, cells coloured by unit
@@ -626,12 +626,23 @@ N2_ECO_SIGNOFF_STEPS := n2-eco-checks n2-eco-equivalence n2-eco-equivalence-base
 RELEASE :=
 SIGNOFF_ARGS := $(if $(RELEASE),--release)
 
+# Each sign-off run and step leaves a mark in SIGNOFF_PASSED when it passes, and so does each
+# later revision's build, and the list of failures is read from the marks at the end. A step
+# runs in a make of its own, so that its failure stops neither the steps after it nor the list.
+SIGNOFF_PASSED := build/signoff/passed
+
 # one sign-off run: CONFIGURATION LOG
 define signoff_run
 signoff run $(1) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) > $(2) 2>&1; \
 status=$$?; verdict=$$(grep '^SIGNOFF ' $(2) | tail -1); \
 echo "$${verdict:-no verdict line in $(2)} (exit $$status)"; \
-if [ $$status -ne 0 ] || [ -z "$$verdict" ]; then failed="$$failed sign-off:$(1)"; fi
+if [ $$status -eq 0 ] && [ -n "$$verdict" ]; then touch $(SIGNOFF_PASSED)/$(notdir $(1)); fi
+endef
+
+# the failures of one revision whose build passed: CONFIGURATION STEPS
+define signoff_failures
+[ -e $(SIGNOFF_PASSED)/$(notdir $(1)) ] || failed="$$failed sign-off:$(1)"; \
+for step in $(2); do [ -e $(SIGNOFF_PASSED)/$$step ] || failed="$$failed $$step"; done
 endef
 
 .PHONY: signoff
@@ -639,45 +650,85 @@ endef
 signoff:
 	$(MAKE) --no-print-directory final
 	@mkdir -p build/signoff
+	@rm -rf $(SIGNOFF_PASSED)
+	@mkdir -p $(SIGNOFF_PASSED)
+	@echo "=== base revision"
+	@$(call signoff_run,signoff/track_fitter.toml,build/signoff/track_fitter.log)
+	@$(MAKE) --no-print-directory signoff-steps-base
+	@echo "=== ECO revision"
+	-@$(MAKE) --no-print-directory signoff-revision-eco
+	@echo "=== two-evaluator derivative"
+	-@$(MAKE) --no-print-directory signoff-revision-n2
+	@echo "=== derivative ECO revision"
+	-@$(MAKE) --no-print-directory signoff-revision-n2_eco
 	@failed=""; \
-	echo "=== base revision"; \
-	$(call signoff_run,signoff/track_fitter.toml,build/signoff/track_fitter.log); \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "=== $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	echo "=== ECO revision"; \
-	if $(MAKE) --no-print-directory eco eco-synth eco-sources; then \
-	  $(call signoff_run,signoff/track_fitter_eco.toml,build/signoff/track_fitter_eco.log); \
-	  for step in $(ECO_SIGNOFF_STEPS); do \
-	    echo "=== $$step"; \
-	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	  done; \
+	$(call signoff_failures,signoff/track_fitter.toml,$(SIGNOFF_STEPS)); \
+	if [ -e $(SIGNOFF_PASSED)/eco ]; then \
+	  $(call signoff_failures,signoff/track_fitter_eco.toml,$(ECO_SIGNOFF_STEPS)); \
 	else \
 	  failed="$$failed eco"; \
 	fi; \
-	echo "=== two-evaluator derivative"; \
-	if $(MAKE) --no-print-directory n2-final; then \
-	  $(call signoff_run,signoff/track_fitter_n2.toml,build/signoff/track_fitter_n2.log); \
-	  for step in $(N2_SIGNOFF_STEPS); do \
-	    echo "=== $$step"; \
-	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	  done; \
+	if [ -e $(SIGNOFF_PASSED)/n2-final ]; then \
+	  $(call signoff_failures,signoff/track_fitter_n2.toml,$(N2_SIGNOFF_STEPS)); \
 	else \
 	  failed="$$failed n2-final"; \
 	fi; \
-	echo "=== derivative ECO revision"; \
-	if $(MAKE) --no-print-directory n2-final && $(MAKE) --no-print-directory n2-eco n2-eco-synth; then \
-	  $(call signoff_run,signoff/track_fitter_n2_eco.toml,build/signoff/track_fitter_n2_eco.log); \
-	  for step in $(N2_ECO_SIGNOFF_STEPS); do \
-	    echo "=== $$step"; \
-	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	  done; \
+	if [ -e $(SIGNOFF_PASSED)/n2-eco ]; then \
+	  $(call signoff_failures,signoff/track_fitter_n2_eco.toml,$(N2_ECO_SIGNOFF_STEPS)); \
 	else \
 	  failed="$$failed n2-eco"; \
 	fi; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
+
+# A later revision's build, then its sign-off run and steps. A build that fails ends the
+# revision there, without its mark.
+.PHONY: signoff-revision-eco signoff-revision-n2 signoff-revision-n2_eco
+
+signoff-revision-eco:
+	@$(MAKE) --no-print-directory eco eco-synth eco-sources
+	@touch $(SIGNOFF_PASSED)/eco
+	@$(call signoff_run,signoff/track_fitter_eco.toml,build/signoff/track_fitter_eco.log)
+	@$(MAKE) --no-print-directory signoff-steps-eco
+
+signoff-revision-n2:
+	@$(MAKE) --no-print-directory n2-final
+	@touch $(SIGNOFF_PASSED)/n2-final
+	@$(call signoff_run,signoff/track_fitter_n2.toml,build/signoff/track_fitter_n2.log)
+	@$(MAKE) --no-print-directory signoff-steps-n2
+
+signoff-revision-n2_eco:
+	@$(MAKE) --no-print-directory n2-final
+	@$(MAKE) --no-print-directory n2-eco n2-eco-synth
+	@touch $(SIGNOFF_PASSED)/n2-eco
+	@$(call signoff_run,signoff/track_fitter_n2_eco.toml,build/signoff/track_fitter_n2_eco.log)
+	@$(MAKE) --no-print-directory signoff-steps-n2_eco
+
+# one step: the step's own make, whose failure is let pass, and the mark after it
+define signoff_step_rules
+.PHONY: signoff-step-$(1) signoff-passed-$(1)
+
+signoff-step-$(1):
+	@echo "=== $(1)"
+	-@$$(MAKE) --no-print-directory signoff-passed-$(1)
+
+signoff-passed-$(1): $(1)
+	@touch $(SIGNOFF_PASSED)/$(1)
+endef
+
+$(foreach step,$(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS) $(N2_SIGNOFF_STEPS) $(N2_ECO_SIGNOFF_STEPS), \
+  $(eval $(call signoff_step_rules,$(step))))
+
+# .WAIT keeps the steps in their order under -j.
+.PHONY: signoff-steps-base signoff-steps-eco signoff-steps-n2 signoff-steps-n2_eco
+
+signoff-steps-base: $(foreach step,$(SIGNOFF_STEPS),signoff-step-$(step) .WAIT)
+
+signoff-steps-eco: $(foreach step,$(ECO_SIGNOFF_STEPS),signoff-step-$(step) .WAIT)
+
+signoff-steps-n2: $(foreach step,$(N2_SIGNOFF_STEPS),signoff-step-$(step) .WAIT)
+
+signoff-steps-n2_eco: $(foreach step,$(N2_ECO_SIGNOFF_STEPS),signoff-step-$(step) .WAIT)
 
 # ECO revision: the change order's patches applied to a copy of the frozen sources. A patch
 # that no longer applies without fuzz stops the target, so a change to the base files shows.
@@ -748,7 +799,7 @@ $(N2_FLOW_SDC): $(SYNTH_SDC) scripts/flow_sdc.py
 
 include tools/n2.mk
 
-N2_MAKE = $(MAKE) --no-print-directory -o $(N2_SYNTH_NETLIST) SYNTH_NETLIST=$(N2_SYNTH_NETLIST) \
+N2_MAKE_ARGS = --no-print-directory -o $(N2_SYNTH_NETLIST) SYNTH_NETLIST=$(N2_SYNTH_NETLIST) \
   SYNTH_DIR=$(N2_SYNTH_DIR) RTL_FILES="$(N2_RTL_FILES)" FLOW_WORK=$(N2_FLOW_WORK) FLOW_VARIANT=n2 \
   FLOW_CONFIG=n2/config.mk FLOW_SDC=$(N2_FLOW_SDC) FLOORPLAN_ARGS="--core $(N2_CORE)" \
   FLOORPLAN_EXTRA_INPUTS="n2/outline.mk n2/config.mk $(N2_FLOW_SDC)" \
@@ -757,13 +808,13 @@ N2_MAKE = $(MAKE) --no-print-directory -o $(N2_SYNTH_NETLIST) SYNTH_NETLIST=$(N2
 .PHONY: n2-floorplan n2-place n2-cts n2-route n2-final
 
 n2-floorplan n2-place n2-cts n2-route n2-final: n2-%: $(N2_SYNTH_NETLIST) $(N2_FLOW_SDC)
-	$(N2_MAKE) $*
+	$(MAKE) $(N2_MAKE_ARGS) $*
 
 # The project's checks on the derivative's netlists and layout, each in the derivative's make
 # with folders of its own: n2-check-floorplan, n2-check-scan, n2-check-xprop,
 # n2-check-macro-drivers, n2-equivalence and n2-check-targets.
 N2_CHECKS := check-floorplan check-scan check-xprop check-macro-drivers equivalence check-targets
-N2_CHECK_MAKE = $(N2_MAKE) SCAN_DIR=$(N2_WORK)/scan XPROP_DIR=$(N2_WORK)/xprop \
+N2_CHECK_MAKE_ARGS = $(N2_MAKE_ARGS) SCAN_DIR=$(N2_WORK)/scan XPROP_DIR=$(N2_WORK)/xprop \
   MACRO_DRIVER_DIR=$(N2_WORK)/macro_driver_case EQUIVALENCE_DIR=$(N2_WORK)/equivalence \
   SIGNOFF_RUN=build/signoff/track_fitter_n2 TARGET_LIMITS=signoff/track_fitter_n2.limits.toml \
   PORT_DIR=build/targets_work/n2_port_budgets PORT_BUDGETS=build/targets_work/n2_port_budgets.tsv
@@ -771,7 +822,7 @@ N2_CHECK_MAKE = $(N2_MAKE) SCAN_DIR=$(N2_WORK)/scan XPROP_DIR=$(N2_WORK)/xprop \
 .PHONY: $(addprefix n2-,$(N2_CHECKS)) n2-check-floorplan-case
 
 $(addprefix n2-,$(N2_CHECKS)): n2-%: $(N2_SYNTH_NETLIST) $(N2_RTL_READY)
-	$(N2_CHECK_MAKE) $*
+	$(MAKE) $(N2_CHECK_MAKE_ARGS) $*
 
 # The derivative's fixed outline must fail a layout of another die: the base-sized good case
 # of the floorplan cases fails the derivative's outline item, and only that item.
@@ -896,7 +947,7 @@ N2_ECO_INPUTS := $(N2_RELEASED) $(N2_BASE_ODB) $(N2_BASE_SDC) $(N2_FLOW_SDC) flo
 # capacity, um: the stage reports the rerouted nets that cross them.
 N2_ECO_CORRIDOR := 244.8 1584.0 259.2 1591.2
 
-N2_ECO_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+N2_ECO_FLOW_ARGS := --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/n2/config.mk WORK_HOME=$(N2_ECO_FLOW_WORK) FLOW_VARIANT=n2_eco \
   FLOORPLAN_DIR=$(N2_FLOW_WORK)/floorplan SYNTH_NETLIST_FILES=$(abspath $(N2_SYNTH_NETLIST)) \
   NUM_CORES=$(ECO_CORES) OPENROAD_EXE=$(LAYOUT_EXE) SDC_FILE=$(abspath $(N2_FLOW_SDC))
@@ -918,13 +969,15 @@ n2-eco-start-case: $(N2_SYNTH_NETLIST)
 	! (cd $(N2_ECO_WORK)/start_case && sha256sum --check --strict $(CURDIR)/$(N2_RELEASED))
 
 # The stage must stop on a route that leaves violations: the same stage in a scratch folder
-# with the detailed route cut short after one second.
+# with the detailed route cut short after one second. The inner make's failure is let pass and
+# then shown by the missing DEF, its last step. The router's count is read from the stage's log.
 .PHONY: n2-eco-route-case
+N2_ECO_ROUTE_CASE_LOG := $(N2_ECO_WORK)/route_case/flow/logs/ihp-sg13g2/track_fitter/n2_eco/6_0_eco.log
+
 n2-eco-route-case:
 	rm -rf $(N2_ECO_WORK)/route_case
-	! ECO_ROUTE_SECONDS=1 $(MAKE) --no-print-directory n2-eco N2_ECO_WORK=$(N2_ECO_WORK)/route_case \
-	  > $(N2_ECO_WORK)/route_case.log 2>&1
-	grep 'eco: detailed routing left [1-9][0-9]* violations' $(N2_ECO_WORK)/route_case.log | head -1
+	-ECO_ROUTE_SECONDS=1 $(MAKE) --no-print-directory n2-eco N2_ECO_WORK=$(N2_ECO_WORK)/route_case
+	grep 'eco: detailed routing left [1-9][0-9]* violations' $(N2_ECO_ROUTE_CASE_LOG) | head -1
 	test ! -e $(N2_ECO_WORK)/route_case/final.def
 
 $(N2_ECO_WORK)/eco.sha256: FORCE
@@ -936,9 +989,9 @@ $(N2_ECO_DEF): $(N2_ECO_WORK)/eco.sha256
 	mkdir -p $(N2_ECO_RESULTS)
 	ECO_BASE_DB=$(N2_BASE_ODB) ECO_BASE_SDC=$(N2_BASE_SDC) ECO_SDC=$(abspath $(N2_FLOW_SDC)) \
 	  ECO_CORRIDOR="$(N2_ECO_CORRIDOR)" \
-	  $(N2_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	  $(MAKE) $(N2_ECO_FLOW_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -s $(N2_ECO_RESULTS)/6_1_fill.odb && test -s $(N2_ECO_RESULTS)/6_1_fill.sdc
-	$(N2_ECO_FLOW) do-6_report do-gds
+	$(MAKE) $(N2_ECO_FLOW_ARGS) do-6_report do-gds
 	grep -E 'setup|hold' $(N2_ECO_REPORTS)/6_timing.rpt | head -2
 	cp $(N2_ECO_RESULTS)/6_final.odb $(N2_ECO_ODB)
 	cp $(N2_ECO_RESULTS)/6_final.v $(N2_ECO_NETLIST)
@@ -957,22 +1010,22 @@ include tools/n2_eco.mk
 # takes the resynthesized netlist, as for the base's ECO revision. -o keeps each inner make from
 # walking the files' chains again.
 N2_SCAN_CHAINS := $(N2_RESULTS)/scan_chains.txt
-N2_ECO_CHECK = $(N2_CHECK_MAKE) -o $(N2_ECO_DEF) -o $(N2_ECO_NETLIST) -o $(N2_SCAN_CHAINS) \
+N2_ECO_CHECK_ARGS = $(N2_CHECK_MAKE_ARGS) -o $(N2_ECO_DEF) -o $(N2_ECO_NETLIST) -o $(N2_SCAN_CHAINS) \
   -o $(N2_ECO_SYNTH_NETLIST)
 
 .PHONY: n2-eco-checks n2-eco-check-targets
 
 n2-eco-checks: $(N2_ECO_DEF) $(N2_ECO_READY) $(N2_ECO_SYNTH_NETLIST)
-	$(N2_ECO_CHECK) check-scan SCAN_NETLIST=$(N2_ECO_NETLIST) SCAN_DIR=$(N2_ECO_WORK)/scan
-	$(N2_ECO_CHECK) check-xprop XPROP_RTL="$(N2_ECO_RTL_FILES)" XPROP_NETLIST=$(N2_ECO_NETLIST) \
+	$(MAKE) $(N2_ECO_CHECK_ARGS) check-scan SCAN_NETLIST=$(N2_ECO_NETLIST) SCAN_DIR=$(N2_ECO_WORK)/scan
+	$(MAKE) $(N2_ECO_CHECK_ARGS) check-xprop XPROP_RTL="$(N2_ECO_RTL_FILES)" XPROP_NETLIST=$(N2_ECO_NETLIST) \
 	  XPROP_DIR=$(N2_ECO_WORK)/xprop
-	$(N2_ECO_CHECK) check-floorplan FLOORPLAN_DEF=$(N2_ECO_DEF)
-	$(N2_ECO_CHECK) check-macro-drivers MACRO_DRIVER_NETLIST=$(N2_ECO_SYNTH_NETLIST) \
+	$(MAKE) $(N2_ECO_CHECK_ARGS) check-floorplan FLOORPLAN_DEF=$(N2_ECO_DEF)
+	$(MAKE) $(N2_ECO_CHECK_ARGS) check-macro-drivers MACRO_DRIVER_NETLIST=$(N2_ECO_SYNTH_NETLIST) \
 	  MACRO_DRIVER_DIR=$(N2_ECO_WORK)/macro_driver_case
 
 # targets on its own sign-off run, layout, reports and netlist, with the derivative's limits
 n2-eco-check-targets:
-	$(N2_ECO_CHECK) check-targets SIGNOFF_RUN=build/signoff/track_fitter_n2_eco \
+	$(MAKE) $(N2_ECO_CHECK_ARGS) check-targets SIGNOFF_RUN=build/signoff/track_fitter_n2_eco \
 	  PORT_DIR=build/targets_work/n2_eco_port_budgets PORT_BUDGETS=build/targets_work/n2_eco_port_budgets.tsv \
 	  FINAL_DEF=$(N2_ECO_DEF) FLOW_REPORTS=$(N2_ECO_REPORTS) SYNTH_DIR=$(N2_ECO_SYNTH_DIR)
 
