@@ -621,6 +621,10 @@ N2_SIGNOFF_STEPS := n2-check-scan n2-check-xprop n2-check-macro-drivers n2-check
   n2-check-floorplan-case n2-equivalence n2-check-targets check-two-evaluators handoff-readback-n2
 N2_ECO_SIGNOFF_STEPS := n2-eco-checks n2-eco-equivalence n2-eco-equivalence-base n2-eco-check-targets \
   n2-eco-sources-cases n2-eco-start-case n2-eco-route-case handoff-readback-n2_eco
+# after the four revisions: the supply grid's current density at the fast corner and each
+# revision's power window, with their cases
+GRID_SIGNOFF_STEPS := current-density-currents check-current-density check-current-density-case \
+  check-power-window-signoff check-power-window-case
 
 # RELEASE=1 runs each sign-off with the release bars, under which an open item fails.
 RELEASE :=
@@ -661,6 +665,8 @@ signoff:
 	-@$(MAKE) --no-print-directory signoff-revision-n2
 	@echo "=== derivative ECO revision"
 	-@$(MAKE) --no-print-directory signoff-revision-n2_eco
+	@echo "=== supply grid and power windows"
+	-@$(MAKE) --no-print-directory signoff-steps-grid
 	@failed=""; \
 	$(call signoff_failures,signoff/track_fitter.toml,$(SIGNOFF_STEPS)); \
 	if [ -e $(SIGNOFF_PASSED)/eco ]; then \
@@ -678,6 +684,7 @@ signoff:
 	else \
 	  failed="$$failed n2-eco"; \
 	fi; \
+	for step in $(GRID_SIGNOFF_STEPS); do [ -e $(SIGNOFF_PASSED)/$$step ] || failed="$$failed $$step"; done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
@@ -716,11 +723,12 @@ signoff-passed-$(1): $(1)
 	@touch $(SIGNOFF_PASSED)/$(1)
 endef
 
-$(foreach step,$(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS) $(N2_SIGNOFF_STEPS) $(N2_ECO_SIGNOFF_STEPS), \
+$(foreach step,$(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS) $(N2_SIGNOFF_STEPS) $(N2_ECO_SIGNOFF_STEPS) \
+  $(GRID_SIGNOFF_STEPS), \
   $(eval $(call signoff_step_rules,$(step))))
 
 # .WAIT keeps the steps in their order under -j.
-.PHONY: signoff-steps-base signoff-steps-eco signoff-steps-n2 signoff-steps-n2_eco
+.PHONY: signoff-steps-base signoff-steps-eco signoff-steps-n2 signoff-steps-n2_eco signoff-steps-grid
 
 signoff-steps-base: $(foreach step,$(SIGNOFF_STEPS),signoff-step-$(step) .WAIT)
 
@@ -729,6 +737,8 @@ signoff-steps-eco: $(foreach step,$(ECO_SIGNOFF_STEPS),signoff-step-$(step) .WAI
 signoff-steps-n2: $(foreach step,$(N2_SIGNOFF_STEPS),signoff-step-$(step) .WAIT)
 
 signoff-steps-n2_eco: $(foreach step,$(N2_ECO_SIGNOFF_STEPS),signoff-step-$(step) .WAIT)
+
+signoff-steps-grid: $(foreach step,$(GRID_SIGNOFF_STEPS),signoff-step-$(step) .WAIT)
 
 # ECO revision: the change order's patches applied to a copy of the frozen sources. A patch
 # that no longer applies without fuzz stops the target, so a change to the base files shows.
@@ -1105,21 +1115,22 @@ N2B_WEAK_LIMITS := $(N2B_WORK)/weak_limits.sdc
 
 $(N2B_FLOW_SDC): $(SYNTH_SDC) scripts/flow_sdc.py
 	$(PYTHON) scripts/flow_sdc.py --sdc $(SYNTH_SDC) --clocks clk ahb_clk --out $@ \
-	  --weak-load-limit $(N2B_WEAK_LOAD_LIMIT) --weak-limits-out $(N2B_WEAK_LIMITS)
+	  $(if $(N2B_WEAK_LOAD_LIMIT),--weak-load-limit $(N2B_WEAK_LOAD_LIMIT) --weak-limits-out $(N2B_WEAK_LIMITS))
 
 $(N2B_WEAK_LIMITS): $(N2B_FLOW_SDC)
 
-N2B_MAKE = $(MAKE) --no-print-directory -o $(N2_SYNTH_NETLIST) SYNTH_NETLIST=$(N2_SYNTH_NETLIST) \
+N2B_MAKE_ARGS = --no-print-directory -o $(N2_SYNTH_NETLIST) SYNTH_NETLIST=$(N2_SYNTH_NETLIST) \
   SYNTH_DIR=$(N2_SYNTH_DIR) RTL_FILES="$(N2_RTL_FILES)" FLOW_WORK=$(N2B_FLOW_WORK) FLOW_VARIANT=n2b \
   FLOW_CONFIG=$(N2B_CONFIG) FLOW_SDC=$(N2B_FLOW_SDC) FLOORPLAN_ARGS="--core $(N2_CORE)" \
-  FLOORPLAN_EXTRA_INPUTS="n2/outline.mk n2/config.mk $(N2B_CONFIG) $(N2B_FLOW_SDC) $(N2B_WEAK_LIMITS)" \
-  WEAK_LIMITS_SDC=$(abspath $(N2B_WEAK_LIMITS)) \
+  FLOORPLAN_EXTRA_INPUTS="n2/outline.mk n2/config.mk $(N2B_CONFIG) $(N2B_FLOW_SDC) \
+    $(if $(N2B_WEAK_LOAD_LIMIT),$(N2B_WEAK_LIMITS))" \
+  WEAK_LIMITS_SDC=$(if $(N2B_WEAK_LOAD_LIMIT),$(abspath $(N2B_WEAK_LIMITS))) \
   FLOORPLAN_CHECK_ARGS="--die $(N2_DIE)"
 
 .PHONY: n2b-floorplan n2b-place n2b-cts n2b-route n2b-final
 
 n2b-floorplan n2b-place n2b-cts n2b-route n2b-final: n2b-%: $(N2_SYNTH_NETLIST) $(N2B_FLOW_SDC)
-	$(N2B_MAKE) $*
+	$(MAKE) $(N2B_MAKE_ARGS) $*
 
 # Drive-1 and drive-2 cells on loads over 100 fF along the worst setup path to every endpoint
 # with less than 1.0 ns of slack, from a sign-off run's layout and slow-corner extraction in
@@ -1167,6 +1178,13 @@ check-power-window: $(addprefix check-power-window-,$(SPAN_REVISIONS))
 $(addprefix check-power-window-,$(SPAN_REVISIONS)): check-power-window-%: $$(span_sources_$$*)
 	$(PYTHON) scripts/traffic_span.py --config signoff/$*.toml --work $(SPAN_WORK)/$* --jobs $(SPAN_JOBS) \
 	  --check $(if $(SPAN_SIGNOFF_LOGS),--signoff-log build/signoff/$*/activity/run.log)
+
+# In make signoff, the four windows side by side, each bench's lines also held to those of its
+# revision's sign-off run
+.PHONY: check-power-window-signoff
+
+check-power-window-signoff:
+	$(MAKE) --no-print-directory -j 4 SPAN_JOBS=3 SPAN_SIGNOFF_LOGS=1 check-power-window
 
 check-power-window-case: check-power-window-track_fitter_n2
 	sed 's/^to_ns = .*/to_ns = 402676.673/' signoff/track_fitter_n2.toml > $(SPAN_WORK)/moved.toml
@@ -1314,3 +1332,122 @@ check-dropin-case:
 	  --views $$release --report $$run/report.json --budgets $$work/negative.tsv; \
 	exit $$failed
 
+
+# DC current density of both supply nets of each revision against the kit's technology LEF.
+# A partial sign-off run writes the segment currents at the fast corner over the power window
+# of the revision's configuration, and the check holds every segment and via of the layout to
+# its layer's or cut's limit. The check takes the run as it stands and fails on a run of another
+# layout, so current-density-currents-REVISION must follow each new layout.
+CD_ROOT := build/current_density
+CD_CORNER := fast_1p32V_m40C
+CD_TECH_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+CD_JOBS := 4
+CD_REVISIONS := base eco n2 n2-eco n2b
+cd_name_base := track_fitter
+cd_name_eco := track_fitter_eco
+cd_name_n2 := track_fitter_n2
+cd_name_n2-eco := track_fitter_n2_eco
+cd_name_n2b := track_fitter_n2b
+cd_def_base := $(FINAL_DEF)
+cd_def_eco := $(ECO_DEF)
+cd_def_n2 := $(N2_FINAL_DEF)
+cd_def_n2-eco := $(N2_ECO_DEF)
+cd_def_n2b := $(N2B_FINAL_DEF)
+
+# one run of the check: RUN TECH_LEF DEF LOG
+define current_density_check
+$(PYTHON) scripts/check_current_density.py --run $(1) --tech-lef $(2) --def $(3) --lef $(CELL_LEFS) \
+  --corner $(CD_CORNER) > $(4)
+endef
+
+.PHONY: check-current-density check-current-density-case \
+  $(addprefix check-current-density-,$(CD_REVISIONS)) $(addprefix current-density-currents-,$(CD_REVISIONS))
+
+check-current-density: $(addprefix check-current-density-,base eco n2 n2-eco)
+
+$(addprefix current-density-currents-,$(CD_REVISIONS)): current-density-currents-%:
+	mkdir -p $(CD_ROOT)
+	signoff run signoff/$(cd_name_$*).toml --only power,ir -j $(CD_JOBS) -D power_corner=$(CD_CORNER) \
+	  --out $(CD_ROOT)/$(cd_name_$*) > $(CD_ROOT)/$(cd_name_$*).log 2>&1 \
+	  || { tail -20 $(CD_ROOT)/$(cd_name_$*).log; exit 1; }
+	grep '^SIGNOFF ' $(CD_ROOT)/$(cd_name_$*).log
+
+# The four revisions' fast-corner runs side by side, each on CD_JOBS cores
+.PHONY: current-density-currents
+
+current-density-currents:
+	$(MAKE) --no-print-directory -j 4 CD_JOBS=3 $(addprefix current-density-currents-,base eco n2 n2-eco)
+
+$(addprefix check-current-density-,$(CD_REVISIONS)): check-current-density-%:
+	mkdir -p $(CD_ROOT)
+	$(call current_density_check,$(CD_ROOT)/$(cd_name_$*),$(CD_TECH_LEF),$(cd_def_$*),$(CD_ROOT)/$*.txt) \
+	  || { cat $(CD_ROOT)/$*.txt; exit 1; }
+	cat $(CD_ROOT)/$*.txt
+
+# The check on changed copies of the derivative's inputs, each of which must fail with its
+# message: Metal1's limit lowered to 0.1 mA/um, Via1's limit taken out, one line of the VDD
+# currents cut short, and VDD currents with no line. The unchanged inputs must pass.
+CD_CASE := $(CD_ROOT)/case
+CD_CASE_RUN := $(CD_ROOT)/track_fitter_n2
+
+check-current-density-case:
+	rm -rf $(CD_CASE)
+	mkdir -p $(CD_CASE)/cut/ir $(CD_CASE)/empty/ir
+	test -f $(CD_CASE_RUN)/report.json || { echo "$(CD_CASE_RUN): no run, make current-density-currents-n2"; exit 1; }
+	sed '/^LAYER Metal1$$/,/^END Metal1$$/s/DCCURRENTDENSITY AVERAGE 1 ;/DCCURRENTDENSITY AVERAGE 0.1 ;/' \
+	  $(CD_TECH_LEF) > $(CD_CASE)/lowered.lef
+	sed '/^LAYER Via1$$/,/^END Via1$$/{/DCCURRENTDENSITY/d}' $(CD_TECH_LEF) > $(CD_CASE)/unlimited.lef
+	for lef in lowered unlimited; do \
+	  ! cmp -s $(CD_TECH_LEF) $(CD_CASE)/$$lef.lef || { echo "$$lef.lef: the LEF was not changed"; exit 1; }; \
+	done
+	for case in cut empty; do \
+	  cp $(CD_CASE_RUN)/report.json $(CD_CASE)/$$case/; \
+	  ln -s $(CURDIR)/$(CD_CASE_RUN)/ir/VSS.current.csv $(CD_CASE)/$$case/ir/VSS.current.csv; \
+	done
+	awk -F, 'NR == 1000 {print $$1 "," $$2 "," $$3; next} {print}' $(CD_CASE_RUN)/ir/VDD.current.csv \
+	  > $(CD_CASE)/cut/ir/VDD.current.csv
+	head -1 $(CD_CASE_RUN)/ir/VDD.current.csv > $(CD_CASE)/empty/ir/VDD.current.csv
+	printf '%s\n' \
+	  "good $(CD_CASE_RUN) $(CD_TECH_LEF) pass CURRENT DENSITY PASS" \
+	  "lowered $(CD_CASE_RUN) $(CD_CASE)/lowered.lef fail FAIL  worst ratio .* on Metal1," \
+	  "unlimited $(CD_CASE_RUN) $(CD_CASE)/unlimited.lef fail FAIL  Via1: limit not stated" \
+	  "cut $(CD_CASE)/cut $(CD_TECH_LEF) fail FAIL  VDD: 1 lines not read, first line 1000" \
+	  "empty $(CD_CASE)/empty $(CD_TECH_LEF) fail FAIL  VDD: 0 segments and vias" \
+	  > $(CD_CASE)/cases.txt
+	while read name run lef expected message; do \
+	  if $(call current_density_check,$$run,$$lef,$(N2_FINAL_DEF),$(CD_CASE)/$$name.txt); \
+	  then outcome=pass; else outcome=fail; fi; \
+	  grep -q "^$$message" $(CD_CASE)/$$name.txt && seen=seen || seen="not seen"; \
+	  echo "$$name: $$outcome, expected $$expected; '$$message' $$seen"; \
+	  [ $$outcome = $$expected ] && [ "$$seen" = seen ] || exit 1; \
+	done < $(CD_CASE)/cases.txt
+
+# Revision B's sign-off, whose pass writes its digest file: the synthesized netlist and the
+# routed DEF that the change order's stage then checks before it starts on revision B
+N2B_SIGNED := n2b/signed_off.sha256
+N2B_SIGNOFF_LOG := build/signoff/track_fitter_n2b.log
+N2B_SIGNOFF_ARGS :=
+
+.PHONY: n2b-signoff
+
+n2b-signoff:
+	$(MAKE) --no-print-directory n2b-final
+	mkdir -p build/signoff
+	-signoff run signoff/track_fitter_n2b.toml $(SIGNOFF_ARGS) $(N2B_SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) \
+	  > $(N2B_SIGNOFF_LOG) 2>&1
+	grep '^SIGNOFF ' $(N2B_SIGNOFF_LOG)
+	grep -q '^SIGNOFF PASS' $(N2B_SIGNOFF_LOG)
+	sha256sum $(N2_SYNTH_NETLIST) $(N2B_FINAL_DEF:$(CURDIR)/%=%) > $(N2B_SIGNED)
+	cat $(N2B_SIGNED)
+
+# The change order on revision B: the derivative's ECO rules on revision B's routed database,
+# in build/n2b_eco, with the start checked against revision B's digest file. make n2b-eco,
+# n2b-eco-equivalence and n2b-eco-equivalence-base run n2-eco, n2-eco-equivalence and
+# n2-eco-equivalence-base so.
+N2B_ECO_ARGS := --no-print-directory N2_RELEASED=$(N2B_SIGNED) N2_ECO_WORK=build/n2b_eco \
+  N2_FLOW_WORK=$(N2B_FLOW_WORK) N2_RESULTS=$(N2B_RESULTS)
+
+.PHONY: n2b-eco n2b-eco-equivalence n2b-eco-equivalence-base
+
+n2b-eco n2b-eco-equivalence n2b-eco-equivalence-base: n2b-%:
+	$(MAKE) $(N2B_ECO_ARGS) n2-$*

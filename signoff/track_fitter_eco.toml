@@ -173,5 +173,10 @@ value = "nets_rerouted"
 # last result taken (scripts/traffic_span.py, which make check-power-window repeats). The run
 # before it is mostly the AHB table load with the track pipeline idle.
 [power]
+corner = "$power_corner"
 from_ns = 331306.667
 to_ns = 774603.465
+
+# corner of power and IR drop, typical unless -D power_corner=CORNER
+[vars]
+power_corner = "typ_1p20V_25C"

@@ -7,6 +7,8 @@ design = "build/n2/src/design.json"
 # the layout's folder; trials of the settings are laid out beside it
 [vars]
 layout = "build/n2b"
+# corner of power and IR drop, typical unless -D power_corner=CORNER
+power_corner = "typ_1p20V_25C"
 
 [files]
 synth = "build/n2/synth/track_fitter.v"
@@ -150,5 +152,6 @@ reason = "reserved bits of the track word, replaced by the acceptance stamp when
 # last result taken (scripts/traffic_span.py, which make check-power-window repeats). The run
 # before it is mostly the AHB table load with the track pipeline idle.
 [power]
+corner = "$power_corner"
 from_ns = 331306.667
 to_ns = 402669.531
