@@ -37,3 +37,12 @@ EQUIVALENCE_DIR ?= build/equivalence
 equivalence: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(PLACED_NETLIST) EQ_DIR=$(EQUIVALENCE_DIR) \
 	  EQ_THREADS=$(SIM_THREADS)
+
+# A dry run of every make target runs nothing, shown on a clean clone of DRY_RUN_REV; the four
+# tools join the programs that may not start.
+DRY_RUN_REV ?= HEAD
+
+.PHONY: check-dry-run
+
+check-dry-run:
+	DRY_RUN_FORBIDDEN="gatesyn laypnr poppy eqcheck" $(PYTHON) scripts/check_dry_run.py --rev $(DRY_RUN_REV)
