@@ -77,3 +77,21 @@ track_fitter_n2_eco,throughput_mtracks_per_s,17.5021
 track_fitter_n2_eco,timed_endpoints,38548
 track_fitter_n2_eco,track_rate,16
 track_fitter_n2_eco,wire_length_um,5.10675e+06
+track_fitter_n2b,bench_evaluators,2
+track_fitter_n2b,bench_latency_cycles,46
+track_fitter_n2b,bench_track_interval_cycles,8
+track_fitter_n2b,cell_area_um2,1.27264e+06
+track_fitter_n2b,core_area_um2,3.87049e+06
+track_fitter_n2b,die_area_um2,3.95559e+06
+track_fitter_n2b,excepted_endpoints,2492
+track_fitter_n2b,exceptions,28
+track_fitter_n2b,hold_slack_ns,0.08799
+track_fitter_n2b,max_delays_ns,27.142
+track_fitter_n2b,period_ns,7.142
+track_fitter_n2b,power_mw,49.8061
+track_fitter_n2b,setup_slack_ns,0.780707
+track_fitter_n2b,synth_cells,76261
+track_fitter_n2b,throughput_mtracks_per_s,17.5021
+track_fitter_n2b,timed_endpoints,38516
+track_fitter_n2b,track_rate,16
+track_fitter_n2b,wire_length_um,5.01044e+06
