@@ -1451,3 +1451,24 @@ N2B_ECO_ARGS := --no-print-directory N2_RELEASED=$(N2B_SIGNED) N2_ECO_WORK=build
 
 n2b-eco n2b-eco-equivalence n2b-eco-equivalence-base: n2b-%:
 	$(MAKE) $(N2B_ECO_ARGS) n2-$*
+
+# The derivative's project checks on revision B's netlists and layout, in folders of its own:
+# n2b-check-floorplan, n2b-check-scan, n2b-equivalence and n2b-check-targets. The synthesized
+# netlist's checks (four-state runs, SRAM drivers) are the derivative's, whose netlist it shares.
+N2B_CHECKS := check-floorplan check-scan equivalence check-targets
+N2B_CHECK_MAKE_ARGS = $(N2B_MAKE_ARGS) SCAN_DIR=$(N2B_WORK)/scan EQUIVALENCE_DIR=$(N2B_WORK)/equivalence \
+  SIGNOFF_RUN=build/signoff/track_fitter_n2b TARGET_LIMITS=signoff/track_fitter_n2.limits.toml \
+  PORT_DIR=build/targets_work/n2b_port_budgets PORT_BUDGETS=build/targets_work/n2b_port_budgets.tsv
+
+.PHONY: $(addprefix n2b-,$(N2B_CHECKS))
+
+$(addprefix n2b-,$(N2B_CHECKS)): n2b-%: $(N2_SYNTH_NETLIST) $(N2_RTL_READY)
+	$(MAKE) $(N2B_CHECK_MAKE_ARGS) $*
+
+# Revision B's picture, routed, cells coloured by unit
+.PHONY: n2b-picture
+
+n2b-picture: doc/layout_n2b.png
+
+doc/layout_n2b.png: $(N2B_FINAL_DEF) flow/picture.py
+	$(PYTHON) flow/picture.py --def $(N2B_FINAL_DEF) --lef $(CELL_LEFS) --out $@ --width 480

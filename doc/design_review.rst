@@ -286,3 +286,41 @@ The plan's review of the change order on the two-evaluator derivative gave findi
      - serious
      - The stage and the negative proof check the derivative's netlist and DEF against the released digests first.
      - ``make n2-eco-start-case`` (a changed netlist stops it)
+
+Review of the plan for power and area recovery on the two-evaluator derivative
+------------------------------------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 41
+     - A new layout could keep the abstract and the SDC equal and still move every port's timing at the chip, through a new clock tree (R1).
+     - serious
+     - ``scripts/compare_views.py`` compares the abstract, both SDC files and each port's Liberty arcs at each corner with release 1.2's (committed reference ``n2/release12_views.tsv``), reports each clock's mean port-register arrival against release 1.2's and times the port budgets with release 1.2's arrivals; chain count and lengths are held by the floorplan check.
+     - ``make check-dropin`` on revision B: not a replacement (about 2,000 arc figures worse at each corner, budgets held at release 1.2's arrivals); ``make check-dropin-case`` (release 1.2 passes, seven changed copies fail); the integration notes' section "Revision B of the derivative"
+   * - 42
+     - The setup bar and the weak-cell count were measured against the margin being lowered, so revision A failed its own bar and its worst weak cells dropped out of the count (R2).
+     - serious
+     - A guard of 0.10 ns in sign-off terms plus the flow-to-sign-off gap of 0.064 ns gives the margin of 0.17 ns; weak cells are counted at sign-off extraction on every path below 1.0 ns; load limits on drive-1 and drive-2 outputs go into a generated constraints file read after the tree.
+     - ``make weak-cells-n2`` (revision A: 2) and ``make weak-cells-n2b`` (revision B: 4, three of them buffers that the limits' repair added; listed); revision B's sign-off setup +0.781 ns; the change order on revision B costs 0.138 ns of the flow's slack, above the guard (listed)
+   * - 43
+     - Revision B had no place beside revision A, and its acceptance left out its change order (R3).
+     - serious
+     - Revision B has its own folder, settings, sign-off configuration with the locked limits, and a digest file written by its passing sign-off; the change order's rules run on it against that file; shared scripts change behind settings whose defaults keep the released digests.
+     - ``make n2b-signoff`` (PASS, ``n2b/signed_off.sha256``); ``make n2b-eco`` (205 cells added, 0 moved) and its two proofs; the base and derivative rebuilt in the checkout to 3d555a46e827 and dd4e55afc46b, and release 1.3
+   * - 44
+     - The power figure was mostly the AHB table load with the pipeline idle (R4).
+     - serious
+     - Each configuration's ``[power]`` window is the workload run's traffic span, found by ``scripts/traffic_span.py`` with the bench run as sign-off runs it; the whole-run figure stays in the records; the grid's current density is checked at the fast corner over the span.
+     - ``make check-power-window`` and its moved-window case; base 50.26 against derivative 51.79 mW over the span (37.19 against 37.28 over the whole run); ``make check-current-density`` (worst ratio 0.36) and its case with four changed inputs
+   * - 45
+     - Area recovery in synthesis would run into the held outline's utilization band, and acceptance left out the project's own checks (R5).
+     - minor
+     - Revision B starts from the released synthesized netlist (833bdfa28a7a), and its area is measured as placed standard-cell area after each stage; its project checks are the derivative's.
+     - ``flow/stage_cells.tcl`` tables in *Derivative power and area recovery*; ``make n2b-check-floorplan``, ``n2b-check-scan``, ``n2b-check-targets``

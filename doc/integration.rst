@@ -430,6 +430,37 @@ input hold, ideal edge (ns)         +0.227    +0.136    +0.074
 
 Every figure is within 1 ps of the derivative's views except the slow and typical ideal-edge input hold, 1 ps lower on ``hit3_data[14]``. The netlist has 85,517 instances and 86,049 nets (85,310 and 85,828 in the derivative), each Liberty view the derivative's 547 pins and arcs of every kind in the same numbers, and the GDS 252,610 cell instances. The Liberty views themselves differ from the derivative's in their numbers, so a chip that swaps the revisions reads the new ones.
 
+Revision B of the derivative
+----------------------------
+
+Revision B (``track_fitter_n2b``) is a second layout of the derivative's netlist, made to spend
+less power and area (*Runs*, "Derivative power and area recovery"). It is not a drop-in
+replacement for the derivative of release 1.2, and the derivative stays that layout. ``make
+check-dropin`` compares revision B's views with release 1.2's, port by port, from the reference
+``n2/release12_views.tsv``:
+
+=============================== ===================================================================
+View                            Revision B against release 1.2
+=============================== ===================================================================
+LEF abstract                    equal: outline, class, 549 pins in direction, use, layer and shape,
+                                obstructions; the pins' antenna figures differ (not judged)
+Functional and shift SDC        equal apart from the reference register that counts the budgets
+                                (``u_pipeline.u_evaluator[1].u_unit.term_q1[0][74]`` for ``clk``)
+Liberty arcs, slow              2,177 figures worse, 1,965 better, of 1,041 arcs
+Liberty arcs, typical           2,123 worse, 2,019 better
+Liberty arcs, fast              1,887 worse, 2,255 better
+``clk`` mean arrival            1.987 / 1.278 / 0.874 ns at slow / typical / fast, against 2.011 /
+                                1.286 / 0.877 ns
+``ahb_clk`` mean arrival        0.650 / 0.437 / 0.317 ns, against 0.788 / 0.510 / 0.355 ns
+Port budgets at release 1.2's   every interface met; worst setup +0.756 ns (result), worst hold
+arrivals                        +0.092 ns (hit), against +1.059 and +0.067 ns in release 1.2
+=============================== ===================================================================
+
+The worst arcs are on ``track_valid``, whose setup constraint at the typical corner grows from
+0.393 to 0.538 ns at ideal edges. The full list of differences is written by the check to
+``build/dropin/differences.tsv``. A chip that took revision B would have to read its own views
+and time its port paths again.
+
 Known limits
 ------------
 
