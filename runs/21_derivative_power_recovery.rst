@@ -209,7 +209,9 @@ The project checks of the derivative that read revision B's layout passed: ``mak
 n2b-check-floorplan`` (chains of 969 to 970 flops and 89, none ending on a synchronizer's first
 stage), ``make n2b-check-scan`` (all 10 chains shift) and ``make n2b-check-targets`` (0 failed).
 Four-state runs and the SRAM driver check read the synthesized netlist, which is the
-derivative's. @EQ@
+derivative's. ``make n2b-equivalence`` proved revision B's placed netlist, chains stitched,
+EQUIVALENT to the N = 2 RTL (exit 0, 7 min 12 s on 2 threads beside the release run). The
+read-back of revision B's views and its current-density check were not run.
 
 Revision B misses these aims:
 
@@ -270,9 +272,30 @@ the change order's own endpoints keep +1.85 ns (``u_regs.response_data``) and +3
 ``hit_q1``). The change order thus costs 0.138 ns of the flow's worst slack, more than the guard
 of 0.10 ns that was set from revision A. With that cost the guard would be 0.15 ns and the margin
 0.21 ns. Revision B's slack after the change order (+0.725 ns in the flow) is far above either.
-@ECOPROOF@ The change order's sign-off on revision B (``signoff/track_fitter_n2b_eco.toml``) was
+``make n2b-eco-equivalence`` proved the ECO netlist EQUIVALENT to the patched N = 2 RTL (exit 0,
+7 min 42 s on 3 threads beside the release run), and ``make n2b-eco-equivalence-base`` found
+revision B's routed netlist NOT-EQUIVALENT to it (exit 1) at 9 named points, every one the change
+order's own (``ahb_hrdata[0]`` and ``u_regs.response_data[7:0]``), with 945 left undecided and not
+judged. The change order's sign-off on revision B (``signoff/track_fitter_n2b_eco.toml``) was
 not run: revision B fails the drop-in comparison and the power aim, so it is not taken, and the
 machine ran release 1.3 at the time.
+
+Dry runs
+--------
+
+In release 1.2, ``make -n signoff`` ran a whole base sign-off: make runs every recipe line that
+holds ``$(MAKE)``, so that the inner make can print its commands, and that target's lines also
+held the sign-off runs and shell loops, while other rules called make through variables. Every
+line that holds ``$(MAKE)`` now holds only that make call, the calls through variables are written
+``$(MAKE) $(..._ARGS)``, and ``make signoff`` runs each revision and each step in a make of its own
+that leaves a mark when it passes. ``make check-dry-run`` (``scripts/check_dry_run.py``) clones a
+commit, lists every target and runs ``make -n`` on each, and fails if a file in the clone or its
+build folder is created or changed, if a recipe line starts anything but make, or if a sign-off,
+synthesis, layout, simulation or equivalence program starts at all. On the release 1.2 form
+(773b3a4) it failed 79 of 166 targets. On 7bd8cde, the release 1.3 commit, it passed all 301
+targets in 10 min 44 s. In a clean tree, ``make -n`` of a layout target now exits 2 at the first
+stage, since the flow's configuration includes the outline that only a real floorplan run
+writes; ``make -n -k -i`` prints the rest.
 
 Outcome
 -------
