@@ -1095,43 +1095,6 @@ n2-eco-corridor: $(N2_ECO_DEF)
 	    --corridor $(N2_ECO_CORRIDOR) || exit 1; \
 	done
 
-# Revision B of the two-evaluator derivative's layout: the released synthesized netlist of the
-# derivative, laid out again in build/n2b with its own settings (n2b/config.mk), beside the
-# released layout, which stays the derivative's.
-N2B_WORK := build/n2b
-N2B_CONFIG := n2b/config.mk
-N2B_FLOW_WORK := $(CURDIR)/$(N2B_WORK)/flow
-N2B_RESULTS := $(N2B_FLOW_WORK)/results/ihp-sg13g2/track_fitter/n2b
-N2B_REPORTS := $(N2B_FLOW_WORK)/reports/ihp-sg13g2/track_fitter/n2b
-N2B_FINAL_DEF := $(N2B_FLOW_WORK)/final.def
-
-# The flow's constraints are the derivative's, and a file of load limits on the outputs of
-# drive-1 and drive-2 cells that the tree's hook reads before its repairs, so that design repair
-# takes them off loads over 100 fF. The limit keeps 20 fF in hand for the difference between the
-# flow's wire estimate and extraction. The hand-off constraints have no such limit.
-N2B_WEAK_LOAD_LIMIT := 0.08
-N2B_FLOW_SDC := $(N2B_WORK)/flow_func.sdc
-N2B_WEAK_LIMITS := $(N2B_WORK)/weak_limits.sdc
-
-$(N2B_FLOW_SDC): $(SYNTH_SDC) scripts/flow_sdc.py
-	$(PYTHON) scripts/flow_sdc.py --sdc $(SYNTH_SDC) --clocks clk ahb_clk --out $@ \
-	  $(if $(N2B_WEAK_LOAD_LIMIT),--weak-load-limit $(N2B_WEAK_LOAD_LIMIT) --weak-limits-out $(N2B_WEAK_LIMITS))
-
-$(N2B_WEAK_LIMITS): $(N2B_FLOW_SDC)
-
-N2B_MAKE_ARGS = --no-print-directory -o $(N2_SYNTH_NETLIST) SYNTH_NETLIST=$(N2_SYNTH_NETLIST) \
-  SYNTH_DIR=$(N2_SYNTH_DIR) RTL_FILES="$(N2_RTL_FILES)" FLOW_WORK=$(N2B_FLOW_WORK) FLOW_VARIANT=n2b \
-  FLOW_CONFIG=$(N2B_CONFIG) FLOW_SDC=$(N2B_FLOW_SDC) FLOORPLAN_ARGS="--core $(N2_CORE)" \
-  FLOORPLAN_EXTRA_INPUTS="n2/outline.mk n2/config.mk $(N2B_CONFIG) $(N2B_FLOW_SDC) \
-    $(if $(N2B_WEAK_LOAD_LIMIT),$(N2B_WEAK_LIMITS))" \
-  WEAK_LIMITS_SDC=$(if $(N2B_WEAK_LOAD_LIMIT),$(abspath $(N2B_WEAK_LIMITS))) \
-  FLOORPLAN_CHECK_ARGS="--die $(N2_DIE)"
-
-.PHONY: n2b-floorplan n2b-place n2b-cts n2b-route n2b-final
-
-n2b-floorplan n2b-place n2b-cts n2b-route n2b-final: n2b-%: $(N2_SYNTH_NETLIST) $(N2B_FLOW_SDC)
-	$(MAKE) $(N2B_MAKE_ARGS) $*
-
 # Drive-1 and drive-2 cells on loads over 100 fF along the worst setup path to every endpoint
 # with less than 1.0 ns of slack, from a sign-off run's layout and slow-corner extraction in
 # the functional mode. WEAK_RUN on the command line names another run's folder.
@@ -1139,12 +1102,11 @@ WEAK_CELLS_DIR := build/weak_cells
 WEAK_SLACK_NS := 1.0
 WEAK_LOAD_FF := 100
 weak_cells_run_n2 := $(N2_SIGNOFF_RUN)
-weak_cells_run_n2b := build/signoff/track_fitter_n2b
 WEAK_RUN = $(weak_cells_run_$*)
 
-.PHONY: weak-cells-n2 weak-cells-n2b
+.PHONY: weak-cells-n2
 
-weak-cells-n2 weak-cells-n2b: weak-cells-%:
+weak-cells-n2: weak-cells-%:
 	mkdir -p $(WEAK_CELLS_DIR)/$*
 	rm -f $(WEAK_CELLS_DIR)/$*/paths.rpt $(WEAK_CELLS_DIR)/$*/weak_cells.tsv
 	WEAK_LIBS="$(call corner_libs,slow_1p08V_125C)" \
@@ -1193,146 +1155,6 @@ check-power-window-case: check-power-window-track_fitter_n2
 	grep -x 'FAIL  $(SPAN_WORK)/moved.toml: \[power\] to_ns = 402676.673, the workload run gives 402669.531' \
 	  $(SPAN_WORK)/moved.log
 
-# Revision B's hand-off views, in build/handoff/n2b, by the derivative's rules
-handoff_db_n2b := $(N2B_RESULTS)/6_final.odb
-handoff_netlist_n2b := $(N2B_RESULTS)/6_final.v
-handoff_gds_n2b := $(N2B_FLOW_WORK)/final.gds
-handoff_sdc_n2b := constraints/func.sdc
-handoff_ideal_edge_n2b := judge
-
-$(eval $(call handoff_rules,n2b))
-$(eval $(call handoff_shift_rules,n2b))
-
-.PHONY: handoff-n2b handoff-views-n2b
-
-handoff-n2b:
-	$(MAKE) --no-print-directory n2b-final
-	$(MAKE) --no-print-directory handoff-views-n2b $(handoff_shift_sdc_n2b)
-# Drop-in comparison of another layout of the derivative with release 1.2's (scripts/compare_views.py):
-# the abstract's outline and pins and both constraint files must be release 1.2's, every port's
-# timing arcs at each corner no worse, and the port budgets must hold when counted from release
-# 1.2's mean clock arrivals. The reference n2/release12_views.tsv holds release 1.2's side, so a
-# clean checkout compares without building that layout. DROPIN_VIEWS names the views and
-# DROPIN_RUN the sign-off run of the layout compared.
-DROPIN_WORK := build/dropin
-DROPIN_VIEWS ?= $(HANDOFF_ROOT)/n2b
-DROPIN_RUN ?= build/signoff/track_fitter_n2b
-DROPIN_REFERENCE := n2/release12_views.tsv
-DROPIN_RELEASE_VIEWS := $(HANDOFF_ROOT)/n2
-DROPIN_RELEASE_RUN := $(N2_SIGNOFF_RUN)
-DROPIN_JOBS := 4
-DROPIN_COMPARE := $(PYTHON) scripts/compare_views.py compare
-
-# Release 1.2's mean arrivals, which the port budgets are also counted from. PORT_ARRIVAL reaches
-# port_budgets.tcl in the environment, where make puts every variable given on its command line.
-DROPIN_ARRIVALS = $(shell $(PYTHON) scripts/compare_views.py arrivals --reference $(DROPIN_REFERENCE))
-DROPIN_BUDGETS_ARGS := --no-print-directory -j $(DROPIN_JOBS) port-budgets
-
-.PHONY: check-dropin check-dropin-case dropin-reference
-
-check-dropin:
-	mkdir -p $(DROPIN_WORK)
-	rm -rf $(DROPIN_WORK)/port_budgets $(DROPIN_WORK)/port_budgets.tsv
-	-$(MAKE) $(DROPIN_BUDGETS_ARGS) SIGNOFF_RUN=$(DROPIN_RUN) PORT_DIR=$(DROPIN_WORK)/port_budgets \
-	  PORT_BUDGETS=$(DROPIN_WORK)/port_budgets.tsv PORT_ARRIVAL="$(DROPIN_ARRIVALS)"
-	$(DROPIN_COMPARE) --reference $(DROPIN_REFERENCE) --views $(DROPIN_VIEWS) --report $(DROPIN_RUN)/report.json \
-	  --budgets $(DROPIN_WORK)/port_budgets.tsv --differences $(DROPIN_WORK)/differences.tsv
-
-# The reference, from release 1.2's views and sign-off run once they are shown to be of the
-# released layout, with that run's port budgets counted from its own sign-off arrivals.
-dropin-reference:
-	mkdir -p $(DROPIN_WORK)
-	rm -rf $(DROPIN_WORK)/release_port_budgets $(DROPIN_WORK)/release_port_budgets.tsv
-	$(MAKE) $(DROPIN_BUDGETS_ARGS) SIGNOFF_RUN=$(DROPIN_RELEASE_RUN) PORT_DIR=$(DROPIN_WORK)/release_port_budgets \
-	  PORT_BUDGETS=$(DROPIN_WORK)/release_port_budgets.tsv PORT_ARRIVAL="$(shell $(PYTHON) \
-	  scripts/compare_views.py arrivals --report $(DROPIN_RELEASE_RUN)/report.json --views $(DROPIN_RELEASE_VIEWS))"
-	$(PYTHON) scripts/compare_views.py reference --views $(DROPIN_RELEASE_VIEWS) \
-	  --report $(DROPIN_RELEASE_RUN)/report.json --released $(N2_RELEASED) \
-	  --budgets $(DROPIN_WORK)/release_port_budgets.tsv --out $(DROPIN_REFERENCE)
-
-# Release 1.2's views must pass against themselves, from the reference and from the files, and
-# each changed copy must fail on its change alone: the change order's views, a setup constraint
-# 1 ps larger, an early clock-to-output 1 ps earlier (with a late one 1 ps earlier, which is
-# better), a pin moved, an input budget changed, and port budgets counted from the layout's
-# own mean arrival or with a negative slack. Another reference register in the shift
-# constraints passes and is listed. Each case gives its outcome, its count of failed lines and
-# a line that it must print.
-check-dropin-case:
-	rm -rf $(DROPIN_WORK)/case
-	mkdir -p $(DROPIN_WORK)/case
-	$(MAKE) $(DROPIN_BUDGETS_ARGS) SIGNOFF_RUN=$(DROPIN_RELEASE_RUN) PORT_DIR=$(DROPIN_WORK)/case/port_budgets \
-	  PORT_BUDGETS=$(DROPIN_WORK)/case/port_budgets.tsv PORT_ARRIVAL="$(DROPIN_ARRIVALS)"
-	@work=$(DROPIN_WORK)/case; release=$(DROPIN_RELEASE_VIEWS); run=$(DROPIN_RELEASE_RUN); \
-	for copy in setup clock_to_output pin budget register; do \
-	  mkdir -p $$work/$$copy; \
-	  cp $$release/track_fitter.lef $$release/track_fitter.sdc $$release/track_fitter_shift.sdc \
-	    $$release/track_fitter_*.lib $$work/$$copy/ || exit 1; \
-	  ln -s $(CURDIR)/$$release/track_fitter.gds $$work/$$copy/track_fitter.gds; \
-	done; \
-	awk '/pin\("hit0_valid"\)/ {pin = 1} pin && /timing_type : setup_rising;/ {arc = 1} \
-	  arc && /values\("/ {match($$0, /"[-0-9.]+/); \
-	    $$0 = substr($$0, 1, RSTART) sprintf("%.5f", substr($$0, RSTART + 1, RLENGTH - 1) + 0.001) \
-	      substr($$0, RSTART + RLENGTH); pin = 0; arc = 0} {print}' \
-	  $$release/track_fitter_slow_1p08V_125C.lib > $$work/setup/track_fitter_slow_1p08V_125C.lib; \
-	awk '/pin\("result_valid"\)/ {pin = 1} pin && /cell_rise\(/ {table = 1} \
-	  table && /values\("/ {match($$0, /"[-0-9.]+/); \
-	    $$0 = substr($$0, 1, RSTART) sprintf("%.5f", substr($$0, RSTART + 1, RLENGTH - 1) - 0.001) \
-	      substr($$0, RSTART + RLENGTH); table = 0; if (++edited == 2) pin = 0} {print}' \
-	  $$release/track_fitter_fast_1p32V_m40C.lib > $$work/clock_to_output/track_fitter_fast_1p32V_m40C.lib; \
-	awk '/^  PIN track_ready$$/ {pin = 1} pin && $$1 == "RECT" {$$2 += 0.48; $$4 += 0.48; pin = 0} {print}' \
-	  $$release/track_fitter.lef > $$work/pin/track_fitter.lef; \
-	sed '0,/^set_input_delay 3.2000 /s//set_input_delay 3.3000 /' $$release/track_fitter.sdc \
-	  > $$work/budget/track_fitter.sdc; \
-	sed 's/u_pipeline\.u_fit\.weight_q4\[50\]/u_pipeline.u_fit.weight_q4[51]/' $$release/track_fitter_shift.sdc \
-	  > $$work/register/track_fitter_shift.sdc; \
-	grep -v '^# arrival ' $$work/port_budgets.tsv > $$work/own_mean.tsv; \
-	awk -F '\t' -v OFS='\t' '!done && $$3 == "hold" && $$4 == "daq_in" && $$2 == "fast_1p32V_m40C" \
-	  {$$5 = "-0.001000"; done = 1} {print}' $$work/port_budgets.tsv > $$work/negative.tsv; \
-	for copy in setup clock_to_output pin budget register; do \
-	  cmp -s $$work/$$copy/track_fitter_slow_1p08V_125C.lib $$release/track_fitter_slow_1p08V_125C.lib \
-	    && cmp -s $$work/$$copy/track_fitter_fast_1p32V_m40C.lib $$release/track_fitter_fast_1p32V_m40C.lib \
-	    && cmp -s $$work/$$copy/track_fitter.lef $$release/track_fitter.lef \
-	    && cmp -s $$work/$$copy/track_fitter.sdc $$release/track_fitter.sdc \
-	    && cmp -s $$work/$$copy/track_fitter_shift.sdc $$release/track_fitter_shift.sdc \
-	    && { echo "$$copy: the copy was not changed"; exit 1; }; \
-	done; \
-	failed=0; \
-	expect() { \
-	  name=$$1 outcome=$$2 count=$$3 pattern=$$4; shift 4; \
-	  if $(DROPIN_COMPARE) "$$@" --differences $$work/$$name.tsv > $$work/$$name.log 2>&1; \
-	  then got=pass; else got=fail; fi; \
-	  fails=$$(grep -c '^FAIL' $$work/$$name.log); \
-	  echo "$$name: $$got with $$fails failed, expected $$outcome with $$count"; \
-	  if [ $$got != $$outcome ] || [ $$fails -ne $$count ] || ! grep -q -- "$$pattern" $$work/$$name.log; \
-	  then grep '^FAIL' $$work/$$name.log; echo "$$name: no line matching '$$pattern'"; failed=1; fi; \
-	}; \
-	expect files pass 0 'a replacement' --reference $$release --reference-report $$run/report.json \
-	  --views $$release --report $$run/report.json; \
-	expect reference pass 0 'a replacement' --reference $(DROPIN_REFERENCE) --views $$release \
-	  --report $$run/report.json --budgets $$work/port_budgets.tsv; \
-	expect change_order fail 3 'fast_1p32V_m40C arcs: 1041 of 1041 matched' --reference $(DROPIN_REFERENCE) \
-	  --views $(HANDOFF_ROOT)/n2_eco --report $(N2_ECO_SIGNOFF_RUN)/report.json; \
-	expect setup fail 1 'slow_1p08V_125C arcs: .* 1 figures worse, 0 better' --reference $(DROPIN_REFERENCE) \
-	  --views $$work/setup --report $$run/report.json; \
-	expect clock_to_output fail 1 'result_valid clk rising_edge/min rise at ideal edges' \
-	  --reference $(DROPIN_REFERENCE) --views $$work/clock_to_output --report $$run/report.json; \
-	grep -q 'better.*result_valid clk rising_edge/max rise at ideal edges' $$work/clock_to_output.tsv \
-	  || { echo "clock_to_output: the earlier late clock-to-output is not listed as better"; failed=1; }; \
-	expect pin fail 1 '1 differ in direction, use, layer or shape (track_ready)' --reference $(DROPIN_REFERENCE) \
-	  --views $$work/pin --report $$run/report.json; \
-	grep -q 'RECT 549.02 2350.44 549.22 2351.16$$' $$work/pin.tsv \
-	  || { echo "pin: the moved shape is not listed"; failed=1; }; \
-	expect budget fail 1 'differs from release 1.2.s beyond the reference registers' \
-	  --reference $(DROPIN_REFERENCE) --views $$work/budget --report $$run/report.json; \
-	expect register pass 0 'clk counts from u_pipeline.u_fit.weight_q4.51' --reference $(DROPIN_REFERENCE) \
-	  --views $$work/register --report $$run/report.json; \
-	expect own_mean fail 8 'counted from its own mean' --reference $(DROPIN_REFERENCE) --views $$release \
-	  --report $$run/report.json --budgets $$work/own_mean.tsv; \
-	expect negative fail 1 'port daq_in, func hold fast_1p32V_m40C at release' --reference $(DROPIN_REFERENCE) \
-	  --views $$release --report $$run/report.json --budgets $$work/negative.tsv; \
-	exit $$failed
-
-
 # DC current density of both supply nets of each revision against the kit's technology LEF.
 # A partial sign-off run writes the segment currents at the fast corner over the power window
 # of the revision's configuration, and the check holds every segment and via of the layout to
@@ -1342,17 +1164,15 @@ CD_ROOT := build/current_density
 CD_CORNER := fast_1p32V_m40C
 CD_TECH_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 CD_JOBS := 4
-CD_REVISIONS := base eco n2 n2-eco n2b
+CD_REVISIONS := base eco n2 n2-eco
 cd_name_base := track_fitter
 cd_name_eco := track_fitter_eco
 cd_name_n2 := track_fitter_n2
 cd_name_n2-eco := track_fitter_n2_eco
-cd_name_n2b := track_fitter_n2b
 cd_def_base := $(FINAL_DEF)
 cd_def_eco := $(ECO_DEF)
 cd_def_n2 := $(N2_FINAL_DEF)
 cd_def_n2-eco := $(N2_ECO_DEF)
-cd_def_n2b := $(N2B_FINAL_DEF)
 
 # one run of the check: RUN TECH_LEF DEF LOG
 define current_density_check
@@ -1422,53 +1242,3 @@ check-current-density-case:
 	  [ $$outcome = $$expected ] && [ "$$seen" = seen ] || exit 1; \
 	done < $(CD_CASE)/cases.txt
 
-# Revision B's sign-off, whose pass writes its digest file: the synthesized netlist and the
-# routed DEF that the change order's stage then checks before it starts on revision B
-N2B_SIGNED := n2b/signed_off.sha256
-N2B_SIGNOFF_LOG := build/signoff/track_fitter_n2b.log
-N2B_SIGNOFF_ARGS :=
-
-.PHONY: n2b-signoff
-
-n2b-signoff:
-	$(MAKE) --no-print-directory n2b-final
-	mkdir -p build/signoff
-	-signoff run signoff/track_fitter_n2b.toml $(SIGNOFF_ARGS) $(N2B_SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) \
-	  > $(N2B_SIGNOFF_LOG) 2>&1
-	grep '^SIGNOFF ' $(N2B_SIGNOFF_LOG)
-	grep -q '^SIGNOFF PASS' $(N2B_SIGNOFF_LOG)
-	sha256sum $(N2_SYNTH_NETLIST) $(N2B_FINAL_DEF:$(CURDIR)/%=%) > $(N2B_SIGNED)
-	cat $(N2B_SIGNED)
-
-# The change order on revision B: the derivative's ECO rules on revision B's routed database,
-# in build/n2b_eco, with the start checked against revision B's digest file. make n2b-eco,
-# n2b-eco-equivalence and n2b-eco-equivalence-base run n2-eco, n2-eco-equivalence and
-# n2-eco-equivalence-base so.
-N2B_ECO_ARGS := --no-print-directory N2_RELEASED=$(N2B_SIGNED) N2_ECO_WORK=build/n2b_eco \
-  N2_FLOW_WORK=$(N2B_FLOW_WORK) N2_RESULTS=$(N2B_RESULTS)
-
-.PHONY: n2b-eco n2b-eco-equivalence n2b-eco-equivalence-base
-
-n2b-eco n2b-eco-equivalence n2b-eco-equivalence-base: n2b-%:
-	$(MAKE) $(N2B_ECO_ARGS) n2-$*
-
-# The derivative's project checks on revision B's netlists and layout, in folders of its own:
-# n2b-check-floorplan, n2b-check-scan, n2b-equivalence and n2b-check-targets. The synthesized
-# netlist's checks (four-state runs, SRAM drivers) are the derivative's, whose netlist it shares.
-N2B_CHECKS := check-floorplan check-scan equivalence check-targets
-N2B_CHECK_MAKE_ARGS = $(N2B_MAKE_ARGS) SCAN_DIR=$(N2B_WORK)/scan EQUIVALENCE_DIR=$(N2B_WORK)/equivalence \
-  SIGNOFF_RUN=build/signoff/track_fitter_n2b TARGET_LIMITS=signoff/track_fitter_n2.limits.toml \
-  PORT_DIR=build/targets_work/n2b_port_budgets PORT_BUDGETS=build/targets_work/n2b_port_budgets.tsv
-
-.PHONY: $(addprefix n2b-,$(N2B_CHECKS))
-
-$(addprefix n2b-,$(N2B_CHECKS)): n2b-%: $(N2_SYNTH_NETLIST) $(N2_RTL_READY)
-	$(MAKE) $(N2B_CHECK_MAKE_ARGS) $*
-
-# Revision B's picture, routed, cells coloured by unit
-.PHONY: n2b-picture
-
-n2b-picture: doc/layout_n2b.png
-
-doc/layout_n2b.png: $(N2B_FINAL_DEF) flow/picture.py
-	$(PYTHON) flow/picture.py --def $(N2B_FINAL_DEF) --lef $(CELL_LEFS) --out $@ --width 480

@@ -303,4 +303,7 @@ Outcome
 Revision B is not taken. It signs off and meets the guard, but it fails the drop-in comparison,
 misses the power aim (3.8% against 10%) and the area aim (+0.5%), and leaves 4 weak cells. The
 derivative stays revision A, with the digests of release 1.2, and ``n2/released.sha256`` is
-unchanged. Revision B stays buildable beside it (``make n2b-final``, ``make n2b-signoff``).
+unchanged. Revision B has since left the main build, and its folder, configurations and make
+targets are no longer in the checkout. It builds at commit ac946c8, the last one that holds them:
+``git worktree add ../track_fitter_n2b ac946c8``, then ``make n2b-final`` and ``make n2b-signoff``
+in that tree (and the other ``n2b-`` targets and ``make check-dropin`` named above).
