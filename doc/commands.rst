@@ -5,6 +5,10 @@ Every result is rebuilt by make from the committed files, in ``build/``. A stage
 the content of its inputs changes. The layout stages of each revision run in their own folders,
 and the checks of a revision read that revision's last sign-off run in ``build/signoff``.
 
+The build needs the IHP SG13G2 kit in ``$PDK_ROOT``, OpenROAD-flow-scripts in ``$FLOW_HOME``,
+Verilator, OpenROAD, and the tools named in tools/. Sign-off is the installed
+``signoff`` command, which the project needs but does not contain.
+
 ==================================== ==================================================
 Command                              Result
 ==================================== ==================================================
@@ -43,21 +47,62 @@ Command                              Result
 ``make n2-eco-checks``               scan, four-state, floorplan and SRAM driver checks of it
 ``make n2-eco-check-targets``        its targets, port budgets included
 ``make handoff-readback-n2_eco``     its views, built and read back
-``make n2b-final``                   revision B of the derivative's layout, in ``build/n2b``
-``make n2b-signoff``                 revision B's sign-off run; a pass writes ``n2b/signed_off.sha256``
-``make handoff-n2b``                 revision B's views in ``build/handoff/n2b``
-``make check-dropin``                revision B's views against release 1.2's derivative, port by port
-``make check-dropin-case``           the comparison on release 1.2's views and on changed copies
-``make n2b-eco``                     the change order on revision B, in ``build/n2b_eco``, with
-                                     ``n2b-eco-equivalence`` and ``n2b-eco-equivalence-base``
-``make weak-cells-n2``, ``-n2b``     drive-1 and drive-2 cells on loads over 100 fF, on paths below 1.0 ns
+``make weak-cells-n2``               drive-1 and drive-2 cells on loads over 100 fF, on paths below 1.0 ns
 ``make check-power-window``          each revision's power window against its workload run's traffic span
 ``make check-power-window-case``     a window moved by one cycle, which must fail
 ``make current-density-currents``    fast-corner supply currents of the four revisions (partial sign-off runs)
 ``make check-current-density``       every supply segment and via against the kit's current-density limits
 ``make check-current-density-case``  the same check on four changed inputs, each of which must fail
+``make context-designs``             the chip context's design descriptions: ``context/design.json`` held
+                                     to ``design.json``, and the other revisions' in ``build/context``
+``make context-bench``               the bench's runs on the base's context, with the simulator (``-eco``,
+                                     ``-n2``, ``-n2-eco`` for the other revisions, ``-block`` on the
+                                     block alone)
+``make context-bench-case``          the workload run on a context with two result bits crossed, which
+                                     must fail
+``make context-check-scan``          scan shift through every chain, with the context around the placed
+                                     netlist (``-n2`` for the derivative)
+``make context-check-xprop``         four-state runs with the context around the RTL and the synthesized
+                                     netlist (``-n2`` for the derivative)
+``make check-dry-run``               a dry run of every target of a clean clone, which must run nothing
 ``bash .ci/run``                     the landing checks (the test command)
 ==================================== ==================================================
 
-``make -n`` of any target runs nothing; ``scripts/check_dry_run.py`` shows it for every target of
-a clean clone (runs/, "Derivative power and area recovery").
+``make -n`` of any target runs nothing, and ``scripts/check_dry_run.py`` shows it for every target
+of a clean clone (runs/, "Derivative power and area recovery").
+
+Landing checks
+--------------
+
+The test command is ``bash .ci/run``. It runs the reference model's tests, the sign-off groups
+lock, design, bench, mutants and coverage of the base, and lock, design and bench of the ECO
+revision on its patched copy, synthesis and placement with the scan chains, the equivalence proof
+of the placed netlist, the scan shift and four-state runs, the early sign-off on the placed design
+and the floorplan checks. Then come the derivative's lock, design, bench and coverage, synthesis,
+SRAM driver check, placement, early sign-off and floorplan checks, the derivative ECO revision's
+source rule with its stop cases and its lock, design and bench, and the derivative's power window
+with its moved-window case. It ends with a count of passed and failed steps. It passed 30 of 30 in
+15 min 23 s alone in a clean clone of 7bd8cde. The grid's current density and the weak-cell count
+read sign-off runs and views, so they run in ``make signoff`` and by hand, not in it.
+
+Folders
+-------
+
+==================== ======================================================================
+Folder               Content
+==================== ======================================================================
+``rtl/``             SystemVerilog, one module per file, compile order in ``rtl/files.f``
+``tb/``              the self-checking top-level testbench and its runs
+``model/``           the bit-accurate reference model (Python)
+``tests/``           generated test cases with their generators, and the model's own tests
+``constraints/``     SDC for the functional and scan shift modes
+``flow/``            floorplan generation, power grid, placement and later stages, and the ECO stage
+``scripts/``         the project's own checks on netlists and layouts
+``signoff/``         sign-off configurations of the revisions, locked limits and the pending list
+``doc/``             specification, interface, floorplan, integration notes, revisions, status and review table
+``eco/``             the change order's RTL, bench and model patches and its design description
+``n2/``              the two-evaluator derivative's layout settings, fixed outline and released digests
+``context/``         the chip context's top, its design description and its bench rules
+``runs/``            the table of runs and a record of each run that decided something
+``tools/``           everything specific to the synthesis, layout, simulation and equivalence tools
+==================== ======================================================================
