@@ -18,6 +18,13 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# The block's Liberty views already carry its derates in every arc, so the block is not derated
+# again where it stands as a macro. Timed flat, its cells take the derates above.
+if {![get_property [get_cells u_fitter] is_hierarchical]} {
+  set_timing_derate -early 1.0 -cell_delay [get_cells u_fitter]
+  set_timing_derate -late 1.0 -cell_delay [get_cells u_fitter]
+}
+
 # the chip's neighbours, as the block's own constraints assume them
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
@@ -30,15 +37,16 @@ set_case_analysis 0 [get_ports test_mode]
 
 # Budgets count from the block's mean port-register clock arrival after the edge at its clock
 # pin. The context has no registers of its own, so that arrival is typed for each revision,
-# corner and mode from the revision's sign-off and added to the edge at the clock buffer's
-# output, which drives the block's clock pin. The port buffers are on the chip's side.
+# corner and mode from the revision's sign-off and added to the edge at the context's clock
+# port. The block's sign-off counts a buffer like the port's own into that arrival, so the
+# port buffer's delay is counted once. The data port buffers are on the chip's side.
 source context/clock_arrivals.tcl
 set revision $::env(CONTEXT_REVISION)
 set corner $::env(SIGNOFF_CORNER)
 set core_arrival [dict get $clock_arrival $revision func $corner clk]
 set bus_arrival [dict get $clock_arrival $revision func $corner ahb_clk]
-set core [list -clock clk -reference_pin [get_pins u_in_clk/X]]
-set bus [list -clock ahb_clk -reference_pin [get_pins u_in_ahb_clk/X]]
+set core [list -clock clk -reference_pin [get_ports clk]]
+set bus [list -clock ahb_clk -reference_pin [get_ports ahb_clk]]
 
 proc budget_inputs {reference arrival max ports} {
   set_input_delay {*}$reference -max [expr {$max + $arrival}] $ports
