@@ -1,0 +1,47 @@
+# The static drop shared between the levels, and the typed clock references, checked against
+# the sign-off runs of each block and its context.
+
+DROP_SUM_WORK := build/drop_sum
+drop_block_base := build/signoff/track_fitter
+drop_block_eco := build/signoff/track_fitter_eco
+drop_block_n2 := build/signoff/track_fitter_n2
+drop_block_n2_eco := build/signoff/track_fitter_n2_eco
+drop_context_base := build/signoff/track_fitter_context
+drop_context_eco := build/signoff/track_fitter_context_eco
+drop_context_n2 := build/signoff/track_fitter_context_n2
+drop_context_n2_eco := build/signoff/track_fitter_context_n2_eco
+DROP_REVISIONS := base eco n2 n2_eco
+
+.PHONY: check-drop-sum check-drop-sum-case $(addprefix check-drop-sum-,$(DROP_REVISIONS))
+
+check-drop-sum: $(addprefix check-drop-sum-,$(DROP_REVISIONS))
+
+$(addprefix check-drop-sum-,$(DROP_REVISIONS)): check-drop-sum-%:
+	$(PYTHON) scripts/check_drop_sum.py --block $(drop_block_$*) --context $(drop_context_$*)
+
+# The base's runs with the context's drop at the block raised to 2.95%, and then the block's
+# own drop raised to 1.2%: each must fail.
+check-drop-sum-case:
+	rm -rf $(DROP_SUM_WORK)
+	mkdir -p $(DROP_SUM_WORK)/context/ir $(DROP_SUM_WORK)/block
+	cp $(drop_context_base)/report.json $(DROP_SUM_WORK)/context/
+	cp $(drop_context_base)/ir/VSS.voltage.csv $(DROP_SUM_WORK)/context/ir/
+	sed 's/^\(u_fitter,VDD,[^,]*,[^,]*,[^,]*\),.*/\1,1.16460/' $(drop_context_base)/ir/VDD.voltage.csv \
+	  > $(DROP_SUM_WORK)/context/ir/VDD.voltage.csv
+	grep -q '^u_fitter,VDD,.*,1.16460$$' $(DROP_SUM_WORK)/context/ir/VDD.voltage.csv
+	! $(PYTHON) scripts/check_drop_sum.py --block $(drop_block_base) --context $(DROP_SUM_WORK)/context \
+	  > $(DROP_SUM_WORK)/context.log
+	cat $(DROP_SUM_WORK)/context.log
+	grep -q '^VDD .*sum over 3.0%' $(DROP_SUM_WORK)/context.log
+	$(PYTHON) tests/cases/drop_sum_case.py $(drop_block_base)/report.json $(DROP_SUM_WORK)/block/report.json VSS 1.2
+	! $(PYTHON) scripts/check_drop_sum.py --block $(DROP_SUM_WORK)/block --context $(drop_context_base) \
+	  > $(DROP_SUM_WORK)/block.log
+	cat $(DROP_SUM_WORK)/block.log
+	grep -q '^VSS .*block over 1.0%' $(DROP_SUM_WORK)/block.log
+
+# The context's constraints hold each revision's mean port-register clock arrival as typed from
+# its sign-off; this compares them with the block runs' reports.
+.PHONY: check-clock-arrivals
+
+check-clock-arrivals:
+	$(PYTHON) scripts/clock_arrivals.py --check
