@@ -242,6 +242,7 @@ RC_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.
 handoff_db_base := $(FINAL_ODB)
 handoff_netlist_base := $(FINAL_NETLIST)
 handoff_gds_base := $(FINAL_GDS)
+handoff_def_base := $(FINAL_DEF)
 handoff_sdc_base := constraints/func.sdc
 
 # ECO revision, from the change order's script on the routed base database
@@ -249,6 +250,7 @@ ECO_WORK := build/eco
 handoff_db_eco := $(ECO_WORK)/final.odb
 handoff_netlist_eco := $(ECO_WORK)/final.v
 handoff_gds_eco := $(ECO_WORK)/final.gds
+handoff_def_eco := $(ECO_WORK)/final.def
 handoff_sdc_eco := constraints/func.sdc
 
 # Input hold with an ideal input edge at the views' read-back: judged for the derivative, whose
@@ -305,14 +307,17 @@ $(HANDOFF_ROOT)/$(1)/track_fitter.lef: $(handoff_db_$(1)) flow/handoff_abstract.
 	  $$(LAYOUT_EXE) -threads $(HANDOFF_THREADS) -exit flow/handoff_abstract.tcl > $$(@D)/lef.log 2>&1 \
 	  || { tail -20 $$(@D)/lef.log; rm -f $$@; exit 1; }
 
-# The parasitics come from the rules that sign-off extracts with, scaled for the corner as
-# sign-off scales them. The kit's three corner rule files for the same extractor give about
-# 2.6 times the wiring capacitance, and views written from them miss the block's own clock.
-$(HANDOFF_ROOT)/$(1)/track_fitter_%.spef: $(handoff_db_$(1)) flow/handoff_parasitics.tcl
+# The parasitics are extracted by OpenROAD from the final DEF, with the rules that sign-off
+# extracts with and the technology LEF's cut resistances, scaled for the corner as sign-off
+# scales them. The layout tool's own extractor gave other capacitances net by net, and views
+# written on them were optimistic at outputs. The kit's three corner rule files give about 2.6
+# times the wiring capacitance, and views written from them miss the block's own clock.
+$(HANDOFF_ROOT)/$(1)/track_fitter_%.spef: $(handoff_def_$(1)) flow/handoff_parasitics.tcl
 	mkdir -p $$(@D)
-	HANDOFF_DB=$(handoff_db_$(1)) HANDOFF_RULES=$(RC_RULES) HANDOFF_CAP_SCALE=$$(cap_scale_$$*) \
-	  HANDOFF_SPEF=$$@ \
-	  $$(LAYOUT_EXE) -threads $(HANDOFF_THREADS) -exit flow/handoff_parasitics.tcl > $$(@D)/spef_$$*.log 2>&1 \
+	HANDOFF_LEFS="$(PLATFORM_LEF)/sg13g2_tech.lef $(CELL_LEFS)" HANDOFF_DEF=$(handoff_def_$(1)) \
+	  HANDOFF_RULES=$(RC_RULES) HANDOFF_CAP_SCALE=$$(cap_scale_$$*) \
+	  HANDOFF_TECH_LEF=$(PLATFORM_LEF)/sg13g2_tech.lef HANDOFF_SPEF=$$@ \
+	  $$(OPENROAD) -no_splash -threads 1 -exit flow/handoff_parasitics.tcl > $$(@D)/spef_$$*.log 2>&1 \
 	  || { tail -20 $$(@D)/spef_$$*.log; rm -f $$@; exit 1; }
 
 # The views are timed from the functional SDC without its set_driving_cell lines. With them,
@@ -325,14 +330,20 @@ $(HANDOFF_ROOT)/$(1)/views.sdc: $(handoff_sdc_$(1))
 	! grep -n 'set_driving_cell' $$@
 
 # Each corner's view is written in a session of its own with only that corner's libraries,
-# since with several corners loaded every view gets the slow corner's clock-to-output.
+# since with several corners loaded every view gets the slow corner's clock-to-output. The
+# timing model sets the SDC's derates aside, so the same session times every port with and
+# without them, and the script moves each arc by what the derates give.
 $(HANDOFF_ROOT)/$(1)/track_fitter_%.lib: $(HANDOFF_ROOT)/$(1)/track_fitter_%.spef \
-    $(HANDOFF_ROOT)/$(1)/views.sdc flow/handoff_timing.tcl $(handoff_db_$(1))
+    $(HANDOFF_ROOT)/$(1)/views.sdc flow/handoff_timing.tcl scripts/derate_view.py $(handoff_db_$(1))
 	HANDOFF_LIBS="$$(call corner_libs,$$*)" HANDOFF_DB=$(handoff_db_$(1)) \
 	  HANDOFF_SDC=$(HANDOFF_ROOT)/$(1)/views.sdc HANDOFF_SPEF=$$< \
-	  HANDOFF_LIBRARY=track_fitter_$$* HANDOFF_LIB=$$@ \
+	  HANDOFF_LIBRARY=track_fitter_$$* HANDOFF_MODEL=$$(@D)/model_$$*.lib \
+	  HANDOFF_DERATES=$$(@D)/derates_$$*.tsv \
 	  $$(LAYOUT_EXE) -threads $(HANDOFF_THREADS) -exit flow/handoff_timing.tcl > $$(@D)/lib_$$*.log 2>&1 \
 	  || { tail -20 $$(@D)/lib_$$*.log; rm -f $$@; exit 1; }
+	$(PYTHON) scripts/derate_view.py --model $$(@D)/model_$$*.lib --paths $$(@D)/derates_$$*.tsv \
+	  --out $$@ > $$(@D)/derates_$$*.txt || { cat $$(@D)/derates_$$*.txt; rm -f $$@; exit 1; }
+	cat $$(@D)/derates_$$*.txt
 
 $(HANDOFF_ROOT)/$(1)/track_fitter.sdc: $(HANDOFF_ROOT)/$(1)/track_fitter_slow_1p08V_125C.spef \
     $(HANDOFF_ROOT)/$(1)/views.sdc flow/handoff_timing.tcl $(handoff_db_$(1))
@@ -379,6 +390,10 @@ handoff-readback: handoff-readback-base $(if $(wildcard $(handoff_db_eco)),hando
 
 # The views of the fast corner must be faster than those of the slow one. A view written in a
 # session that held several corners would carry the slow corner's clock-to-output.
+# The Liberty views are timed with the budgets counted from the reference register's mean
+# arrival, as a chip counts them. The views already carry the derates of the block's tree, and
+# the reference register's early or late arrival would count them again, without the common
+# path's credit that the netlist gets.
 handoff-readback-%: handoff-%
 	@mkdir -p $(READBACK_ROOT)/$*
 	@views=$(HANDOFF_ROOT)/$*; work=$(READBACK_ROOT)/$*; failed=""; \
@@ -395,10 +410,12 @@ handoff-readback-%: handoff-%
 	    READBACK_CLOCKS=$$work/clocks_$(corner).txt \
 	    $(STA) -no_splash -exit flow/readback_netlist.tcl > $$work/netlist_$(corner).log 2>&1 \
 	    || failed="$$failed netlist_$(corner)"; \
+	  awk '{mean = ($$2 + $$3) / 2; printf "%s %.4f %.4f\n", $$1, mean, mean}' $$work/clocks_$(corner).txt \
+	    > $$work/clocks_mean_$(corner).txt; \
 	  READBACK_WORK=$$work READBACK_CORNER=$(corner) READBACK_LIB=$$views/track_fitter_$(corner).lib \
 	    READBACK_IDEAL_EDGE=$(handoff_ideal_edge_$*) \
 	    READBACK_DRIVER_LIB=$(word 1,$(call corner_libs,$(corner))) \
-	    READBACK_SDC=$$views/track_fitter.sdc READBACK_CLOCKS=$$work/clocks_$(corner).txt \
+	    READBACK_SDC=$$views/track_fitter.sdc READBACK_CLOCKS=$$work/clocks_mean_$(corner).txt \
 	    $(STA) -no_splash -exit flow/readback_liberty.tcl > $$work/liberty_$(corner).log 2>&1 \
 	    || failed="$$failed liberty_$(corner)"; \
 	  $(if $(handoff_shift_sdc_$*),READBACK_WORK=$$work READBACK_CORNER=shift_$(corner) \
@@ -857,6 +874,7 @@ doc/layout_n2.png: $(N2_FINAL_DEF) flow/picture.py
 handoff_db_n2 := $(N2_RESULTS)/6_final.odb
 handoff_netlist_n2 := $(N2_RESULTS)/6_final.v
 handoff_gds_n2 := $(N2_FLOW_WORK)/final.gds
+handoff_def_n2 := $(N2_FINAL_DEF)
 handoff_sdc_n2 := constraints/func.sdc
 
 $(eval $(call handoff_rules,n2))
@@ -1045,6 +1063,7 @@ n2-eco-check-targets:
 handoff_db_n2_eco := $(N2_ECO_ODB)
 handoff_netlist_n2_eco := $(N2_ECO_NETLIST)
 handoff_gds_n2_eco := $(N2_ECO_GDS)
+handoff_def_n2_eco := $(N2_ECO_DEF)
 handoff_sdc_n2_eco := constraints/func.sdc
 handoff_ideal_edge_n2_eco := judge
 

@@ -155,7 +155,7 @@ The 96-bit DAQ readout bus enters at ``daq_in`` on the south edge and leaves at 
 Views
 -----
 
-``make handoff`` writes the views of a revision into ``build/handoff/REVISION`` from that revision's routed database. All come from one database, and ``make handoff-readback-base`` and ``make handoff-readback-eco`` read each of them back once.
+``make handoff`` writes the views of a revision into ``build/handoff/REVISION`` from that revision's routed database, and the SPEF from the final DEF written from it. All come from one layout, and ``make handoff-readback-base`` and ``make handoff-readback-eco`` read each of them back once.
 
 ============================================ =========================================================
 View                                         Content
@@ -183,22 +183,30 @@ fast_1p32V_m40C   ``fast_1p32V_m40C``            ``fast_1p32V_m55C``          no
 
 The cell libraries are the flow's copies of the kit's, and the SRAM views the kit's. The kit has no SRAM view at -40 C, so the fast corner takes the one at -55 C, as the flow and sign-off do. Each Liberty view was written in a session that held only its own corner's libraries, and the read-back found clock-to-output and insertion falling from slow to fast.
 
-The Liberty views and the SDC are of the functional mode, with ``scan_en`` and ``test_mode`` held at 0. They were written from the constraints without driving cells, so the chip counts its own drivers. The read-back times them with a ``sg13g2_buf_4`` on every input, the driver that the port budgets were closed to (see Known limits). The written SDC gives the port budgets as numbers against reference registers inside the block, and serves for timing the block alone from its netlist and SPEF. It does not belong in the chip's constraints. The scan shift constraints are the project's ``constraints/shift.sdc``.
+The Liberty views and the SDC are of the functional mode, with ``scan_en`` and ``test_mode`` held at 0, except that the setup arc of ``rst_n`` also covers the scan shift mode (*On-chip variation in the Liberty views*). They were written from the constraints without driving cells, so the chip counts its own drivers. The read-back times them with a ``sg13g2_buf_4`` on every input, the driver that the port budgets were closed to (see Known limits). The written SDC gives the port budgets as numbers against reference registers inside the block, and serves for timing the block alone from its netlist and SPEF. It does not belong in the chip's constraints. The scan shift constraints are the project's ``constraints/shift.sdc``.
 
 Extraction
 ~~~~~~~~~~
 
-The hand-off SPEF and sign-off extract from the same rules, the flow's nominal ``IHP_rcx_patterns.rules``, with the via resistances of the technology LEF (22 ohm a contact, 20 ohm a via from Via1 to Via4, 4 ohm TopVia1, 2.2 ohm TopVia2). Both take the slow and fast corners as the nominal capacitance times 1.12 and 0.88. The hand-off extraction is the router's, and sign-off's is its own, so the two differ a little:
+The hand-off SPEF is extracted by OpenROAD from the revision's final DEF, read with the technology LEF, the cell LEF and the three SRAM LEFs. It uses the rules that sign-off extracts with, the flow's nominal ``IHP_rcx_patterns.rules``, and counts each cut at the technology LEF's resistance: 22 ohm a contact, 20 ohm a via from Via1 to Via4, 4 ohm on TopVia1 and 2.2 ohm on TopVia2. ``flow/handoff_parasitics.tcl`` writes the LEF's figure onto each cut layer before it extracts, and stops if a cut layer has none. The slow and fast corners take the nominal capacitance times 1.12 and 0.88, written as the SPEF's capacitance unit, as sign-off does.
 
-================= =================== ================= ===========
-Wiring, pF        Hand-off SPEF       Sign-off run 6    Difference
-================= =================== ================= ===========
-slow              716.1               704.1             +1.7%
-typical           639.4               628.6             +1.7%
-fast              562.7               553.2             +1.7%
-================= =================== ================= ===========
+This is the extraction that sign-off runs, and the result is the same. At every corner of all four revisions the hand-off SPEF equals the revision's own sign-off SPEF line for line, apart from the date in the header and, at the typical corner, a capacitance unit written as ``1.00 PF`` for ``1 PF``. Net by net the difference in resistance and in capacitance is zero, as the largest and as the median, over the 71,989 nets of the base and the 85,786 of the derivative at the slow corner.
 
-The hand-off figure is the sum of the SPEF's net totals. The kit also has three corner rule files for the same extractor. On the layout of sign-off run 5 they gave about 2.6 times this capacitance, and views written from them showed a setup miss of 7.3 ns at the slow corner (*Hand-off views and their read-back*), so they are not used.
+The router's own extractor is not used for this view. With the same rules and cut resistances its totals came within 0.4% of sign-off's resistance and 1.7% of its capacitance, but net by net its capacitance was 5.5% higher at the median, nine nets in ten lay between 2% below and 20% above, and some long port nets came out lower (``ahb_hrdata[11]`` had 0.176 pF at the slow corner against 0.188 pF). None of its extraction settings that were tried changed this. Views written on that SPEF were up to 0.053 ns optimistic in clock-to-output against flat timing on sign-off's SPEF. The router keeps the routed layout in a database that OpenROAD does not read, so the final DEF is the hand-off between the two.
+
+The SPEF files are hand-off views, and they have changed twice. The first hand-off SPEF files counted each via at the routed database's figure, a tenth of the LEF's from Via1 up, and held about a quarter of sign-off's resistance. The second came from the router's extractor with the LEF's cuts. The SPEF and Liberty views of all four revisions were written again from OpenROAD's extraction. The GDS, LEF, netlist and SDC files are unchanged byte for byte. A chip that read earlier SPEF or Liberty files must read them again.
+
+================================ ============ ============== =========== ================
+Base, sums over every net        First        Router's       Hand-off    Sign-off run 6
+                                 hand-off     extractor
+================================ ============ ============== =========== ================
+Resistance, MOhm                 2.95         12.49          12.54       12.54
+Wiring, slow, pF                 716.1        716.1          704.1       704.1
+Wiring, typical, pF              639.4        639.4          628.6       628.6
+Wiring, fast, pF                 562.7        562.7          553.2       553.2
+================================ ============ ============== =========== ================
+
+The figures are the sums of the SPEF's resistors and net totals. The kit also has three corner rule files for the same extractor. On the layout of sign-off run 5 they gave about 2.6 times this capacitance, and views written from them showed a setup miss of 7.3 ns at the slow corner (*Hand-off views and their read-back*), so they are not used.
 
 Slack read from the views
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -206,14 +214,49 @@ Slack read from the views
 =================================== ========= ========= =========
 Read-back of the base views         slow      typical   fast
 =================================== ========= ========= =========
-setup, netlist with SPEF (ns)       +0.602    +1.784    +2.345
-hold, netlist with SPEF (ns)        +0.175    +0.080    +0.028
-``clk`` minimum period, view (ns)   6.54      4.10      2.73
+setup, netlist with SPEF (ns)       +0.671    +1.779    +2.336
+hold, netlist with SPEF (ns)        +0.162    +0.066    +0.014
+``clk`` minimum period, view (ns)   6.47      4.09      2.74
 setup, sign-off run 6 (ns)          +0.671    +1.737    +2.301
 hold, sign-off run 6 (ns)           +0.204    +0.104    +0.046
 =================================== ========= ========= =========
 
-Both readings drive every input with a ``sg13g2_buf_4``. The worst hold in both is ``scan_in[0]`` into the first flop of its chain, and the hit streams follow, at about 0.04 ns in the read-back (``hit2_data[16]``) and 0.058 ns in ``make check-targets``. At the slow corner the worst setup in both is the same evaluator path (into ``u_pipeline.u_evaluator[0].u_unit.term_q1[3][22]``), and at the other corners an input. The read-back is timed outside sign-off, from the hand-off SPEF and against the written SDC's reference registers. Its hold margins and its setup margin at the slow corner are the smaller ones.
+Both readings drive every input with a ``sg13g2_buf_4``. The worst hold in both is an input, and with an ideal input edge the read-back finds ``hit2_data[16]`` at -0.014 ns at the fast corner (reported, not judged, for the base). At the slow corner the worst setup in both is the same evaluator path (into ``u_pipeline.u_evaluator[0].u_unit.term_q1[3][22]``), and at the other corners an input. The read-back is timed outside sign-off, from the hand-off SPEF and against the written SDC's reference registers. Its setup margin at the slow corner equals sign-off's, and its hold margins are the smaller ones.
+
+On-chip variation in the Liberty views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block was signed off with 5% derates, early and late, on cells and wires, and the timing model writer sets every derate aside. ``make handoff`` therefore moves each arc of each Liberty view, for every revision and corner, to the figure that the block's own derates give. The session that writes a corner's model also times every port to or from its clock twice, with the SDC's derates and without any, and ``scripts/derate_view.py`` applies the difference:
+
+- Clock-to-output and clock tree path arcs are delays alone, so their tables are scaled. The late arcs (the groups without ``sdf_cond``) and ``max_clock_tree_path`` grow by 5%, and the early arcs (with ``sdf_cond``) and ``min_clock_tree_path`` shrink by 5%. The factor is the ratio of each output's arrival with and without the derates, and the script fails unless it is the same for every output of a clock to within 0.0001.
+- Setup and hold arcs hold a data path and a capture clock path of opposite sign, so each is shifted by the difference of the worst slack of its port, edge and check. Each port is timed for this from a delay of 0 at the bare clock edge, since the budgets' reference registers would carry derates of their own. Recovery and removal of ``ahb_rst_n`` and ``rst_n`` are folded into the setup and hold arcs, as the model writes them.
+- ``rst_n`` is bounded by a maximum delay without clock latency, which the model writer does not follow: it takes the block's tree off the arc all the same. Its setup arc is therefore set to the derated delay from the pin to a register's clear plus the recovery check, with no tree, so that a chip which applies the same bound reads the block's own slack.
+- One view serves both modes, and ``rst_n`` reaches different registers in them. In the functional mode it reaches only the reset synchronizer, and in the scan shift mode ``test_mode`` takes it straight to every core register's clear. The session times ``rst_n`` once more with ``test_mode`` at 1, and the setup arc takes the longer of the two paths. At the slow corner of the base that is 5.997 ns (shift) against 1.451 ns (functional), where the model writer gave -0.340 ns. The arc is therefore pessimistic in the functional mode, by 4.5 to 4.8 ns at the slow corner, 2.8 to 3.0 ns at the typical and 1.8 to 1.9 ns at the fast one over the four revisions. A functional bound of one core period (7.142 ns) from the chip's ``rst_n`` port through a ``sg13g2_buf_4`` still leaves 0.99 ns at the slow corner for the base, and 0.31 ns for the derivative, whose arc is 6.712 ns. A Liberty ``when`` condition on ``test_mode`` would keep the two apart, but it was not used, since the model writer does not write one and case analysis on a condition was not tried in the timers that read the views.
+- Away from an ideal edge, each setup and hold entry also gets 5% of the delay that the slew adds along each axis of its table. Pulse width and minimum period arcs are left as written.
+
+Shift of the arcs, median over all ports and the largest, at an ideal edge and the smallest load, on the hand-off SPEF from OpenROAD. The ECO revision's figures equal the base's, and the derivative's ECO revision's the derivative's, to within 1 ps:
+
+============ ======== ===================== ===================== ===================== =====================
+Revision     Corner   Setup (ns)            Hold (ns)             Clock to output, late ``clk`` tree path,
+                                                                  (early the same, less) max / min (ns)
+============ ======== ===================== ===================== ===================== =====================
+Base, ECO    slow     +0.114, +0.220        +0.114, +0.162        +0.124, +0.203        +0.100 / -0.043
+                      (``track_valid``)     (``scan_in[2]``)      (``scan_out[8]``)
+Base, ECO    typical  +0.072, +0.138        +0.072, +0.100        +0.079, +0.126        +0.064 / -0.028
+Base, ECO    fast     +0.048, +0.093        +0.048, +0.065        +0.053, +0.083        +0.045 / -0.020
+Derivative   slow     +0.115, +0.208        +0.115, +0.167        +0.124, +0.237        +0.102 / -0.047
+                      (``track_valid``)     (``scan_in[8]``)      (``scan_out[8]``)
+Derivative   typical  +0.073, +0.131        +0.073, +0.103        +0.079, +0.145        +0.066 / -0.032
+Derivative   fast     +0.050, +0.088        +0.050, +0.067        +0.054, +0.094        +0.046 / -0.023
+============ ======== ===================== ===================== ===================== =====================
+
+The ``ahb_clk`` tree path moves by +0.032 / -0.032 ns at the slow corner of the base. Every shift makes the view more pessimistic, and the views' insertion delays in the clock table above, which were read before the correction, are now those of the late and early tree.
+
+The chip must not derate the block's arcs a second time. A derate that the chip's constraints set on every cell also scales the view's clock-to-output arcs (its setup and hold checks are not scaled), so a chip that times the block by its views sets the block instance's cell derate to 1.0, early and late. In a flat analysis the same setting would take the derates off the block's own cells, so it belongs in the view-based constraints only.
+
+Timed flat in the chip context on sign-off's SPEF (``make flat``), the views are within 20 ps of flat timing, or pessimistic, at every output of every revision, corner and mode (at most +0.013 ns, on ``ahb_haddr[4]`` hold of the derivative). Three kinds of row still fail. The first is input hold on long ``ahb_hwdata`` nets, by up to +0.038 ns on the base and its ECO revision (``ahb_hwdata[31]``, typical corner) and +0.039 ns on the derivative (``ahb_hwdata[28]``, typical corner). In each mode that is 2, 5 and 3 rows at the slow, typical and fast corners for the base, 2, 6 and 3 for its ECO revision, 8, 15 and 9 for the derivative and 9, 16 and 9 for the derivative's ECO revision. These rows come from the view itself. Its input pin carries the block's long input net (0.30 pF behind 1.8 kOhm for ``ahb_hwdata[26]``) as one lumped capacitance, so the chip's driver is slower into it than into the resistive net, and the data arrives later in the view. The timer does take the minimum of a pin's capacitance range for hold. Setting that minimum to the near capacitance of the net's pi model (0.250 of 0.306 pF for ``ahb_hwdata[26]`` of the derivative at the slow corner) moved its hold row from 0.029 ns optimistic to 0.083 ns pessimistic, since the near capacitance is a lower bound of what the driver sees. The views do not carry it, because the same change on every input would cost the chip hold buffers that flat timing does not ask for. The second is the setup arc of ``rst_n`` in the scan shift mode at the slow corner, 0.022 ns optimistic for the base and its ECO revision and 0.024 ns for the derivative and its ECO revision, against a recovery check with about 13.8 ns of slack. Its cause was not found. The third is the clock reference of ``ahb_clk`` on the base and its ECO revision. The mean port-register arrival after the edge at the block's clock pin, taken at the clock buffer's output, is 0.024 ns later than the typed figure at the slow corner and 0.022 ns at the typical one (0.019 ns at the fast one). On ``clk``, and on both clocks of the derivative and its ECO revision, it is within 0.018 ns. The buffer drives 76 fF on ``ahb_clk``, nearly all of it the block's own port net, against 17 fF on ``clk``. These rows stand as failures of the flat check.
+
+The read-back times the corrected views against the reference registers' mean arrival, as the chip counts its budgets, rather than their early and late arrival. The netlist read-back keeps the early and late arrival, with the credit for the clock path that the reference register shares with the capturing one, which a view cannot carry. For the base at the fast corner, input hold with a ``sg13g2_buf_4`` reads +0.008 ns from the corrected views and +0.014 ns from the netlist.
 
 ECO revision
 ------------
@@ -268,14 +311,14 @@ Result                       0.732        0.162
 AHB-Lite, ``ahb_h*``         3.161        0.207
 ============================ ============ ============
 
-``make handoff-eco`` builds the ECO revision's views into ``build/handoff/eco`` from ``build/eco/final.odb``, ``final.v`` and ``final.gds`` with the same constraints and scripts as the base's, and ``make handoff-readback-eco`` reads them back. To the chip they are the same block. The LEF abstract and the written SDC are byte for byte the base revision's, so the outline, pins, obstructions and supply stripes do not change, and each Liberty view has the same 547 pins and 1,041 arcs. Inside, the netlist has 71,733 instances (207 more than the base's, with 78 antenna diodes in each) and 72,251 nets (220 more), and the GDS has 220,111 cell instances against 220,012. ``DRIFT_CUT`` is held by the register file's eight spare flops, which keep their names (bit n in ``spare_regs_flop_sdfbbp_1_n``) and their places in the scan chains, so the chain table above holds for both revisions. The hand-off SPEF holds 726.8 pF of wiring at the slow corner against sign-off's 714.9 pF (+1.7%), and the same at the other corners.
+``make handoff-eco`` builds the ECO revision's views into ``build/handoff/eco`` from ``build/eco/final.odb``, ``final.v`` and ``final.gds`` with the same constraints and scripts as the base's, and ``make handoff-readback-eco`` reads them back. To the chip they are the same block. The LEF abstract and the written SDC are byte for byte the base revision's, so the outline, pins, obstructions and supply stripes do not change, and each Liberty view has the same 547 pins and 1,041 arcs. Inside, the netlist has 71,733 instances (207 more than the base's, with 78 antenna diodes in each) and 72,251 nets (220 more), and the GDS has 220,111 cell instances against 220,012. ``DRIFT_CUT`` is held by the register file's eight spare flops, which keep their names (bit n in ``spare_regs_flop_sdfbbp_1_n``) and their places in the scan chains, so the chain table above holds for both revisions. The hand-off SPEF holds 726.9 pF of wiring at the slow corner against sign-off's 714.9 pF (+1.7%), and the same at the other corners.
 
 =================================== ========= ========= =========
 Read-back of the ECO views          slow      typical   fast
 =================================== ========= ========= =========
-setup, netlist with SPEF (ns)       +0.602    +1.783    +2.345
-hold, netlist with SPEF (ns)        +0.177    +0.081    +0.029
-``clk`` minimum period, view (ns)   6.54      4.10      2.73
+setup, netlist with SPEF (ns)       +0.597    +1.769    +2.331
+hold, netlist with SPEF (ns)        +0.162    +0.066    +0.014
+``clk`` minimum period, view (ns)   6.55      4.13      2.76
 setup, ECO sign-off run 1 (ns)      +0.641    +1.737    +2.301
 hold, ECO sign-off run 1 (ns)       +0.205    +0.104    +0.046
 =================================== ========= ========= =========
@@ -388,15 +431,15 @@ Views
 =================================== ========= ========= =========
 Read-back of the derivative's views slow      typical   fast
 =================================== ========= ========= =========
-setup, netlist with SPEF (ns)       +0.940    +1.953    +2.439
-hold, netlist with SPEF (ns)        +0.263    +0.149    +0.076
-setup, shift, netlist (ns)          +8.500    +9.690    +10.353
-``clk`` minimum period, view (ns)   6.20      3.91      2.61
+setup, netlist with SPEF (ns)       +0.929    +1.921    +2.395
+hold, netlist with SPEF (ns)        +0.260    +0.146    +0.073
+setup, shift, netlist (ns)          +8.467    +9.660    +10.325
+``clk`` minimum period, view (ns)   6.21      3.92      2.62
 setup, sign-off run 2 (ns)          +0.995    +1.934    +2.406
 hold, sign-off run 2 (ns)           +0.261    +0.146    +0.067
 =================================== ========= ========= =========
 
-The abstract is 1682.40 by 2351.16 um with the base's 547 signal pins and the 44 supply stripes; each Liberty view has the base's 547 pins and 1,041 arcs; the netlist has 85,310 instances and 85,828 nets, and the GDS 252,486 cell instances. The hand-off SPEF holds 829.2 pF of wiring at the slow corner against sign-off's 814.0 pF (+1.9%), and the same at the other corners.
+The abstract is 1682.40 by 2351.16 um with the base's 547 signal pins and the 44 supply stripes; each Liberty view has the base's 547 pins and 1,041 arcs; the netlist has 85,310 instances and 85,828 nets, and the GDS 252,486 cell instances. The hand-off SPEF holds 829.1 pF of wiring at the slow corner against sign-off's 814.0 pF (+1.9%), and the same at the other corners.
 
 Moving a chip from the base to the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -419,16 +462,16 @@ What changes inside is 207 added cells on free sites of the derivative's layout 
 =================================== ========= ========= =========
 Read-back of the ECO revision       slow      typical   fast
 =================================== ========= ========= =========
-setup, netlist with SPEF (ns)       +0.940    +1.953    +2.439
-hold, netlist with SPEF (ns)        +0.263    +0.149    +0.076
-setup, shift, netlist (ns)          +8.500    +9.690    +10.353
-input hold, driver (ns)             +0.279    +0.159    +0.079
-input hold, ideal edge (ns)         +0.227    +0.136    +0.074
-``clk`` tree, Liberty view (ns)     1.988     1.245     0.828
-``ahb_clk`` tree, Liberty view (ns) 0.704     0.442     0.302
+setup, netlist with SPEF (ns)       +0.929    +1.921    +2.395
+hold, netlist with SPEF (ns)        +0.260    +0.146    +0.073
+setup, shift, netlist (ns)          +8.467    +9.660    +10.325
+input hold, driver (ns)             +0.274    +0.156    +0.073
+input hold, ideal edge (ns)         +0.237    +0.146    +0.068
+``clk`` tree, Liberty view (ns)     2.149     1.371     0.942
+``ahb_clk`` tree, Liberty view (ns) 0.777     0.504     0.356
 =================================== ========= ========= =========
 
-Every figure is within 1 ps of the derivative's views except the slow and typical ideal-edge input hold, 1 ps lower on ``hit3_data[14]``. The netlist has 85,517 instances and 86,049 nets (85,310 and 85,828 in the derivative), each Liberty view the derivative's 547 pins and arcs of every kind in the same numbers, and the GDS 252,610 cell instances. The Liberty views themselves differ from the derivative's in their numbers, so a chip that swaps the revisions reads the new ones.
+Every figure is within 1 ps of the derivative's views except the slow ideal-edge input hold, 1 ps lower. The tree figures are the late clock tree path arcs, which carry the block's derates. The netlist has 85,517 instances and 86,049 nets (85,310 and 85,828 in the derivative), each Liberty view the derivative's 547 pins and arcs of every kind in the same numbers, and the GDS 252,610 cell instances. The Liberty views themselves differ from the derivative's in their numbers, so a chip that swaps the revisions reads the new ones.
 
 Revision B of the derivative
 ----------------------------

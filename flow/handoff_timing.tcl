@@ -8,14 +8,92 @@ set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 read_spef $::env(HANDOFF_SPEF)
 
-# timing view
-if {[info exists ::env(HANDOFF_LIB)]} {
-  write_timing_model -library_name $::env(HANDOFF_LIBRARY) -cell_name track_fitter \
-    $::env(HANDOFF_LIB)
-}
-
 # The written constraints hold the port budgets as numbers against the routed tree, so the
 # chip reads them without the sign-off helper that the SDC sources.
 if {[info exists ::env(HANDOFF_CONSTRAINTS)]} {
   write_sdc $::env(HANDOFF_CONSTRAINTS)
 }
+
+# timing model, without the derates
+if {![info exists ::env(HANDOFF_MODEL)]} {
+  exit
+}
+write_timing_model -library_name $::env(HANDOFF_LIBRARY) -cell_name track_fitter \
+  $::env(HANDOFF_MODEL)
+
+# each port's clock, as the model relates its arcs
+set model [open $::env(HANDOFF_MODEL)]
+set related {}
+set pin ""
+foreach line [split [read $model] \n] {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    continue
+  }
+  if {[regexp {related_pin : "([^"]+)"} $line -> clock] && $clock ne $pin} {
+    dict set related $pin $clock
+  }
+}
+close $model
+
+# The budgets count from a reference register's clock arrival, which the derates move too.
+# Each port gets a delay of 0 from the bare clock edge instead, so that the difference below
+# holds only the block's own paths.
+dict for {name clock} $related {
+  set port [get_ports $name]
+  if {[get_property $port direction] eq "input"} {
+    set_input_delay 0 -clock $clock $port
+  } else {
+    set_output_delay 0 -clock $clock $port
+  }
+}
+
+proc port_paths {related state} {
+  set rows {}
+  dict for {name clock} $related {
+    set port [get_ports $name]
+    set input [expr {[get_property $port direction] eq "input"}]
+    foreach side {max min} {
+      foreach edge {rise fall} {
+        if {$input} {
+          set ends [find_timing_paths -${edge}_from $port -to [get_clocks $clock] -path_delay $side]
+        } else {
+          set ends [find_timing_paths -from [get_clocks $clock] -${edge}_to $port -path_delay $side]
+        }
+        if {![llength $ends]} {
+          continue
+        }
+        # A bound without clock latency (rst_n) is met by the pin's path and the check alone.
+        set end [lindex $ends 0]
+        set bound [expr {[$end is_path_delay] && [$end target_clk_delay] == 0}]
+        lappend rows [list $state $name $clock $side $edge [$end slack] [$end data_arrival_time] \
+          [$end check_role] [$end margin] $bound]
+      }
+    }
+  }
+  return $rows
+}
+
+# every port timed with the derates of the SDC, then without any
+set rows [port_paths $related derated]
+
+# Under test_mode a latency-free bound (rst_n) reaches every register's clear, not just the
+# synchronizer. The one view serves both modes, so its arc takes the longer of the two.
+set bounds {}
+foreach row $rows {
+  if {[lindex $row end]} {
+    dict set bounds [lindex $row 1] [dict get $related [lindex $row 1]]
+  }
+}
+set_case_analysis 1 [get_ports test_mode]
+lappend rows {*}[port_paths $bounds shift]
+set_case_analysis 0 [get_ports test_mode]
+
+unset_timing_derate
+lappend rows {*}[port_paths $related underated]
+
+set table [open $::env(HANDOFF_DERATES) w]
+puts $table [join {state port clock side edge slack arrival check margin bound} \t]
+foreach row $rows {
+  puts $table [join $row \t]
+}
+close $table

@@ -1,0 +1,227 @@
+#!/usr/bin/env python3
+"""Moves a block's timing model to the figures that the block's derates give."""
+
+import argparse
+import csv
+import re
+import statistics
+import sys
+from pathlib import Path
+
+GROUP = re.compile(r'^\s*(\w+)\s*\(([^)]*)\)\s*\{\s*$')
+ATTRIBUTE = re.compile(r'^\s*(\w+)\s*:\s*"?([^";]*)"?\s*;')
+TABLE = re.compile(r'^(\s*)(rise_constraint|fall_constraint|cell_rise|cell_fall)\((\w+)\)\s*\{\s*$')
+INDEX = re.compile(r'(index_\d|variable_\d)\s*(?:\(\s*"([^"]*)"\s*\)|:\s*(\w+))\s*;')
+
+CHECKS = {"setup_rising": "max", "hold_rising": "min"}
+KEPT = {"min_pulse_width", "minimum_period"}
+
+
+def read_paths(path):
+    paths = {}
+    with open(path) as table:
+        for row in csv.DictReader(table, delimiter="\t"):
+            key = (row["port"], row["clock"], row["side"], row["edge"])
+            paths.setdefault(key, {})[row["state"]] = (float(row["slack"]) * 1e9, float(row["arrival"]) * 1e9,
+                                                       row["check"], float(row["margin"]) * 1e9,
+                                                       row["bound"] == "1")
+    return paths
+
+
+def read_templates(lines):
+    templates = {}
+    name = None
+    for line in lines:
+        group = GROUP.match(line)
+        if group and group.group(1) == "lu_table_template":
+            name = group.group(2).strip()
+            templates[name] = {}
+        elif name and line.strip() == "}":
+            name = None
+        elif name:
+            for key, values, word in INDEX.findall(line):
+                templates[name][key] = word if word else [float(value) for value in values.split(",")]
+    return templates
+
+
+def table_values(text):
+    rows = re.findall(r'"([^"]*)"', text)
+    return [[float(value) for value in row.split(",")] for row in rows]
+
+
+def format_values(indent, rows):
+    cells = ['"' + ",".join(f"{value:.5f}" for value in row) + '"' for row in rows]
+    return f"{indent}values({(',' + chr(92) + chr(10) + ' ').join(cells)});\n"
+
+
+def constraint_shift(rows, template, offset, late, early, side):
+    """Offset at ideal edges, plus the derates' share of the delay that each slew adds."""
+    axes = [template.get("variable_1"), template.get("variable_2")]
+    corner = rows[0][0]
+    shifted = []
+    for i, row in enumerate(rows):
+        shifted_row = []
+        for j, value in enumerate(row):
+            clock_part = data_part = 0.0
+            if axes[0] == "related_pin_transition":
+                clock_part = rows[i][0] - corner
+            elif axes[0] == "constrained_pin_transition":
+                data_part = rows[i][0] - corner
+            if axes[1] == "related_pin_transition":
+                clock_part += rows[0][j] - corner
+            elif axes[1] == "constrained_pin_transition":
+                data_part += rows[0][j] - corner
+            # Setup: data late less clock early. Hold: clock late less data early.
+            if side == "max":
+                extra = (late - 1) * data_part - (1 - early) * clock_part
+            else:
+                extra = (late - 1) * clock_part - (1 - early) * data_part
+            shifted_row.append(value + offset + extra)
+        shifted.append(shifted_row)
+    return shifted
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--model", required=True, help="Liberty view as the timing model wrote it")
+    parser.add_argument("--paths", required=True, help="port paths with and without derates")
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    lines = Path(arguments.model).read_text().splitlines(keepends=True)
+    paths = read_paths(arguments.paths)
+    templates = read_templates(lines)
+    faults = []
+
+    # Derates from the clock-to-output paths, which are delays alone: one late and one early
+    # factor for each clock, held to agree over every port.
+    factors = {}
+    for (port, clock, side, edge), states in paths.items():
+        if "derated" in states and "underated" in states and states["derated"][2].startswith("output"):
+            factors.setdefault((clock, side), []).append(states["derated"][1] / states["underated"][1])
+    derates = {}
+    for (clock, side), ratios in sorted(factors.items()):
+        if max(ratios) - min(ratios) > 1e-4:
+            faults.append(f"{clock} {side}: clock-to-output ratios from {min(ratios):.5f} to {max(ratios):.5f}")
+        derates[clock, side] = statistics.median(ratios)
+        print(f"derate {clock} {side} {derates[clock, side]:.5f} over {len(ratios)} paths")
+
+    shifts = {}
+    bounds = []
+    out = []
+    pin = None
+    timing = None
+    depth = 0
+    index = 0
+    while index < len(lines):
+        line = lines[index]
+        group = GROUP.match(line)
+        if group:
+            depth += 1
+            if group.group(1) == "pin":
+                pin = group.group(2).strip().strip('"')
+            elif group.group(1) == "timing":
+                timing = {"related_pin": None, "timing_type": None, "sdf_cond": None, "depth": depth}
+        elif line.strip() == "}":
+            if timing is not None and depth == timing["depth"]:
+                timing = None
+            depth -= 1
+        elif timing is not None:
+            attribute = ATTRIBUTE.match(line)
+            if attribute and attribute.group(1) in timing:
+                timing[attribute.group(1)] = attribute.group(2)
+        table = TABLE.match(line) if timing is not None else None
+        if not table:
+            out.append(line)
+            index += 1
+            continue
+
+        # one table: header, values over one or more lines, closing brace
+        end = index + 1
+        while not lines[end].rstrip().endswith(");"):
+            end += 1
+        rows = table_values("".join(lines[index + 1:end + 1]))
+        indent = re.match(r'\s*', lines[index + 1]).group(0)
+        kind = timing["timing_type"]
+        clock = timing["related_pin"]
+        edge = "rise" if table.group(2) in ("rise_constraint", "cell_rise") else "fall"
+        if kind in KEPT:
+            out.extend(lines[index:end + 2])
+            index = end + 2
+            continue
+        if kind in CHECKS:
+            side = CHECKS[kind]
+            states = paths.get((pin, clock, side, edge), {})
+            if "derated" not in states or "underated" not in states:
+                faults.append(f"{pin} {kind} {edge}: no path to {clock} timed")
+                new_rows = rows
+            else:
+                offset = states["underated"][0] - states["derated"][0]
+                # A bound without clock latency takes the derated path from the pin and the
+                # check, with no tree, which the model writer would subtract.
+                # Under test_mode such a bound can reach more registers, and the arc takes the
+                # longer of the two modes.
+                _, arrival, _, margin, bound = states["derated"]
+                if side == "max" and bound:
+                    modes = {"functional": arrival + margin}
+                    if "shift" in states and states["shift"][4]:
+                        modes["test_mode"] = states["shift"][1] + states["shift"][3]
+                    else:
+                        faults.append(f"{pin} {kind} {edge}: no path under test_mode timed")
+                    mode = max(modes, key=modes.get)
+                    offset = modes[mode] - rows[0][0]
+                    bounds.append(f"{pin} {edge}: {rows[0][0]:+.4f} to {modes[mode]:+.4f} ns ({mode}; "
+                                  + ", ".join(f"{name} {value:+.4f}" for name, value in modes.items()) + ")")
+                late = derates.get((clock, "max"), 1.0)
+                early = derates.get((clock, "min"), 1.0)
+                new_rows = constraint_shift(rows, templates[table.group(3)], offset, late, early, side)
+                if not (side == "max" and bound):
+                    shifts.setdefault(("setup" if side == "max" else "hold"), []).append(
+                        (new_rows[0][0] - rows[0][0], pin, edge))
+        elif kind == "rising_edge":
+            side = "min" if timing["sdf_cond"] else "max"
+            states = paths.get((pin, clock, side, edge), {})
+            if "derated" not in states or "underated" not in states:
+                faults.append(f"{pin} clock-to-output {side} {edge}: no path from {clock} timed")
+                new_rows = rows
+            else:
+                factor = states["derated"][1] / states["underated"][1]
+                new_rows = [[value * factor for value in row] for row in rows]
+                shifts.setdefault(f"clock-to-output {'late' if side == 'max' else 'early'}", []).append(
+                    (new_rows[0][0] - rows[0][0], pin, edge))
+        elif kind in ("max_clock_tree_path", "min_clock_tree_path"):
+            side = "max" if kind.startswith("max") else "min"
+            if (pin, side) not in derates:
+                faults.append(f"{pin} {kind}: no derate measured for the clock")
+                new_rows = rows
+            else:
+                new_rows = [[value * derates[pin, side] for value in row] for row in rows]
+                shifts.setdefault(kind.replace("_", " "), []).append((new_rows[0][0] - rows[0][0], pin, edge))
+        else:
+            faults.append(f"{pin}: timing type {kind} not handled")
+            new_rows = rows
+        out.append(line)
+        out.append(format_values(indent, new_rows))
+        out.append(lines[end + 1])
+        index = end + 2
+
+    # shift of each kind of arc at ideal edges and the smallest load
+    print(f"{'arcs':<24} {'count':>5} {'median ns':>10} {'largest ns':>11}  at")
+    for kind, found in sorted(shifts.items()):
+        largest = max(found, key=lambda item: abs(item[0]))
+        median = statistics.median(value for value, _, _ in found)
+        print(f"{kind:<24} {len(found):>5} {median:>+10.4f} {largest[0]:>+11.4f}  {largest[1]} {largest[2]}")
+
+    for bound in bounds:
+        print(f"latency-free bound {bound}")
+
+    if faults:
+        for fault in faults:
+            print(f"derate fault: {fault}")
+        sys.exit(1)
+    out.insert(1, "/* Arcs moved by the block's derates, which the timing model sets aside. */\n")
+    Path(arguments.out).write_text("".join(out))
+
+
+if __name__ == "__main__":
+    main()
