@@ -37,16 +37,15 @@ set_case_analysis 0 [get_ports test_mode]
 
 # Budgets count from the block's mean port-register clock arrival after the edge at its clock
 # pin. The context has no registers of its own, so that arrival is typed for each revision,
-# corner and mode from the revision's sign-off and added to the edge at the context's clock
-# port. The block's sign-off counts a buffer like the port's own into that arrival, so the
-# port buffer's delay is counted once. The data port buffers are on the chip's side.
+# corner and mode from the revision's sign-off and added to the edge at the clock buffer's
+# output, which drives the block's clock pin. The port buffers are on the chip's side.
 source context/clock_arrivals.tcl
 set revision $::env(CONTEXT_REVISION)
 set corner $::env(SIGNOFF_CORNER)
 set core_arrival [dict get $clock_arrival $revision func $corner clk]
 set bus_arrival [dict get $clock_arrival $revision func $corner ahb_clk]
-set core [list -clock clk -reference_pin [get_ports clk]]
-set bus [list -clock ahb_clk -reference_pin [get_ports ahb_clk]]
+set core [list -clock clk -reference_pin [get_pins u_in_clk/X]]
+set bus [list -clock ahb_clk -reference_pin [get_pins u_in_ahb_clk/X]]
 
 proc budget_inputs {reference arrival max ports} {
   set_input_delay {*}$reference -max [expr {$max + $arrival}] $ports

@@ -1,5 +1,11 @@
 #!/usr/bin/env python3
-"""Types each revision's mean port-register clock arrival into the context's constraints."""
+"""Types each revision's mean port-register clock arrival into the context's constraints.
+
+The sign-off figure counts from the ideal edge at the clock's source, and the modelled driver of
+the block's clock port adds its load's share of delay before the pin. The context counts from the
+edge at the block's clock pin, so the port's own arrival, read from the same run's timing reports
+(mean of its early and late arrival), is taken off.
+"""
 import argparse
 import json
 import re
@@ -17,6 +23,22 @@ CORNERS = ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C")
 CLOCKS = ("clk", "ahb_clk")
 
 
+def port_arrival(timing, clock):
+    launch = re.compile(rf"\s([0-9.]+)\s+([0-9.]+) \^ {clock} \(in\)$")
+    values = set()
+    for name in ("setup.rpt", "hold.rpt"):
+        path = timing / name
+        if not path.is_file():
+            sys.exit(f"{path}: missing")
+        for line in path.read_text().splitlines():
+            match = launch.search(line)
+            if match and match.group(1) == match.group(2):
+                values.add(float(match.group(1)))
+    if not values:
+        sys.exit(f"{timing}: no path from the {clock} port at the launch edge")
+    return (min(values) + max(values)) / 2
+
+
 def read_arrivals(signoff_root, reports):
     arrivals = {}
     for revision, config in REVISIONS.items():
@@ -30,7 +52,8 @@ def read_arrivals(signoff_root, reports):
                     name = f"clock_arrival_{clock}_{mode}_{corner}_ns"
                     if name not in figures:
                         sys.exit(f"{report}: no figure {name}")
-                    arrivals[(revision, mode, corner, clock)] = figures[name]
+                    pin = port_arrival(report.parent / "timing" / mode / corner, clock)
+                    arrivals[(revision, mode, corner, clock)] = figures[name] - pin
     return arrivals
 
 
