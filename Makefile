@@ -338,10 +338,11 @@ $(HANDOFF_ROOT)/$(1)/track_fitter_%.lib: $(HANDOFF_ROOT)/$(1)/track_fitter_%.spe
 	HANDOFF_LIBS="$$(call corner_libs,$$*)" HANDOFF_DB=$(handoff_db_$(1)) \
 	  HANDOFF_SDC=$(HANDOFF_ROOT)/$(1)/views.sdc HANDOFF_SPEF=$$< \
 	  HANDOFF_LIBRARY=track_fitter_$$* HANDOFF_MODEL=$$(@D)/model_$$*.lib \
-	  HANDOFF_DERATES=$$(@D)/derates_$$*.tsv \
+	  HANDOFF_DERATES=$$(@D)/derates_$$*.tsv HANDOFF_DRIVERS=$$(@D)/drivers_$$*.tsv \
 	  $$(LAYOUT_EXE) -threads $(HANDOFF_THREADS) -exit flow/handoff_timing.tcl > $$(@D)/lib_$$*.log 2>&1 \
 	  || { tail -20 $$(@D)/lib_$$*.log; rm -f $$@; exit 1; }
 	$(PYTHON) scripts/derate_view.py --model $$(@D)/model_$$*.lib --paths $$(@D)/derates_$$*.tsv \
+	  --drivers $$(@D)/drivers_$$*.tsv --driver-library $$(word 1,$$(call corner_libs,$$*)) \
 	  --out $$@ > $$(@D)/derates_$$*.txt || { cat $$(@D)/derates_$$*.txt; rm -f $$@; exit 1; }
 	cat $$(@D)/derates_$$*.txt
 
@@ -1261,3 +1262,7 @@ check-current-density-case:
 	  [ $$outcome = $$expected ] && [ "$$seen" = seen ] || exit 1; \
 	done < $(CD_CASE)/cases.txt
 
+include context/bench.mk
+include context/context.mk
+include context/flat.mk
+include context/checks.mk

@@ -280,3 +280,111 @@ the middle of the cells that it drives after global placement, with a tie cell o
 tied reset pin (``PLACE_AT_LOADS`` in ``n2/config.mk``, ``flow/global_placed.tcl``), so that the
 long wire is on the register's input, which has about 2.85 ns of slack, and not on its fan-out.
 The register's bits now lie among the evaluators' multipliers (runs/, "Derivative closure").
+
+Chip context
+------------
+
+The chip context tests the hand-off views the way a chip reads them. The block's LEF abstract
+is placed as a hardened macro, ``u_fitter``, fixed and unturned at the centre of a die that
+adds a narrow ring on each side. The ring holds one kit buffer at each of the 547 ports (the
+chip's own drivers and receivers) and the chip's TopMetal2 supply straps. Each context port
+sits on the die edge on the same layer as its block pin, at the pin's x on the north and south
+edges and at its y on the west and east edges, with its buffer between the two. The top is
+written by ``context/make_top.py``, which also writes the plain Verilog netlist that the layout
+and sign-off read (the top has no logic to map, so synthesis would only copy the instances).
+``make context`` lays out the base's context, and ``make context-n2`` the derivative's. An ECO
+revision's abstract equals its parent's byte for byte, so ``make context-eco`` and
+``make context-n2-eco`` take the parent's layout and only merge their own block GDS into it.
+
+=============================== ======================= =======================
+Figure                          Base                    Derivative
+=============================== ======================= =======================
+Block                           1608.48 x 2249.10 um    1682.40 x 2351.16 um
+Die                             1656.48 x 2293.62 um    1730.40 x 2395.68 um
+Block's lower left corner       (24.00, 22.26) um       (24.00, 22.26) um
+Ring, west and east             24.00 um (50 sites)     24.00 um
+Ring, north and south           22.26 um (4 rows)       22.26 um
+Port buffers                    339 ``sg13g2_buf_2``, 208 ``sg13g2_buf_4`` (both)
+Strap pitch                     108.18 um               113.04 um
+Ring stripe pitch               102.03 um               106.65 um
+Block stripes joined            21 VDD, 21 VSS          22 VDD, 22 VSS
+TopVia2 arrays                  420 a net               440 a net
+=============================== ======================= =======================
+
+Inputs get ``sg13g2_buf_2``. Outputs and the two clocks get ``sg13g2_buf_4``, which drives the
+20 fF load of the block's own port constraints.
+
+Ring width
+~~~~~~~~~~
+
+The ring is as wide as the densest edge needs. On the east edge, the 66 result ports lie within
+54.6 um at a pitch of 0.84 um. Those 54.6 um hold 14 rows of 3.78 um, so the 66 buffers need
+five a row. Five ``sg13g2_buf_4`` of 3.84 um, with a site of 0.48 um beside each for pin access,
+take 21.6 um, or 45 sites. The rows keep 2 um from the block, as the block keeps its own rows
+from its macros, and 23.6 um rounded up to whole sites gives a ring of 24.00 um on the west
+and east. The block's origin then stays on the 0.48 um grid, so its pins are on the context's
+routing tracks.
+
+On the north and south edges the densest group is ``daq_out``: 96 outputs at a pitch of 0.96 um
+over 91.2 um. One row of 91.2 um holds about 21 buffers of 4.32 um with their gaps, so the group
+needs 4.6 rows where it lies and four rows with the buffers spreading a few microns past its ends.
+The rows start 3.78 um from the edge, on the row grid counted from the die's corner, which keeps
+the outer rails' via stacks inside the die and the ports' Metal2 pins clear of the cells. Four
+rows end at 18.90 um, and with 3 um to the block (the block's rule for rows beside a macro) the
+ring is the next multiple of the 0.42 um track pitch, 22.26 um. The same height leaves four rows
+on the north side of both outlines. After legalizing, every buffer lies within 4.2 um (base) and
+14.3 um (derivative) of its port's line along the edge.
+
+Supply
+~~~~~~
+
+TopMetal2 straps run east to west across the whole die. Each is 5.0 um wide, and VSS and VDD
+lie 3.0 um apart in pairs. The first pair lies over the south ring's four rows and the last
+over the north ring's, so the pitch divides the distance between the first full rows of the two
+bands into 21 steps: 108.18 um on the base and 113.04 um on the derivative. Twenty straps of
+each net cross the block, and a TopVia2 array of 2 x 2 cuts joins each of them to every block
+stripe of its own net. The context's ``VDD`` and ``VSS`` pins are the straps' two ends, 5.0 um
+long on TopMetal2, where a chip's core ring would feed them, so the drop along the straps is
+counted. The ring's cells have Metal1 rails, brought up to the straps by TopMetal1 stripes 2.0
+um wide. A VSS and VDD pair runs the die's whole height in each of the west and east rings, and
+the same pitch (the die's width less the west ring in 16 steps) puts a pair every 102 to 107 um
+across the north and south rings. pdngen cuts those stripes at the block and leaves them 2.7 um
+short of the block's own stripe ends.
+
+The strap width and pitch come from the traffic-span current. The derivative takes 51.79 mW at
+1.2 V, which is 43.2 mA a net (the base 41.9 mA). The 20 straps over the block share it, about
+2.16 mA each, drawn off along the strap at the block's stripes and fed from both ends. A strap
+of 1730.40 um has 0.0145 ohm/sq x 1730.40 / 5.0 = 5.02 ohm, so its drop at the middle is
+2.16 mA x 5.02 ohm / 8 = 1.4 mV, or 0.11% of the supply (1.3 mV on the base). Even if all of
+a strap's current were drawn at its middle, the drop would be 2.7 mV, well inside the context's
+24 mV share of the static drop. The kit's DC limits are 16 mA/um on TopMetal2 (80 mA for a
+strap) and 10 mA a TopVia2 cut, far above these currents. The width is the widest that stays
+under the kit's wider spacing rule for TopMetal2 above 5 um, and that lets a pair of 13 um fit
+over four rows. Narrower straps would meet the drop as well; these leave the margin to a chip
+that feeds more than this block from the same straps.
+
+Sign-off's power and drop run on the base's context (the block's 50.26 mW added at its supply
+pins, since its Liberty views carry no power) gives 51.02 mW and a worst drop of 1.44 mV on
+VDD and 1.68 mV on VSS (0.14%), both at port buffers in the south ring, whose rails are the
+longest path from a feed. ``make check-current-density-context-base`` holds the context's
+supply to the kit's limits at the fast corner (the block's 61.14 mW there): the worst strap
+carries 2.51 mA at its west end (ratio 0.031 on TopMetal2), the worst TopVia2 array 0.97 mA on
+four cuts (0.024), and the worst ratio of all is 0.27, on a Metal1 rail of the ring.
+
+``make check-stripe-joins-REVISION`` counts, for each net, the block stripes that a strap of
+the same net reaches by a TopVia2 array at every crossing, and fails on any crossing without
+one and on any array over a stripe of the other net. Every context gives 20 arrays on each of
+its 21 (base) or 22 (derivative) stripes of each net. ``make check-stripe-joins-case`` takes
+one array out of the base's layout, and the check then fails on it.
+
+Layout stages
+~~~~~~~~~~~~~
+
+Each stage is a script in ``context/`` that saves its database and DEF: floorplan, supply,
+placement, routing and fill, followed by the GDS merge of the DEF with the kit's cells and the
+revision's block GDS, which holds the SRAMs. The buffers start halfway between each port and its
+block pin and are legalized into the rows. Signals are routed on Metal2 to Metal5, and the
+router's own check must end with no violation. The ring takes filler cells only, as in the
+block. The picture ``doc/layout_context.png`` (``make context-picture``) shows the base's
+context with the east edge's result ports enlarged: the block in grey, input buffers in green,
+output and clock buffers in red, and the VDD and VSS straps in orange and blue.

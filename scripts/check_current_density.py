@@ -52,6 +52,16 @@ class Boxes:
                 found.append((box, data))
         return found
 
+    def overlapping(self, box):
+        found = {}
+        for column in range(int(box[0] // self.bucket), int(box[2] // self.bucket) + 1):
+            for row in range(int(box[1] // self.bucket), int(box[3] // self.bucket) + 1):
+                for other, data in self.cells.get((column, row), []):
+                    if (other[0] - TOLERANCE_DBU <= box[2] and box[0] <= other[2] + TOLERANCE_DBU
+                            and other[1] - TOLERANCE_DBU <= box[3] and box[1] <= other[3] + TOLERANCE_DBU):
+                        found[data] = other
+        return found
+
 
 # LEF statements, each from its keyword on, since PORT and END run into the next one
 def statements(text, keywords=("LAYER", "RECT", "POLYGON", "DCCURRENTDENSITY")):
@@ -410,6 +420,12 @@ def check_net(net_name, design, masters, lef_vias, layers, csv_path, worst, repo
                 unread.append(number)
                 continue
             found = {key for point in (start, end) for _, key in vias[cut].at(*point)}
+            # Where a strap crosses a narrower stripe, as the chip context's straps do, the
+            # solver may put a via's two nodes on the layers' own node grids, outside the via.
+            # The via is then the one that the box between the two nodes overlaps.
+            if not found:
+                span = (min(start[0], end[0]), min(start[1], end[1]), max(start[0], end[0]), max(start[1], end[1]))
+                found = set(vias[cut].overlapping(span))
             if not found:
                 no_via.append((number, row))
                 continue
