@@ -254,7 +254,13 @@ The ``ahb_clk`` tree path moves by +0.032 / -0.032 ns at the slow corner of the 
 
 The chip must not derate the block's arcs a second time. A derate that the chip's constraints set on every cell also scales the view's clock-to-output arcs (its setup and hold checks are not scaled), so a chip that times the block by its views sets the block instance's cell derate to 1.0, early and late. In a flat analysis the same setting would take the derates off the block's own cells, so it belongs in the view-based constraints only.
 
-Timed flat in the chip context on sign-off's SPEF (``make flat``), the views are within 20 ps of flat timing, or pessimistic, at every output of every revision, corner and mode (at most +0.013 ns, on ``ahb_haddr[4]`` hold of the derivative). Three kinds of row still fail. The first is input hold on long ``ahb_hwdata`` nets, by up to +0.038 ns on the base and its ECO revision (``ahb_hwdata[31]``, typical corner) and +0.039 ns on the derivative (``ahb_hwdata[28]``, typical corner). In each mode that is 2, 5 and 3 rows at the slow, typical and fast corners for the base, 2, 6 and 3 for its ECO revision, 8, 15 and 9 for the derivative and 9, 16 and 9 for the derivative's ECO revision. These rows come from the view itself. Its input pin carries the block's long input net (0.30 pF behind 1.8 kOhm for ``ahb_hwdata[26]``) as one lumped capacitance, so the chip's driver is slower into it than into the resistive net, and the data arrives later in the view. The timer does take the minimum of a pin's capacitance range for hold. Setting that minimum to the near capacitance of the net's pi model (0.250 of 0.306 pF for ``ahb_hwdata[26]`` of the derivative at the slow corner) moved its hold row from 0.029 ns optimistic to 0.083 ns pessimistic, since the near capacitance is a lower bound of what the driver sees. The views do not carry it, because the same change on every input would cost the chip hold buffers that flat timing does not ask for. The second is the setup arc of ``rst_n`` in the scan shift mode at the slow corner, 0.022 ns optimistic for the base and its ECO revision and 0.024 ns for the derivative and its ECO revision, against a recovery check with about 13.8 ns of slack. Its cause was not found. The third is the clock reference of ``ahb_clk`` on the base and its ECO revision. The mean port-register arrival after the edge at the block's clock pin, taken at the clock buffer's output, is 0.024 ns later than the typed figure at the slow corner and 0.022 ns at the typical one (0.019 ns at the fast one). On ``clk``, and on both clocks of the derivative and its ECO revision, it is within 0.018 ns. The buffer drives 76 fF on ``ahb_clk``, nearly all of it the block's own port net, against 17 fF on ``clk``. These rows stand as failures of the flat check.
+Each input pin's capacitance range runs from the load that the block's input driver sees to the net's total. The view lumps the block's input net into the pin, and a driver is slower into that lump than into the real resistive net (0.30 pF behind 1.8 kOhm for ``ahb_hwdata[26]``), so a view with the total alone was up to 0.038 ns optimistic on input hold against flat timing. The chip times hold with the range's minimum. The session that writes a corner's model drives every input with a ``sg13g2_buf_4``, the driver that the port budgets assume, and times its delay into the net from the SPEF. ``scripts/derate_view.py`` then finds the load at which the buffer's Liberty table, at the same input transition, gives that delay, and writes it as the minimum, separately for the rising and the falling edge. At the fast corner of the base the minimum is 0.23 of the total for ``ahb_hwdata[31]`` and 0.98 of it at the median, and at the slow corner 0.52 and 0.99. A lump that matches the delay does not match the slew as well. For ``ahb_hwdata[31]`` at the fast corner the slew would need 0.180 pF where the delay needs 0.068 pF, and the minimum follows the delay. Inputs that the timer gives no driver delay keep the total as the minimum: the falling edge of ``ahb_clk``, ``clk`` and ``ahb_rst_n``, both edges of ``rst_n``, and the unconnected inputs, whose total is zero.
+
+The minimum is exact for a ``sg13g2_buf_4`` at the chip's input, since it is the figure that the timer computes for that buffer on the real net. A weaker driver has a higher output resistance, so the net's resistance shields less of its capacitance and the driver sees a larger share of it. The minimum is then below the load that driver sees, and its hold is pessimistic. A stronger driver sees less of the net than the minimum, and its hold in the view is optimistic. The rule for the chip is that every input of the block is driven by a ``sg13g2_buf_4`` or a weaker cell, or else the chip times hold at that input flat.
+
+The setup arc of ``rst_n`` no longer falls with the clock pin's slew. The model writer takes the reference register's tree off every arc, so its table falls as the clock slew grows, but the arc of ``rst_n`` is a bound without clock latency, and it now keeps the figure at an ideal clock edge for every clock slew.
+
+Timed flat in the chip context on sign-off's SPEF (``make flat``), one kind of row still fails, and it stands as a failure of the flat check. It is the clock reference of ``ahb_clk`` on the base and its ECO revision. The mean port-register arrival after the edge at the block's clock pin, taken at the clock buffer's output, is 0.024 ns later than the view's figure at the slow corner and 0.022 ns at the typical one. In the flat timing the stage from the chip's clock buffer (``u_in_ahb_clk/X``) to ``clkbuf_0_ahb_clk/X`` is 0.024 ns longer than the block sign-off's stage from the port to ``clkbuf_0_ahb_clk``, over the block's 68 fF port net. The bar of 0.020 ns is kept.
 
 The read-back times the corrected views against the reference registers' mean arrival, as the chip counts its budgets, rather than their early and late arrival. The netlist read-back keeps the early and late arrival, with the credit for the clock path that the reference register shares with the capturing one, which a view cannot carry. For the base at the fast corner, input hold with a ``sg13g2_buf_4`` reads +0.008 ns from the corrected views and +0.014 ns from the netlist.
 

@@ -97,3 +97,46 @@ foreach row $rows {
   puts $table [join $row \t]
 }
 close $table
+
+# Input drivers. The chip's driver into the view's lumped pin is matched to its delay into the
+# real net here, without derates, for the pin's smallest capacitance. Every input gets a delay
+# from a virtual clock, and test_mode is let go, so that each has a path out.
+if {![info exists ::env(HANDOFF_DRIVERS)]} {
+  exit
+}
+unset_case_analysis [get_ports {test_mode scan_en}]
+create_clock -name input_driver -period 10
+set_input_delay 0 -clock input_driver [all_inputs]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+
+# The driver's delay stands on the port's own line of a report. A clock port shows it in the
+# expanded clock path, on the rising edge only.
+proc driver_line {report name} {
+  set pattern "\\n\\s*(\\S+)\\s+(\\S+)\\s+(\\S+)\\s+\\S+\\s+\\S\\s+[string map {[ \\[ ] \\]} $name] \\(in\\)"
+  if {[regexp $pattern $report -> capacitance slew delay]} {
+    return [list $delay $slew $capacitance]
+  }
+  return {}
+}
+
+set table [open $::env(HANDOFF_DRIVERS) w]
+puts $table [join {port edge delay slew capacitance} \t]
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  foreach edge {rise fall} {
+    sta::redirect_string_begin
+    report_checks -${edge}_from $port -path_delay min -unconstrained -fields {slew cap} -digits 6
+    set found [driver_line [sta::redirect_string_end] $name]
+    set clock [get_clocks -quiet $name]
+    if {![llength $found] && $edge eq "rise" && [llength $clock]} {
+      sta::redirect_string_begin
+      report_checks -to $clock -path_delay min -format full_clock_expanded -fields {slew cap} -digits 6
+      set found [driver_line [sta::redirect_string_end] $name]
+    }
+    if {![llength $found]} {
+      set found {- - -}
+    }
+    puts $table [join [list $name $edge {*}$found] \t]
+  }
+}
+close $table

@@ -13,6 +13,8 @@ ATTRIBUTE = re.compile(r'^\s*(\w+)\s*:\s*"?([^";]*)"?\s*;')
 TABLE = re.compile(r'^(\s*)(rise_constraint|fall_constraint|cell_rise|cell_fall)\((\w+)\)\s*\{\s*$')
 INDEX = re.compile(r'(index_\d|variable_\d)\s*(?:\(\s*"([^"]*)"\s*\)|:\s*(\w+))\s*;')
 
+CAPACITANCE_RANGE = re.compile(r'^(\s*)(rise|fall)_capacitance_range\s*\(\s*([0-9.eE+-]+)\s*,\s*([0-9.eE+-]+)\s*\);')
+
 CHECKS = {"setup_rising": "max", "hold_rising": "min"}
 KEPT = {"min_pulse_width", "minimum_period"}
 
@@ -26,6 +28,93 @@ def read_paths(path):
                                                        row["check"], float(row["margin"]) * 1e9,
                                                        row["bound"] == "1")
     return paths
+
+
+def read_drivers(path):
+    drivers = {}
+    with open(path) as table:
+        for row in csv.DictReader(table, delimiter="\t"):
+            found = row["delay"] != "-"
+            drivers[row["port"], row["edge"]] = tuple(float(row[key]) for key in ("delay", "slew", "capacitance")) \
+                if found else None
+    return drivers
+
+
+def read_driver_tables(library, cell, output, related):
+    """Delay and slew tables of one cell arc, each as (slews, loads, rows)."""
+    lines = Path(library).read_text().splitlines()
+    templates = read_templates(lines)
+    tables = {}
+    inside = None
+    current = {}
+    for number, line in enumerate(lines):
+        found = re.match(r'\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)', line)
+        if found:
+            inside = found.group(1) == cell
+            current = {}
+            continue
+        if not inside:
+            continue
+        found = re.match(r'\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)', line)
+        if found:
+            current = {"pin": found.group(1)}
+            continue
+        found = re.match(r'\s*related_pin\s*:\s*"?(\w+)"?', line)
+        if found:
+            current["related"] = found.group(1)
+            continue
+        found = re.match(r'\s*(cell_rise|cell_fall|rise_transition|fall_transition)\s*\(\s*(\w+)\s*\)', line)
+        if found and current.get("pin") == output and current.get("related") == related:
+            end = number
+            while "values" not in lines[end]:
+                end += 1
+            while not lines[end].rstrip().endswith(");"):
+                end += 1
+            text = "\n".join(lines[number:end + 1])
+            axes = dict(templates.get(found.group(2), {}))
+            for key, values, word in INDEX.findall(text):
+                axes[key] = word if word else [float(value) for value in values.split(",")]
+            body = text[text.index("values"):]
+            tables[found.group(1)] = (axes["index_1"], axes["index_2"], table_values(body))
+    missing = {"cell_rise", "cell_fall", "rise_transition", "fall_transition"} - set(tables)
+    if missing:
+        raise ValueError(f"{cell} {related} to {output}: no {', '.join(sorted(missing))} in {library}")
+    return tables
+
+
+def segment(axis, value):
+    """Index and weight of the segment that holds value, extended past either end."""
+    if len(axis) == 1:
+        return 0, 0.0
+    i = max(0, min(len(axis) - 2, next((k for k in range(len(axis) - 1) if value < axis[k + 1]), len(axis) - 2)))
+    return i, (value - axis[i]) / (axis[i + 1] - axis[i])
+
+
+def row_at_slew(table, slew):
+    slews, _, rows = table
+    i, weight = segment(slews, slew)
+    if len(slews) == 1:
+        return rows[0]
+    return [a + weight * (b - a) for a, b in zip(rows[i], rows[i + 1])]
+
+
+def value_at(table, slew, load):
+    loads = table[1]
+    row = row_at_slew(table, slew)
+    i, weight = segment(loads, load)
+    if len(loads) == 1:
+        return row[0]
+    return row[i] + weight * (row[i + 1] - row[i])
+
+
+def load_for(table, slew, target):
+    """Load at which the table, at this input slew, gives the target figure."""
+    loads = table[1]
+    row = row_at_slew(table, slew)
+    for i in range(len(loads) - 1):
+        if target <= row[i + 1] or i == len(loads) - 2:
+            return loads[i] + (target - row[i]) * (loads[i + 1] - loads[i]) / (row[i + 1] - row[i])
+    return loads[0]
 
 
 def read_templates(lines):
@@ -52,6 +141,14 @@ def table_values(text):
 def format_values(indent, rows):
     cells = ['"' + ",".join(f"{value:.5f}" for value in row) + '"' for row in rows]
     return f"{indent}values({(',' + chr(92) + chr(10) + ' ').join(cells)});\n"
+
+
+def flatten_clock_axis(rows, template):
+    if template.get("variable_1") == "related_pin_transition":
+        return [list(rows[0]) for _ in rows]
+    if template.get("variable_2") == "related_pin_transition":
+        return [[row[0]] * len(row) for row in rows]
+    return rows
 
 
 def constraint_shift(rows, template, offset, late, early, side):
@@ -85,6 +182,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--model", required=True, help="Liberty view as the timing model wrote it")
     parser.add_argument("--paths", required=True, help="port paths with and without derates")
+    parser.add_argument("--drivers", help="the input driver's delay and slew into each input's net")
+    parser.add_argument("--driver-library", help="cell library of the input driver")
+    parser.add_argument("--driver-cell", default="sg13g2_buf_4")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -106,8 +206,27 @@ def main():
         derates[clock, side] = statistics.median(ratios)
         print(f"derate {clock} {side} {derates[clock, side]:.5f} over {len(ratios)} paths")
 
+    # The chip times hold with the smallest capacitance of a pin's range. That is the load at
+    # which the block's input driver has the delay that the timer gave it into the real net.
+    loads = {}
+    if arguments.drivers:
+        tables = read_driver_tables(arguments.driver_library, arguments.driver_cell, "X", "A")
+        for (port, edge), found in read_drivers(arguments.drivers).items():
+            if found is None:
+                loads[port, edge] = None
+                continue
+            delay, slew, total = found
+            # The driving cell takes a step at its input, as set_driving_cell has no input
+            # transition. The timer counts its delay less that into no load, which the input
+            # delay already holds.
+            unloaded = value_at(tables[f"cell_{edge}"], 0.0, 0.0)
+            loads[port, edge] = (load_for(tables[f"cell_{edge}"], 0.0, delay + unloaded),
+                                 load_for(tables[f"{edge}_transition"], 0.0, slew), total)
+
     shifts = {}
     bounds = []
+    ranges = []
+    kept = []
     out = []
     pin = None
     timing = None
@@ -130,6 +249,20 @@ def main():
             attribute = ATTRIBUTE.match(line)
             if attribute and attribute.group(1) in timing:
                 timing[attribute.group(1)] = attribute.group(2)
+        capacitance_range = CAPACITANCE_RANGE.match(line)
+        if capacitance_range and (pin, capacitance_range.group(2)) in loads:
+            edge = capacitance_range.group(2)
+            low, high = float(capacitance_range.group(3)), float(capacitance_range.group(4))
+            found = loads[pin, edge]
+            if found is None:
+                kept.append(f"{pin} {edge}")
+            else:
+                by_delay, by_slew, total = found
+                if abs(total - high) > 0.01 * high + 0.0005:
+                    faults.append(f"{pin} {edge}: driven net {total:.4f} pF against the view's {high:.4f} pF")
+                low = min(high, max(by_delay, 0.0))
+                ranges.append((low / high if high else 1.0, pin, edge, low, high, by_slew))
+                line = f"{capacitance_range.group(1)}{edge}_capacitance_range ({low:.6f}, {high:.6f});\n"
         table = TABLE.match(line) if timing is not None else None
         if not table:
             out.append(line)
@@ -140,6 +273,9 @@ def main():
         end = index + 1
         while not lines[end].rstrip().endswith(");"):
             end += 1
+        if lines[end + 1].strip() != "}":
+            faults.append(f"{pin} {table.group(2)}: table does not close after its values")
+        depth -= 1
         rows = table_values("".join(lines[index + 1:end + 1]))
         indent = re.match(r'\s*', lines[index + 1]).group(0)
         kind = timing["timing_type"]
@@ -170,6 +306,10 @@ def main():
                         faults.append(f"{pin} {kind} {edge}: no path under test_mode timed")
                     mode = max(modes, key=modes.get)
                     offset = modes[mode] - rows[0][0]
+                    # The model takes the reference register's tree off the arc, so its table
+                    # falls as the clock pin's slew grows. The bound has no clock latency, and
+                    # its arc keeps the figure at an ideal clock edge for every clock slew.
+                    rows = flatten_clock_axis(rows, templates[table.group(3)])
                     bounds.append(f"{pin} {edge}: {rows[0][0]:+.4f} to {modes[mode]:+.4f} ns ({mode}; "
                                   + ", ".join(f"{name} {value:+.4f}" for name, value in modes.items()) + ")")
                 late = derates.get((clock, "max"), 1.0)
@@ -205,6 +345,9 @@ def main():
         out.append(lines[end + 1])
         index = end + 2
 
+    if depth != 0:
+        faults.append(f"groups left open at the end of the model: {depth}")
+
     # shift of each kind of arc at ideal edges and the smallest load
     print(f"{'arcs':<24} {'count':>5} {'median ns':>10} {'largest ns':>11}  at")
     for kind, found in sorted(shifts.items()):
@@ -214,6 +357,20 @@ def main():
 
     for bound in bounds:
         print(f"latency-free bound {bound}")
+
+    if arguments.drivers:
+        if not ranges:
+            faults.append("no input capacitance range set from the driver's delays")
+        else:
+            ratio, port, edge, low, high, _ = min(ranges)
+            spread = max(ranges, key=lambda item: abs(item[5] - item[3]))
+            print(f"input capacitance ranges: {len(ranges)} set, median minimum "
+                  f"{statistics.median(item[0] for item in ranges):.3f} of the total, "
+                  f"smallest {ratio:.3f} at {port} {edge} ({low:.4f} of {high:.4f} pF)")
+            print(f"load for the driver's slew against its delay: largest difference "
+                  f"{(spread[5] - spread[3]) * 1e3:+.2f} fF at {spread[1]} {spread[2]} "
+                  f"({spread[5]:.4f} against {spread[3]:.4f} pF)")
+        print(f"input capacitance ranges kept at the total, no driver delay timed: {', '.join(kept) or 'none'}")
 
     if faults:
         for fault in faults:
