@@ -3,11 +3,10 @@
 
 # The context is the routed netlist and extraction of a context sign-off run. The ECO revisions'
 # contexts have their parents' abstract and SDC byte for byte, so their layout too, and take the
-# parents' runs. A revision whose run is missing, or named empty, is timed on the structural
-# netlist of its top without parasitics.
-FLAT_CONTEXT_RUN_base ?= build/context/signoff_timing_base
+# parents' runs. A missing run stops the check.
+FLAT_CONTEXT_RUN_base ?= build/signoff/track_fitter_context
 FLAT_CONTEXT_RUN_eco ?= $(FLAT_CONTEXT_RUN_base)
-FLAT_CONTEXT_RUN_n2 ?= build/context/signoff_n2_partial
+FLAT_CONTEXT_RUN_n2 ?= build/signoff/track_fitter_context_n2
 FLAT_CONTEXT_RUN_n2_eco ?= $(FLAT_CONTEXT_RUN_n2)
 FLAT_ROOT := build/flat
 FLAT_THREADS := 4
@@ -25,13 +24,10 @@ $(FLAT_NETLIST): context/make_top.py rtl/track_fitter.sv
 	mkdir -p $(@D)
 	$(PYTHON) context/make_top.py --netlist $@
 
-# The block's sign-off extraction, or the hand-off extraction of the same layout where the
-# revision has no sign-off run.
-flat_block_spef = $(firstword $(wildcard build/signoff/$(flat_config_$(1))/parasitics/$(2).spef) \
-  $(HANDOFF_ROOT)/$(1)/track_fitter_$(2).spef)
-flat_context_run = $(if $(wildcard $(FLAT_CONTEXT_RUN_$(1))/layout/final.v),$(FLAT_CONTEXT_RUN_$(1)))
-flat_context_netlist = $(if $(call flat_context_run,$(1)),$(FLAT_CONTEXT_RUN_$(1))/layout/final.v,$(FLAT_NETLIST))
-flat_context_spef = $(if $(call flat_context_run,$(1)),$(FLAT_CONTEXT_RUN_$(1))/parasitics/$(2).spef)
+# the block's own sign-off extraction and the context run's netlist and extraction
+flat_block_spef = build/signoff/$(flat_config_$(1))/parasitics/$(2).spef
+flat_context_netlist = $(FLAT_CONTEXT_RUN_$(1))/layout/final.v
+flat_context_spef = $(FLAT_CONTEXT_RUN_$(1))/parasitics/$(2).spef
 
 # A timing run: $(1) revision, $(2) corner, $(3) mode, $(4) flat or model, $(5) view, $(6) table.
 flat_run = FLAT_LIBS="$(if $(filter flat,$(4)),$(call corner_libs,$(2)),$(word 1,$(call corner_libs,$(2))))" \
@@ -56,7 +52,7 @@ $(FLAT_ROOT)/$(1)/inputs_$(2).sha256: FORCE | $(FLAT_NETLIST)
 $(FLAT_ROOT)/$(1)/port_nets_$(2).spef: $(FLAT_ROOT)/$(1)/inputs_$(2).sha256 scripts/flat_port_nets.py
 	$(PYTHON) scripts/flat_port_nets.py --block-spef $(call flat_block_spef,$(1),$(2)) \
 	  --context-netlist $(call flat_context_netlist,$(1)) \
-	  $(if $(call flat_context_spef,$(1),$(2)),--context-spef $(call flat_context_spef,$(1),$(2))) --out $$@
+	  --context-spef $(call flat_context_spef,$(1),$(2)) --out $$@
 endef
 
 define flat_mode_rules
