@@ -1266,3 +1266,4 @@ include context/bench.mk
 include context/context.mk
 include context/flat.mk
 include context/checks.mk
+include context/signoff.mk

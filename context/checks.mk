@@ -46,30 +46,3 @@ check-drop-sum-case:
 check-clock-arrivals:
 	$(PYTHON) scripts/clock_arrivals.py --check
 
-# DRC markers of a context run inside the kit's SRAMs, which the command checks only through the
-# hardened block's GDS: each must lie inside an SRAM instance whose cell is the kit's own layout.
-KIT_SRAM_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds
-MARKERS_WORK := build/kit_markers
-markers_run_base := build/signoff/track_fitter_context
-markers_run_n2 := build/signoff/track_fitter_context_n2
-markers_gds_base := build/context/base/final.gds
-markers_gds_n2 := build/context/n2/final.gds
-
-.PHONY: check-kit-macro-markers check-kit-macro-markers-case $(addprefix check-kit-macro-markers-,base n2)
-
-check-kit-macro-markers: $(addprefix check-kit-macro-markers-,base n2)
-
-$(addprefix check-kit-macro-markers-,base n2): check-kit-macro-markers-%:
-	$(PYTHON) scripts/check_kit_macro_markers.py --run $(markers_run_$*) --gds $(markers_gds_$*) \
-	  --kit-gds $(KIT_SRAM_GDS)
-
-# a copy of the base run's markers with one more, in the ring south of the block, must fail
-check-kit-macro-markers-case:
-	rm -rf $(MARKERS_WORK)
-	mkdir -p $(MARKERS_WORK)/drc
-	cp $(markers_run_base)/drc/*.lyrdb $(MARKERS_WORK)/drc/
-	$(PYTHON) tests/cases/marker_case.py $(MARKERS_WORK)/drc/extra_marker.lyrdb 800.0 10.0
-	! $(PYTHON) scripts/check_kit_macro_markers.py --run $(MARKERS_WORK) --gds $(markers_gds_base) \
-	  --kit-gds $(KIT_SRAM_GDS) > $(MARKERS_WORK)/case.log
-	cat $(MARKERS_WORK)/case.log
-	grep -q '^OUTSIDE: extra_marker.lyrdb M1.b at (800.000, 10.000)' $(MARKERS_WORK)/case.log
