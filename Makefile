@@ -331,8 +331,9 @@ $(HANDOFF_ROOT)/$(1)/views.sdc: $(handoff_sdc_$(1))
 
 # Each corner's view is written in a session of its own with only that corner's libraries,
 # since with several corners loaded every view gets the slow corner's clock-to-output. The
-# timing model sets the SDC's derates aside, so the same session times every port with and
-# without them, and the script moves each arc by what the derates give.
+# timing model keeps the SDC's derates in its check arcs but not in its clock-to-output and
+# clock-tree arcs, so the same session times every port with the derates and the script moves
+# each arc to that figure.
 $(HANDOFF_ROOT)/$(1)/track_fitter_%.lib: $(HANDOFF_ROOT)/$(1)/track_fitter_%.spef \
     $(HANDOFF_ROOT)/$(1)/views.sdc flow/handoff_timing.tcl scripts/derate_view.py $(handoff_db_$(1))
 	HANDOFF_LIBS="$$(call corner_libs,$$*)" HANDOFF_DB=$(handoff_db_$(1)) \

@@ -226,31 +226,33 @@ Both readings drive every input with a ``sg13g2_buf_4``. The worst hold in both 
 On-chip variation in the Liberty views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The block was signed off with 5% derates, early and late, on cells and wires, and the timing model writer sets every derate aside. ``make handoff`` therefore moves each arc of each Liberty view, for every revision and corner, to the figure that the block's own derates give. The session that writes a corner's model also times every port to or from its clock twice, with the SDC's derates and without any, and ``scripts/derate_view.py`` applies the difference:
+The block was signed off with 5% derates, early and late, on cells and wires. The timing model writer keeps them in the input check arcs, since it builds each setup and hold arc from the derated data path and capture clock path, but it sets them aside in the clock-to-output and clock tree path arcs. ``make handoff`` therefore moves each arc of each Liberty view, for every revision and corner, to the figure that the block's own derates give, once. The session that writes a corner's model also times every port to or from its clock, and the tree's earliest and latest arrival at the register clock pins, twice, with the SDC's derates and without any. ``scripts/derate_view.py`` then shifts each arc by the derated figure less the model's own figure at the same conditions, so an arc that the model writer derated stays where it is and one that it wrote underated moves by the derate:
 
-- Clock-to-output and clock tree path arcs are delays alone, so their tables are scaled. The late arcs (the groups without ``sdf_cond``) and ``max_clock_tree_path`` grow by 5%, and the early arcs (with ``sdf_cond``) and ``min_clock_tree_path`` shrink by 5%. The factor is the ratio of each output's arrival with and without the derates, and the script fails unless it is the same for every output of a clock to within 0.0001.
-- Setup and hold arcs hold a data path and a capture clock path of opposite sign, so each is shifted by the difference of the worst slack of its port, edge and check. Each port is timed for this from a delay of 0 at the bare clock edge, since the budgets' reference registers would carry derates of their own. Recovery and removal of ``ahb_rst_n`` and ``rst_n`` are folded into the setup and hold arcs, as the model writes them.
-- ``rst_n`` is bounded by a maximum delay without clock latency, which the model writer does not follow: it takes the block's tree off the arc all the same. Its setup arc is therefore set to the derated delay from the pin to a register's clear plus the recovery check, with no tree, so that a chip which applies the same bound reads the block's own slack.
+- The session times each port from a delay of 0 at the bare clock edge, with an ideal edge at the clock pin and the data pin, and each output with no load beyond its pin's own capacitance, which is where each model table starts. A setup or recovery figure is the data arrival less the capture clock's tree plus the check, a hold or removal figure the tree less the arrival plus the check, and a clock-to-output or clock tree figure the arrival itself. Recovery and removal of ``ahb_rst_n`` and ``rst_n`` are folded into the setup and hold arcs, as the model writes them.
+- Away from those conditions each entry also gets the derate on the delay that the slew or the load adds, in the share of the derate that the model's figure left out: none for the check arcs, whose slopes the model writer derates too, and all of it for the clock-to-output and clock tree arcs, whose tables are then scaled by 5%. The late arcs (the groups without ``sdf_cond``) and ``max_clock_tree_path`` grow, the early arcs (with ``sdf_cond``) and ``min_clock_tree_path`` shrink.
+- ``rst_n`` is bounded by a maximum delay without clock latency, which the model writer does not follow: it takes the block's tree off the arc all the same. Its setup arc is therefore set to the derated delay from the pin to a register's clear plus the recovery check, with no tree, so that a chip which applies the same bound reads the block's own slack. That figure is derated once, and its slopes take the share of the corner's other setup arcs.
 - One view serves both modes, and ``rst_n`` reaches different registers in them. In the functional mode it reaches only the reset synchronizer, and in the scan shift mode ``test_mode`` takes it straight to every core register's clear. The session times ``rst_n`` once more with ``test_mode`` at 1, and the setup arc takes the longer of the two paths. At the slow corner of the base that is 5.997 ns (shift) against 1.451 ns (functional), where the model writer gave -0.340 ns. The arc is therefore pessimistic in the functional mode, by 4.5 to 4.8 ns at the slow corner, 2.8 to 3.0 ns at the typical and 1.8 to 1.9 ns at the fast one over the four revisions. A functional bound of one core period (7.142 ns) from the chip's ``rst_n`` port through a ``sg13g2_buf_4`` still leaves 0.99 ns at the slow corner for the base, and 0.31 ns for the derivative, whose arc is 6.712 ns. A Liberty ``when`` condition on ``test_mode`` would keep the two apart, but it was not used, since the model writer does not write one and case analysis on a condition was not tried in the timers that read the views.
-- Away from an ideal edge, each setup and hold entry also gets 5% of the delay that the slew adds along each axis of its table. Pulse width and minimum period arcs are left as written.
+- The script stops without a view where a port, edge or clock has no derated or underated figure, where ``rst_n`` has no shift-mode path, or where a table has an axis that the session does not time. Pulse width and minimum period arcs are left as written.
 
-Shift of the arcs, median over all ports and the largest, at an ideal edge and the smallest load, on the hand-off SPEF from OpenROAD. The ECO revision's figures equal the base's, and the derivative's ECO revision's the derivative's, to within 1 ps:
+Shift of the arcs, median over all ports and the largest, at an ideal edge and the pin's own load, on the hand-off SPEF from OpenROAD. The ECO revision's figures equal the base's, and the derivative's ECO revision's the derivative's, to within 1 ps:
 
 ============ ======== ===================== ===================== ===================== =====================
 Revision     Corner   Setup (ns)            Hold (ns)             Clock to output, late ``clk`` tree path,
                                                                   (early the same, less) max / min (ns)
 ============ ======== ===================== ===================== ===================== =====================
-Base, ECO    slow     +0.114, +0.220        +0.114, +0.162        +0.124, +0.203        +0.100 / -0.043
-                      (``track_valid``)     (``scan_in[2]``)      (``scan_out[8]``)
-Base, ECO    typical  +0.072, +0.138        +0.072, +0.100        +0.079, +0.126        +0.064 / -0.028
-Base, ECO    fast     +0.048, +0.093        +0.048, +0.065        +0.053, +0.083        +0.045 / -0.020
-Derivative   slow     +0.115, +0.208        +0.115, +0.167        +0.124, +0.237        +0.102 / -0.047
-                      (``track_valid``)     (``scan_in[8]``)      (``scan_out[8]``)
-Derivative   typical  +0.073, +0.131        +0.073, +0.103        +0.079, +0.145        +0.066 / -0.032
-Derivative   fast     +0.050, +0.088        +0.050, +0.067        +0.054, +0.094        +0.046 / -0.023
+Base, ECO    slow     0.000, -0.002         0.000, 0.000          +0.123, +0.203        +0.100 / -0.043
+                      (``ahb_hsize[2]``)                          (``scan_out[8]``)
+Base, ECO    typical  0.000, -0.003         0.000, 0.000          +0.078, +0.125        +0.064 / -0.028
+                      (``ahb_hsel``)
+Base, ECO    fast     0.000, 0.000          0.000, 0.000          +0.053, +0.083        +0.045 / -0.020
+Derivative   slow     0.000, 0.000          0.000, 0.000          +0.122, +0.231        +0.102 / -0.047
+                                                                  (``scan_out[8]``)
+Derivative   typical  0.000, -0.001         0.000, 0.000          +0.078, +0.145        +0.066 / -0.032
+                      (``ahb_hsize[1]``)
+Derivative   fast     0.000, -0.001         0.000, 0.000          +0.053, +0.094        +0.046 / -0.023
 ============ ======== ===================== ===================== ===================== =====================
 
-The ``ahb_clk`` tree path moves by +0.032 / -0.032 ns at the slow corner of the base. Every shift makes the view more pessimistic, and the views' insertion delays in the clock table above, which were read before the correction, are now those of the late and early tree.
+The setup and hold arcs move by at most 3 ps, the model writer's own figure against the session's. The clock-to-output arcs move by 5% of the underated arrival and the tree paths by 5% of the tree. The ``ahb_clk`` tree path moves by +0.032 / -0.032 ns at the slow corner of the base. The views' insertion delays in the clock table above, which were read before the correction, are now those of the late and early tree.
 
 The chip must not derate the block's arcs a second time. A derate that the chip's constraints set on every cell also scales the view's clock-to-output arcs (its setup and hold checks are not scaled), so a chip that times the block by its views sets the block instance's cell derate to 1.0, early and late. In a flat analysis the same setting would take the derates off the block's own cells, so it belongs in the view-based constraints only.
 

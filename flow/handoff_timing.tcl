@@ -14,7 +14,7 @@ if {[info exists ::env(HANDOFF_CONSTRAINTS)]} {
   write_sdc $::env(HANDOFF_CONSTRAINTS)
 }
 
-# timing model, without the derates
+# timing model
 if {![info exists ::env(HANDOFF_MODEL)]} {
   exit
 }
@@ -34,6 +34,10 @@ foreach line [split [read $model] \n] {
   }
 }
 close $model
+
+# The model's load axis starts at the output pin's own capacitance, so the outputs are timed
+# without the SDC's external load to compare each arc with the model at its first entry.
+set_load 0 [all_outputs]
 
 # The budgets count from a reference register's clock arrival, which the derates move too.
 # Each port gets a delay of 0 from the bare clock edge instead, so that the difference below
@@ -66,8 +70,31 @@ proc port_paths {related state} {
         set end [lindex $ends 0]
         set bound [expr {[$end is_path_delay] && [$end target_clk_delay] == 0}]
         lappend rows [list $state $name $clock $side $edge [$end slack] [$end data_arrival_time] \
-          [$end check_role] [$end margin] $bound]
+          [$end check_role] [$end margin] $bound [$end target_clk_delay]]
       }
+    }
+  }
+  return $rows
+}
+
+# earliest and latest arrival at the register clock pins, as the clock tree arcs carry them
+proc tree_paths {state} {
+  sta::redirect_string_begin
+  report_clock_latency -digits 6
+  set report [sta::redirect_string_end]
+  set rows {}
+  set clock ""
+  set edge ""
+  foreach line [split $report \n] {
+    if {[regexp {^Clock (\S+)} $line -> clock]} {
+      continue
+    }
+    if {[regexp {^(rise|fall) -> } $line -> edge]} {
+      continue
+    }
+    if {[regexp {^\s*(\S+)\s+(\S+)\s+latency$} $line -> early late]} {
+      lappend rows [list $state $clock $clock min $edge - [expr {$early * 1e-9}] "clock tree" 0 0 -]
+      lappend rows [list $state $clock $clock max $edge - [expr {$late * 1e-9}] "clock tree" 0 0 -]
     }
   }
   return $rows
@@ -75,12 +102,13 @@ proc port_paths {related state} {
 
 # every port timed with the derates of the SDC, then without any
 set rows [port_paths $related derated]
+lappend rows {*}[tree_paths derated]
 
 # Under test_mode a latency-free bound (rst_n) reaches every register's clear, not just the
 # synchronizer. The one view serves both modes, so its arc takes the longer of the two.
 set bounds {}
 foreach row $rows {
-  if {[lindex $row end]} {
+  if {[lindex $row 9]} {
     dict set bounds [lindex $row 1] [dict get $related [lindex $row 1]]
   }
 }
@@ -90,9 +118,10 @@ set_case_analysis 0 [get_ports test_mode]
 
 unset_timing_derate
 lappend rows {*}[port_paths $related underated]
+lappend rows {*}[tree_paths underated]
 
 set table [open $::env(HANDOFF_DERATES) w]
-puts $table [join {state port clock side edge slack arrival check margin bound} \t]
+puts $table [join {state port clock side edge slack arrival check margin bound latency} \t]
 foreach row $rows {
   puts $table [join $row \t]
 }

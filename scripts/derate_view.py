@@ -20,13 +20,24 @@ KEPT = {"min_pulse_width", "minimum_period"}
 
 
 def read_paths(path):
+    """Each path's slack, arrival, check, margin, bound and figure in the model's own terms."""
     paths = {}
     with open(path) as table:
         for row in csv.DictReader(table, delimiter="\t"):
             key = (row["port"], row["clock"], row["side"], row["edge"])
-            paths.setdefault(key, {})[row["state"]] = (float(row["slack"]) * 1e9, float(row["arrival"]) * 1e9,
-                                                       row["check"], float(row["margin"]) * 1e9,
-                                                       row["bound"] == "1")
+            slack = float(row["slack"]) * 1e9 if row["slack"] != "-" else None
+            arrival = float(row["arrival"]) * 1e9
+            margin = float(row["margin"]) * 1e9
+            # A check arc holds the data path less the capture clock's tree plus the check,
+            # and a clock-to-output or clock tree arc the arrival itself.
+            if row["latency"] == "-" or row["check"].startswith("output"):
+                figure = arrival
+            elif row["side"] == "max":
+                figure = arrival - float(row["latency"]) * 1e9 + margin
+            else:
+                figure = float(row["latency"]) * 1e9 - arrival + margin
+            paths.setdefault(key, {})[row["state"]] = (slack, arrival, row["check"], margin,
+                                                       row["bound"] == "1", figure)
     return paths
 
 
@@ -117,6 +128,24 @@ def load_for(table, slew, target):
     return loads[0]
 
 
+def model_at(rows, template, conditions):
+    """The table's figure where each axis takes the value that conditions gives its variable."""
+    axes = [template.get(f"index_{number}", [0.0]) for number in (1, 2)]
+    values = [conditions.get(template.get(f"variable_{number}"), 0.0) for number in (1, 2)]
+    if len(rows) == 1 and len(rows[0]) > 1:
+        return value_at(([0.0], axes[0], rows), 0.0, values[0])
+    if len(rows[0]) == 1:
+        return value_at((axes[0], [0.0], rows), values[0], 0.0)
+    return value_at((axes[0], axes[1], rows), values[0], values[1])
+
+
+def share_left_out(derated, underated, model):
+    """Share of the derates that the model's figure leaves out: 1 underated, 0 derated."""
+    if abs(derated - underated) < 1e-3:
+        return 0.0
+    return max(0.0, min(1.0, (derated - model) / (derated - underated)))
+
+
 def read_templates(lines):
     templates = {}
     name = None
@@ -151,8 +180,9 @@ def flatten_clock_axis(rows, template):
     return rows
 
 
-def constraint_shift(rows, template, offset, late, early, side):
-    """Offset at ideal edges, plus the derates' share of the delay that each slew adds."""
+def constraint_shift(rows, template, offset, late, early, side, share):
+    """Offset at ideal edges, plus the share of the derates on the delay that each slew adds
+    that the model left out."""
     axes = [template.get("variable_1"), template.get("variable_2")]
     corner = rows[0][0]
     shifted = []
@@ -173,9 +203,14 @@ def constraint_shift(rows, template, offset, late, early, side):
                 extra = (late - 1) * data_part - (1 - early) * clock_part
             else:
                 extra = (late - 1) * clock_part - (1 - early) * data_part
-            shifted_row.append(value + offset + extra)
+            shifted_row.append(value + offset + share * extra)
         shifted.append(shifted_row)
     return shifted
+
+
+def delay_shift(rows, offset, ratio, model, share):
+    """Offset at the model's figure, plus the left-out share of the derate on the rest."""
+    return [[value + offset + share * (ratio - 1) * (value - model) for value in row] for row in rows]
 
 
 def main():
@@ -224,6 +259,9 @@ def main():
                                  load_for(tables[f"{edge}_transition"], 0.0, slew), total)
 
     shifts = {}
+    shares = {}
+    pending = []
+    capacitance = {}
     bounds = []
     ranges = []
     kept = []
@@ -239,6 +277,7 @@ def main():
             depth += 1
             if group.group(1) == "pin":
                 pin = group.group(2).strip().strip('"')
+                capacitance[pin] = None
             elif group.group(1) == "timing":
                 timing = {"related_pin": None, "timing_type": None, "sdf_cond": None, "depth": depth}
         elif line.strip() == "}":
@@ -249,6 +288,10 @@ def main():
             attribute = ATTRIBUTE.match(line)
             if attribute and attribute.group(1) in timing:
                 timing[attribute.group(1)] = attribute.group(2)
+        elif pin is not None:
+            attribute = ATTRIBUTE.match(line)
+            if attribute and attribute.group(1) in ("capacitance", "rise_capacitance"):
+                capacitance[pin] = float(attribute.group(2))
         capacitance_range = CAPACITANCE_RANGE.match(line)
         if capacitance_range and (pin, capacitance_range.group(2)) in loads:
             edge = capacitance_range.group(2)
@@ -285,6 +328,13 @@ def main():
             out.extend(lines[index:end + 2])
             index = end + 2
             continue
+        # The session times every arc at ideal edges, and each output with its pin's own load.
+        template = templates[table.group(3)]
+        ideal = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0, "input_net_transition": 0.0,
+                 "total_output_net_capacitance": capacitance.get(pin) or 0.0}
+        for variable in (template.get("variable_1"), template.get("variable_2")):
+            if variable is not None and variable not in ideal:
+                faults.append(f"{pin} {kind} {edge}: table axis {variable} not timed in the session")
         if kind in CHECKS:
             side = CHECKS[kind]
             states = paths.get((pin, clock, side, edge), {})
@@ -292,12 +342,17 @@ def main():
                 faults.append(f"{pin} {kind} {edge}: no path to {clock} timed")
                 new_rows = rows
             else:
-                offset = states["underated"][0] - states["derated"][0]
+                # Each arc is moved from the model's own figure to the derated one, whether the
+                # model writer carried the derates or not.
+                _, arrival, _, margin, bound, derated = states["derated"]
+                underated = states["underated"][5]
+                model = model_at(rows, template, ideal)
+                offset = derated - model
+                share = share_left_out(derated, underated, model)
                 # A bound without clock latency takes the derated path from the pin and the
                 # check, with no tree, which the model writer would subtract.
                 # Under test_mode such a bound can reach more registers, and the arc takes the
                 # longer of the two modes.
-                _, arrival, _, margin, bound = states["derated"]
                 if side == "max" and bound:
                     modes = {"functional": arrival + margin}
                     if "shift" in states and states["shift"][4]:
@@ -305,38 +360,60 @@ def main():
                     else:
                         faults.append(f"{pin} {kind} {edge}: no path under test_mode timed")
                     mode = max(modes, key=modes.get)
-                    offset = modes[mode] - rows[0][0]
                     # The model takes the reference register's tree off the arc, so its table
                     # falls as the clock pin's slew grows. The bound has no clock latency, and
                     # its arc keeps the figure at an ideal clock edge for every clock slew.
-                    rows = flatten_clock_axis(rows, templates[table.group(3)])
-                    bounds.append(f"{pin} {edge}: {rows[0][0]:+.4f} to {modes[mode]:+.4f} ns ({mode}; "
+                    rows = flatten_clock_axis(rows, template)
+                    model = model_at(rows, template, ideal)
+                    offset = modes[mode] - model
+                    bounds.append(f"{pin} {edge}: {model:+.4f} to {modes[mode]:+.4f} ns ({mode}; "
                                   + ", ".join(f"{name} {value:+.4f}" for name, value in modes.items()) + ")")
+                    share = None
                 late = derates.get((clock, "max"), 1.0)
                 early = derates.get((clock, "min"), 1.0)
-                new_rows = constraint_shift(rows, templates[table.group(3)], offset, late, early, side)
-                if not (side == "max" and bound):
-                    shifts.setdefault(("setup" if side == "max" else "hold"), []).append(
-                        (new_rows[0][0] - rows[0][0], pin, edge))
+                name = "setup" if side == "max" else "hold"
+                if share is None:
+                    # The bound's own figure says nothing of the slopes, which the model writer
+                    # derates as it does the corner's other setup arcs, so its share waits for theirs.
+                    pending.append((len(out) + 1, indent, rows, template, offset, late, early, side, pin, edge))
+                    new_rows = rows
+                else:
+                    shares.setdefault(name, []).append((offset, share, pin, edge))
+                    new_rows = constraint_shift(rows, template, offset, late, early, side, share)
+                    shifts.setdefault(name, []).append((new_rows[0][0] - rows[0][0], pin, edge))
         elif kind == "rising_edge":
             side = "min" if timing["sdf_cond"] else "max"
             states = paths.get((pin, clock, side, edge), {})
             if "derated" not in states or "underated" not in states:
                 faults.append(f"{pin} clock-to-output {side} {edge}: no path from {clock} timed")
                 new_rows = rows
-            else:
-                factor = states["derated"][1] / states["underated"][1]
-                new_rows = [[value * factor for value in row] for row in rows]
-                shifts.setdefault(f"clock-to-output {'late' if side == 'max' else 'early'}", []).append(
-                    (new_rows[0][0] - rows[0][0], pin, edge))
-        elif kind in ("max_clock_tree_path", "min_clock_tree_path"):
-            side = "max" if kind.startswith("max") else "min"
-            if (pin, side) not in derates:
-                faults.append(f"{pin} {kind}: no derate measured for the clock")
+            elif capacitance.get(pin) is None:
+                faults.append(f"{pin}: no capacitance for the model's load")
                 new_rows = rows
             else:
-                new_rows = [[value * derates[pin, side] for value in row] for row in rows]
-                shifts.setdefault(kind.replace("_", " "), []).append((new_rows[0][0] - rows[0][0], pin, edge))
+                derated = states["derated"][5]
+                underated = states["underated"][5]
+                model = model_at(rows, template, ideal)
+                share = share_left_out(derated, underated, model)
+                new_rows = delay_shift(rows, derated - model, derated / underated, model, share)
+                name = f"clock-to-output {'late' if side == 'max' else 'early'}"
+                shares.setdefault(name, []).append((derated - model, share, pin, edge))
+                shifts.setdefault(name, []).append((new_rows[0][0] - rows[0][0], pin, edge))
+        elif kind in ("max_clock_tree_path", "min_clock_tree_path"):
+            side = "max" if kind.startswith("max") else "min"
+            states = paths.get((pin, pin, side, edge), {})
+            if "derated" not in states or "underated" not in states:
+                faults.append(f"{pin} {kind} {edge}: no clock latency timed")
+                new_rows = rows
+            else:
+                derated = states["derated"][5]
+                underated = states["underated"][5]
+                model = model_at(rows, template, ideal)
+                share = share_left_out(derated, underated, model)
+                new_rows = delay_shift(rows, derated - model, derated / underated, model, share)
+                name = kind.replace("_", " ")
+                shares.setdefault(name, []).append((derated - model, share, pin, edge))
+                shifts.setdefault(name, []).append((new_rows[0][0] - rows[0][0], pin, edge))
         else:
             faults.append(f"{pin}: timing type {kind} not handled")
             new_rows = rows
@@ -348,12 +425,24 @@ def main():
     if depth != 0:
         faults.append(f"groups left open at the end of the model: {depth}")
 
-    # shift of each kind of arc at ideal edges and the smallest load
-    print(f"{'arcs':<24} {'count':>5} {'median ns':>10} {'largest ns':>11}  at")
+    for place, indent, rows, template, offset, late, early, side, pin, edge in pending:
+        found = [share for _, share, _, _ in shares.get("setup", [])]
+        if not found:
+            faults.append(f"{pin} {edge}: no setup arc to take the share of the derates from")
+            continue
+        share = statistics.median(found)
+        shares.setdefault("latency-free bound", []).append((offset, share, pin, edge))
+        out[place] = format_values(indent, constraint_shift(rows, template, offset, late, early, side, share))
+
+    # Shift of each kind of arc at ideal edges and the smallest load, and the share of the
+    # derates that the model writer left out (0 where it carried them, 1 where it set them aside).
+    print(f"{'arcs':<24} {'count':>5} {'median ns':>10} {'largest ns':>11}  {'at':<24} {'left out':>8}")
     for kind, found in sorted(shifts.items()):
         largest = max(found, key=lambda item: abs(item[0]))
         median = statistics.median(value for value, _, _ in found)
-        print(f"{kind:<24} {len(found):>5} {median:>+10.4f} {largest[0]:>+11.4f}  {largest[1]} {largest[2]}")
+        left_out = statistics.median(share for _, share, _, _ in shares[kind])
+        print(f"{kind:<24} {len(found):>5} {median:>+10.4f} {largest[0]:>+11.4f}  "
+              f"{largest[1] + ' ' + largest[2]:<24} {left_out:>8.2f}")
 
     for bound in bounds:
         print(f"latency-free bound {bound}")
