@@ -621,16 +621,16 @@ check-targets-eco:
 	  PORT_DIR=build/targets_work/eco_port_budgets PORT_BUDGETS=build/targets_work/eco_port_budgets.tsv \
 	  FINAL_DEF=$(ECO_DEF) FLOW_REPORTS=$(ECO_REPORTS) SYNTH_DIR=$(ECO_SYNTH_DIR)
 
-# Sign-off of all four revisions from a clean checkout. The base is built from synthesis to
-# GDS and signed off with the project's own checks and hand-off views; the ECO stage then runs
-# on the base's routed database and the ECO revision gets the same; then the two-evaluator
-# derivative is built in its own folders and signed off with its own checks and hand-off
-# views, and last the change order runs on the derivative's routed database and its revision
-# gets the same. An ECO revision's sign-off reads the resynthesized netlist of its patched RTL,
-# so that is built before its run. Every step after
-# the base flow runs even when one before it fails, and the target fails if any did. A run
-# passes on its exit code alone, so SIGNOFF OPEN counts only while every miss stands on the
-# pending list.
+# Sign-off of all four revisions and their chip contexts from a clean checkout. The base is
+# built from synthesis to GDS and signed off with the project's own checks and hand-off views;
+# the ECO stage then runs on the base's routed database and the ECO revision gets the same;
+# then the two-evaluator derivative is built in its own folders and signed off with its own
+# checks and hand-off views, and the change order runs on the derivative's routed database and
+# its revision gets the same. The chip contexts come last (context/signoff.mk). An ECO
+# revision's sign-off reads the resynthesized netlist of its patched RTL, so that is built
+# before its run. Every step after the base flow runs even when one before it fails, and the
+# target fails if any did. A run passes on its exit code alone, so SIGNOFF OPEN counts only
+# while every miss stands on the pending list.
 SIGNOFF_JOBS := 8
 SIGNOFF_STEPS := check-scan check-xprop check-macro-drivers check-floorplan check-floorplan-cases \
   equivalence check-targets check-targets-cases handoff-readback-base
@@ -686,6 +686,8 @@ signoff:
 	-@$(MAKE) --no-print-directory signoff-revision-n2_eco
 	@echo "=== supply grid and power windows"
 	-@$(MAKE) --no-print-directory signoff-steps-grid
+	@echo "=== chip context"
+	-@$(MAKE) --no-print-directory context-signoff
 	@failed=""; \
 	$(call signoff_failures,signoff/track_fitter.toml,$(SIGNOFF_STEPS)); \
 	if [ -e $(SIGNOFF_PASSED)/eco ]; then \
@@ -704,6 +706,7 @@ signoff:
 	  failed="$$failed n2-eco"; \
 	fi; \
 	for step in $(GRID_SIGNOFF_STEPS); do [ -e $(SIGNOFF_PASSED)/$$step ] || failed="$$failed $$step"; done; \
+	[ -e $(SIGNOFF_PASSED)/context-signoff ] || failed="$$failed context-signoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 

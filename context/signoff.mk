@@ -1,9 +1,8 @@
-# The chip context's release, after make signoff has built and signed off the four revisions in
-# the same checkout and written their hand-off views: the four context layouts, the base's and
-# the derivative's context sign-offs side by side, the ECO contexts' power and drop runs, and the
-# project's checks on them. The two sign-offs share the machine, CONTEXT_SIGNOFF_JOBS each, and
-# each waits only for its own block's run. As in make signoff, every step runs, and the target
-# fails if any did.
+# The chip contexts' part of make signoff, after the four revisions are built and signed off in
+# the same checkout with their hand-off views: the four context layouts, the base's and the
+# derivative's context sign-offs side by side, the ECO contexts' power and drop runs, and the
+# project's checks on them. The two sign-offs share the machine, CONTEXT_SIGNOFF_JOBS each. As
+# in make signoff, every step runs, and the target fails if any did.
 CONTEXT_SIGNOFF_JOBS := 6
 CONTEXT_PASSED := build/signoff/context_passed
 CONTEXT_CHECKS := check-stripe-joins-base check-stripe-joins-eco check-stripe-joins-n2 \
@@ -29,7 +28,8 @@ context-signoff:
 	  [ -e $(CONTEXT_PASSED)/$$mark ] || failed="$$failed $$mark"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "context-signoff: failed:$$failed"; exit 1; fi; \
-	echo "context-signoff: every step passed"
+	echo "context-signoff: every step passed"; \
+	mkdir -p $(SIGNOFF_PASSED); touch $(SIGNOFF_PASSED)/context-signoff
 
 $(addprefix context-run-,$(CONTEXT_RUNS)): context-run-%:
 	@signoff run signoff/$*.toml $(SIGNOFF_ARGS) -j $(CONTEXT_SIGNOFF_JOBS) > build/signoff/$*.log 2>&1; \

@@ -52,6 +52,8 @@ Command                              Result
 ``make check-power-window-case``     a window moved by one cycle, which must fail
 ``make current-density-currents``    fast-corner supply currents of the four revisions (partial sign-off runs)
 ``make check-current-density``       every supply segment and via against the kit's current-density limits
+                                     (``check-current-density-context-base`` and ``-context-n2`` for
+                                     the contexts' straps and TopVia2)
 ``make check-current-density-case``  the same check on four changed inputs, each of which must fail
 ``make context-designs``             the chip context's design descriptions: ``context/design.json`` held
                                      to ``design.json``, and the other revisions' in ``build/context``
@@ -64,6 +66,20 @@ Command                              Result
                                      netlist (``-n2`` for the derivative)
 ``make context-check-xprop``         four-state runs with the context around the RTL and the synthesized
                                      netlist (``-n2`` for the derivative)
+``make context``                     the base's chip context laid out, in ``build/context/base``
+                                     (``context-n2``; ``context-eco`` and ``context-n2-eco`` merge
+                                     their block's GDS into the parent's layout)
+``make check-stripe-joins-base``     every block stripe joined to a TopMetal2 strap of its net by a
+                                     TopVia2 array (``-eco``, ``-n2``, ``-n2-eco``; ``-case`` takes one
+                                     array out and must fail)
+``make flat``                        each context timed flat and by the block's Liberty views, per port,
+                                     corner and mode (``flat-base`` and the others;
+                                     ``flat-case-faster`` and ``flat-case-removed`` must fail)
+``make check-drop-sum``              each revision's block drop plus its context's drop at the block,
+                                     at most 3%, and the block's at most 1% (``-case`` must fail)
+``make check-clock-arrivals``        the context's typed clock references against the revisions' runs
+``make context-signoff``             the contexts' part of ``make signoff``: layouts, the two context
+                                     sign-offs, the ECO contexts' power and drop, and the checks above
 ``make check-dry-run``               a dry run of every target of a clean clone, which must run nothing
 ``bash .ci/run``                     the landing checks (the test command)
 ==================================== ==================================================
@@ -102,7 +118,8 @@ Folder               Content
 ``doc/``             specification, interface, floorplan, integration notes, revisions, status and review table
 ``eco/``             the change order's RTL, bench and model patches and its design description
 ``n2/``              the two-evaluator derivative's layout settings, fixed outline and released digests
-``context/``         the chip context's top, its design description and its bench rules
+``context/``         the chip context (hand-off test): top, design description, constraints,
+                     layout scripts and make rules
 ``runs/``            the table of runs and a record of each run that decided something
 ``tools/``           everything specific to the synthesis, layout, simulation and equivalence tools
 ==================== ======================================================================
