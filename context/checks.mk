@@ -46,3 +46,16 @@ check-drop-sum-case:
 check-clock-arrivals:
 	$(PYTHON) scripts/clock_arrivals.py --check
 
+
+# a copy of the typed references with the base's slow clk figure changed must fail
+.PHONY: check-clock-arrivals-case
+
+check-clock-arrivals-case:
+	mkdir -p build/clock_arrivals_case
+	sed 's/^\(dict set clock_arrival base func slow_1p08V_125C clk\) [0-9.]*$$/\1 1.9999/' \
+	  context/clock_arrivals.tcl > build/clock_arrivals_case/clock_arrivals.tcl
+	! cmp -s context/clock_arrivals.tcl build/clock_arrivals_case/clock_arrivals.tcl
+	! $(PYTHON) scripts/clock_arrivals.py --check --out build/clock_arrivals_case/clock_arrivals.tcl \
+	  > build/clock_arrivals_case/check.log
+	cat build/clock_arrivals_case/check.log
+	grep -q '^differs: base func slow_1p08V_125C clk' build/clock_arrivals_case/check.log

@@ -7,6 +7,7 @@ CONTEXT_SIGNOFF_JOBS := 6
 CONTEXT_PASSED := build/signoff/context_passed
 CONTEXT_CHECKS := check-stripe-joins-base check-stripe-joins-eco check-stripe-joins-n2 \
   check-stripe-joins-n2-eco check-stripe-joins-case check-clock-arrivals \
+  check-clock-arrivals-case \
   check-drop-sum check-drop-sum-case flat-base flat-eco flat-n2 flat-n2-eco flat-case-faster \
   flat-case-removed check-current-density-context-base check-current-density-context-n2
 CONTEXT_RUNS := track_fitter_context track_fitter_context_n2
