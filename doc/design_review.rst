@@ -324,3 +324,28 @@ Review of the plan for power and area recovery on the two-evaluator derivative
      - minor
      - Revision B starts from the released synthesized netlist (833bdfa28a7a), and its area is measured as placed standard-cell area after each stage; its project checks are the derivative's.
      - ``flow/stage_cells.tcl`` tables in *Derivative power and area recovery*; ``make n2b-check-floorplan``, ``n2b-check-scan``, ``n2b-check-targets``
+   * - 46
+     - The Liberty views would leave out the block's 5% derates, so a chip timing by them would be optimistic by about 0.1 ns at a hit input (C1).
+     - serious
+     - The session that writes each corner's view times every port with the derates, and ``scripts/derate_view.py`` moves each arc to that figure once: the timing model already holds the derates in its check arcs and not in its clock-to-output and clock-tree arcs. Each input's capacitance range takes as its minimum the load at which ``sg13g2_buf_4`` has its delay into the real net. The hand-off SPEF is extracted by OpenROAD with the technology LEF's cut resistances and equals sign-off's; before, it had a quarter of the resistance.
+     - ``make flat`` on the four contexts: no view more than 2.7 ps optimistic at any port, corner and mode (base and ECO fail only on the ahb_clk reference, listed in row 48); read-backs of all four revisions pass; integration notes, section on on-chip variation in the views
+   * - 47
+     - A context of wires alone fails the electrical check at every port (C2).
+     - serious
+     - One kit buffer at each of the 547 ports in a ring of 24.00 and 22.26 um, their delay on the chip's side of the budgets.
+     - The context's sign-off: electrical, slack (setup +0.685 and +0.291, hold +0.125 and +0.135 ns on the base and the derivative) and the rest pass
+   * - 48
+     - One clock reference for every corner puts the fast corner's output hold 0.95 ns wrong (C3).
+     - serious
+     - The reference is typed for each revision, corner and mode from the revision's sign-off (its mean port-register arrival less its clock port's own), and selected by corner and mode; ``make flat`` measures the same mean and fails beyond 20 ps.
+     - ``make check-clock-arrivals`` (48 of 48 as typed, seen to fail on one changed figure); ``make flat``: every clock within 17 ps except the base's and ECO revision's ``ahb_clk``, 24 ps late at slow and 22 ps at typical (listed)
+   * - 49
+     - Release 1.4's scope was left to be found at run time (C4).
+     - serious
+     - One context sign-off was timed first: 11 min, since DRC takes the block as a black box once its own run on the same GDS has passed. The contexts therefore go into ``make signoff`` after the four revisions, side by side on 6 threads each.
+     - *Chip context*, section on the release scope
+   * - 50
+     - The views have no recovery or removal arcs, so a script pairing by check kind fails or skips the resets (C5).
+     - minor
+     - ``scripts/compare_flat.py`` pairs by port and direction (setup with recovery, hold with removal), prints the flat check's kind, and fails on a flat check without a view arc.
+     - ``make flat-case-removed`` (``ahb_rst_n``'s hold arc removed: fails on the flat removal check), ``make flat-case-faster`` (one arc 0.3 ns faster: fails)

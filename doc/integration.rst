@@ -70,7 +70,7 @@ VSS    0.132%       1.58 mV, the output buffer of  2.87% (34.4 mV at 1.2 V)
                     (1593.2, 2233.8)
 ====== ============ ============================== ===========================================
 
-Both worst points sit in the row of ``daq_out`` buffers at the north edge. The drops of the two levels add, so the chip's grid from its pads to the block's stripes must stay within the last column. The drop along a stripe between two of the chip's TopVia2 rows is part of the chip's share. As an estimate from the same power and the technology LEF's 0.021 ohm per square for TopMetal1, each stripe carries about 1.5 mA, and with rows of TopVia2 every 200 um the drop along it stays below 0.02 mV. A stripe joined only at its two ends would add about 2.2 mV (0.18%).
+Both worst points sit in the row of ``daq_out`` buffers at the north edge. The drops of the two levels add. The 3% is shared as 1% for the block and 2% for the chip's grid from its pads to the block's stripes (section "Reading the views into a chip"). The drop along a stripe between two of the chip's TopVia2 rows is part of the chip's share. As an estimate from the same power and the technology LEF's 0.021 ohm per square for TopMetal1, each stripe carries about 1.5 mA, and with rows of TopVia2 every 200 um the drop along it stays below 0.02 mV. A stripe joined only at its two ends would add about 2.2 mV (0.18%).
 
 Clocks
 ------
@@ -238,7 +238,7 @@ Shift of the arcs, median over all ports and the largest, at an ideal edge and t
 
 ============ ======== ===================== ===================== ===================== =====================
 Revision     Corner   Setup (ns)            Hold (ns)             Clock to output, late ``clk`` tree path,
-                                                                  (early the same, less) max / min (ns)
+                                                                  (early alike)         max / min (ns)
 ============ ======== ===================== ===================== ===================== =====================
 Base, ECO    slow     0.000, -0.002         0.000, 0.000          +0.123, +0.203        +0.100 / -0.043
                       (``ahb_hsize[2]``)                          (``scan_out[8]``)
@@ -262,7 +262,7 @@ The minimum is exact for a ``sg13g2_buf_4`` at the chip's input, since it is the
 
 The setup arc of ``rst_n`` no longer falls with the clock pin's slew. The model writer takes the reference register's tree off every arc, so its table falls as the clock slew grows, but the arc of ``rst_n`` is a bound without clock latency, and it now keeps the figure at an ideal clock edge for every clock slew.
 
-Timed flat in the chip context on sign-off's SPEF (``make flat``), one kind of row still fails, and it stands as a failure of the flat check. It is the clock reference of ``ahb_clk`` on the base and its ECO revision. The mean port-register arrival after the edge at the block's clock pin, taken at the clock buffer's output, is 0.024 ns later than the view's figure at the slow corner and 0.022 ns at the typical one. In the flat timing the stage from the chip's clock buffer (``u_in_ahb_clk/X``) to ``clkbuf_0_ahb_clk/X`` is 0.024 ns longer than the block sign-off's stage from the port to ``clkbuf_0_ahb_clk``, over the block's 68 fF port net. The bar of 0.020 ns is kept.
+Timed flat in the chip context on sign-off's SPEF (``make flat``), no view of any revision is more than 0.0027 ns optimistic at any port, corner and mode, and the flat check fails only on the ``ahb_clk`` clock reference of the base and its ECO revision (section "Reading the views into a chip").
 
 The read-back times the corrected views against the reference registers' mean arrival, as the chip counts its budgets, rather than their early and late arrival. The netlist read-back keeps the early and late arrival, with the credit for the clock path that the reference register shares with the capturing one, which a view cannot carry. For the base at the fast corner, input hold with a ``sg13g2_buf_4`` reads +0.008 ns from the corrected views and +0.014 ns from the netlist.
 
@@ -486,9 +486,9 @@ Revision B of the derivative
 
 Revision B (``track_fitter_n2b``) is a second layout of the derivative's netlist, made to spend
 less power and area (*Runs*, "Derivative power and area recovery"). It is not a drop-in
-replacement for the derivative of release 1.2, and the derivative stays that layout. ``make
-check-dropin`` compares revision B's views with release 1.2's, port by port, from the reference
-``n2/release12_views.tsv``:
+replacement for the derivative of release 1.2, and the derivative stays that layout. The drop-in
+comparison of revision B's views with release 1.2's, port by port, was made at ac946c8, where
+revision B still builds (``make check-dropin`` there):
 
 =============================== ===================================================================
 View                            Revision B against release 1.2
@@ -508,9 +508,140 @@ arrivals                        +0.092 ns (hit), against +1.059 and +0.067 ns in
 =============================== ===================================================================
 
 The worst arcs are on ``track_valid``, whose setup constraint at the typical corner grows from
-0.393 to 0.538 ns at ideal edges. The full list of differences is written by the check to
+0.393 to 0.538 ns at ideal edges. The full list of differences was written by the check to
 ``build/dropin/differences.tsv``. A chip that took revision B would have to read its own views
 and time its port paths again.
+
+Reading the views into a chip
+-----------------------------
+
+We read each released revision's views into a chip context of our own, ``track_fitter_context``
+in ``context/``, which is what a chip puts on its side of the block's boundary and nothing more.
+It places the block's LEF abstract as a hardened macro, fixed and unturned, at the centre of a die
+with a ring of 24.00 um on the west and east and 22.26 um on the north and south. The ring holds
+one kit buffer at each of the 547 ports (``sg13g2_buf_2`` on inputs, ``sg13g2_buf_4`` on outputs
+and both clocks) and the chip's TopMetal2 supply straps. Each context port sits on the edge and
+layer of its block pin, at the pin's x or y, with its buffer between the two
+(*Floorplan*, section "Chip context").
+
+Pin access
+~~~~~~~~~~
+
+The block's pins sit on the cells' 0.48 by 0.42 um track grid, so we keep the block's origin on
+that grid and route to the pins on Metal2 (north and south) and Metal3 (west and east) with the
+router's own access points. Every pin was reached with no router violation. The east edge's 66
+pins at 0.84 um set the ring's width there: five ``sg13g2_buf_4`` a row over 14 rows.
+
+Supply
+~~~~~~
+
+Twenty-two straps of each net run east to west across the whole context, 5.0 um wide, in pairs
+3.0 um apart, at 108.18 um (base) or 113.04 um (derivative). A TopVia2 array of 2 by 2 cuts joins
+each strap to every block stripe of its own net, 20 arrays on each of the 21 (base) or 22
+(derivative) stripes of each net. ``make check-stripe-joins-REVISION`` counts them and fails on a
+missing one. The context's supply pins are the straps' west and east ends, so the drop along the
+straps is counted.
+
+DRC and LVS with the block in place
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The context's GDS is the context's own layout merged with the revision's block GDS, which holds
+the SRAMs. Sign-off's DRC and LVS pass on it in the base's and the derivative's context runs, with
+the block as a macro whose own sign-off on the same GDS has passed (*Chip context* in runs/). Without that run on the same GDS file, LVS stops on the
+block and DRC checks the block's whole layout, the kit's SRAMs included, whose Metal1 pin shapes
+lie off the 5 nm grid, so a chip must sign the block off on the GDS that it merges.
+
+Static drop shared with the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 3% static drop is shared: 1% to the block's grid and 2% to the chip's straps down to the
+block's stripes. ``make check-drop-sum`` adds, per rail and revision, the block's worst drop to the
+context's drop at the block and holds the sum to 3%.
+
+============== ====== ============ ===================== ======
+Revision       Rail   Block's drop Context's, at the      Sum
+                                   block
+============== ====== ============ ===================== ======
+Base           VDD    0.117%       0.099%                0.216%
+               VSS    0.132%       0.099%                0.230%
+ECO revision   VDD    0.117%       0.077%                0.195%
+               VSS    0.132%       0.077%                0.209%
+Derivative     VDD    0.263%       0.103%                0.366%
+               VSS    0.172%       0.102%                0.274%
+Derivative ECO VDD    0.263%       0.078%                0.342%
+               VSS    0.172%       0.078%                0.249%
+============== ====== ============ ===================== ======
+
+Both levels take the drop over the same traffic span, at the typical corner. The context's figure
+is its drop at the block's supply pins in sign-off's analysis of the context, with the block's own
+power placed there; its worst point anywhere is in the ring (0.15% on the derivative). The block's
+own bar stays the locked 3% in sign-off, since a configuration cannot tighten a locked limit
+there, so the 1% is this check's alone.
+
+Timing by the views against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The context's constraints (``context/func.sdc``, ``context/shift.sdc``) apply the port budgets at
+the context's ports. They count from the block's mean port-register clock arrival after the edge
+at its clock pin, typed for each revision, corner and mode from the revision's own sign-off
+(``context/clock_arrivals.tcl``, written by ``scripts/clock_arrivals.py``), and added to the
+edge at the clock buffer's output. The context has no registers, so a timer can only be told this
+figure. The port buffers' delay is on the chip's side of each budget. ``make flat`` times each
+context flat (the block's routed netlist and sign-off SPEF under ``u_fitter``) and by the views, at
+every corner and mode, and compares the worst check of every port and direction.
+
+The table gives, at each interface's worst check in the functional mode, the view's slack less
+the flat slack, in ns (scan shift mode is the same within 1 ps, apart from ``rst_n``). A positive
+figure is a view that is optimistic; the check fails over +0.020 ns.
+
+================== ========= ========================= =========================
+Interface          Check     Base, slow / typ / fast   Derivative
+================== ========= ========================= =========================
+Hit streams        setup     -0.000 / -0.000 / -0.001  -0.000 / -0.000 / -0.001
+                   hold      -0.001 / -0.001 / -0.001  -0.001 / -0.001 / -0.001
+Track input        setup     -0.000 / -0.001 / -0.001  -0.000 / -0.001 / -0.001
+                   hold      -0.001 / -0.001 / -0.001  -0.001 / -0.001 / -0.001
+``track_ready``    setup     +0.003 / +0.002 / +0.000  +0.001 / +0.002 / +0.000
+Result             setup     +0.003 / +0.002 / +0.001  +0.003 / +0.002 / +0.001
+``daq_in``         hold      -0.001 / -0.001 / -0.001  -0.001 / -0.001 / -0.001
+``daq_out``        setup     +0.002 / +0.001 / +0.001  +0.001 / +0.001 / +0.001
+AHB inputs         setup     -0.018 / -0.018 / -0.015  -0.000 / -0.000 / -0.001
+                   hold      -0.018 / -0.015 / -0.012  -0.001 / -0.001 / -0.001
+AHB outputs        setup     -0.002 / -0.000 / +0.000  -0.003 / -0.001 / -0.001
+``ahb_rst_n``      recovery  -0.013 / -0.013 / -0.011  -0.000 / -0.001 / -0.001
+``rst_n``          recovery  -4.548 / -2.772 / -1.770  -4.841 / -2.985 / -1.887
+================== ========= ========================= =========================
+
+The largest optimistic difference of any port, corner and mode is +0.0026 ns on the base
+(``result_data[60]``) and +0.0025 ns on the derivative (``result_data[19]``). ``rst_n``'s arc
+carries the longer of its functional and scan-shift paths (section "On-chip variation in the
+Liberty views"), so it is 1.8 to 4.8 ns pessimistic in the functional mode. The base's AHB inputs
+are up to 18 ps pessimistic at hold, where the views' smallest input capacitance stands for the
+block's stated driver on long nets.
+
+Clock reference by corner
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The typed reference is the block sign-off's mean port-register arrival less its clock port's own
+arrival. ``make flat`` measures the mean at the same registers after the clock buffer's output:
+
+======================== ===================== ===================== =====================
+Revision, clock          slow, typed / flat    typical               fast
+======================== ===================== ===================== =====================
+Base, ``clk``            1.953 / 1.962         1.239 / 1.247         0.836 / 0.844
+Base, ``ahb_clk``        0.696 / 0.720         0.442 / 0.465         0.297 / 0.317
+Derivative, ``clk``      1.991 / 1.974         1.272 / 1.265         0.868 / 0.870
+Derivative, ``ahb_clk``  0.764 / 0.766         0.494 / 0.496         0.344 / 0.346
+======================== ===================== ===================== =====================
+
+The ECO revisions' figures are their parents' within 1 ps. The base's ``ahb_clk`` arrives 24 ps
+(slow) and 22 ps (typical) later in the context than typed, over the 20 ps bar, so ``make
+flat-base`` and ``flat-eco`` fail on those four rows. The stage from the clock buffer to the
+block's first ``ahb_clk`` tree buffer takes 0.218 ns flat against 0.193 ns from the port in the
+block's own sign-off: the block's ``ahb_clk`` port net is 68 fF, and the chip's buffer sees its
+wire delay (21 ps) and a slower edge (0.149 against 0.139 ns). A chip that reads the base's or the
+ECO revision's views should count its AHB budgets from 25 ps later than the typed figure at the
+slow corner. The derivative's ``ahb_clk`` net is short and meets the bar.
 
 Known limits
 ------------
@@ -521,4 +652,4 @@ Known limits
 - The SRAM branch leads the register leaves by 1.015 ns at the slow corner and 0.423 ns at the fast one in both revisions (``make check-targets`` and ``make check-targets-eco``), against the planned 0.47 ns. Every SRAM input still meets hold at the fast corner, the worst by 0.165 ns (``A_ADDR[4]`` of ``u_hit_writer3.u_xt``) in the flow's final report of each layout.
 - The views omit the bounds of the clock-domain crossings, which end on a clock or a register, so the views time those paths more tightly than the block's own constraints do.
 - The derivative's global route ends 2 tracks over the router's adjusted capacity on two gcell edges, with a clean detailed route (*Derivative closure*). Its ECO revision keeps that layout, and four of the nets that its change order reroutes cross those edges; its detailed route is clean too (*Derivative change order*).
-- Not checked: the views of any revision in a chip's top level (flat or hierarchical timing, DRC and LVS with the block in place, the TopMetal2 grid's join to the stripes), the static drop with the chip's real sources instead of ideal stripes, and scan capture. The figures here come from runs in the project's checkout. The release runs from a clean checkout are recorded in *Release 1.0*, *Release 1.1* and *Release 1.2*.
+- Not checked: scan capture (there is no ATPG on the build machine), and the chip's pads, package and other blocks. The views of every revision were read into the chip context of section "Reading the views into a chip": placed, routed to from outside, joined from TopMetal2, through DRC and LVS with the block in place, and timed flat and by the views. The figures here come from runs in the project's checkout; the release runs from a clean checkout are recorded in *Release 1.0* to *Release 1.3*.

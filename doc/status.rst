@@ -30,8 +30,17 @@ Open or below the plan
   runs. The equivalence proofs of the netlists cover them in full. The negative proof of each
   change order names only the first differing output and its cone.
 - Scan is checked by shift simulation only. There is no capture test or ATPG.
-- The views have been read back into the timer and layout tools, not yet into a chip's top
-  level. The chip context that does so is not yet signed off.
+- The chip context (runs/, "Chip context") reads every revision's views into a top. Neither
+  the base's nor the derivative's context reaches SIGNOFF PASS: 28 checks pass, DRC and LVS among
+  them, and sdc stays open because the command counts port budgets from a level's own registers,
+  which the context does not have, so it cannot take the typed clock reference. Under the
+  release bars both will fail on those rows. ``make flat`` stands in for them.
+- The base's and the ECO revision's ``ahb_clk`` reference is 24 ps (slow) and 22 ps (typical)
+  off the flat measure, over the 20 ps bar, so their flat checks fail on those rows.
+- The block's 1% share of the static drop cannot be a bar in its sign-off configurations, since
+  the command refuses to tighten a locked limit; ``make check-drop-sum`` holds it.
+- The context's fill cells at the west and east die edges reach 0.24 um past it with their wells.
+- Release 1.4 has not been run.
 
 Revision B of the derivative, which has left the main build, missed its aims: power by 3.8%
 against 10%, since 28 of the 50 mW are the registers' own clock pins, which only clock gating in
