@@ -19,7 +19,7 @@ CONTEXT_POWER_RUNS := track_fitter_context_eco track_fitter_context_n2_eco
 context-signoff:
 	@rm -rf $(CONTEXT_PASSED)
 	@mkdir -p $(CONTEXT_PASSED)
-	$(MAKE) --no-print-directory context-base context-eco context-n2 context-n2-eco
+	$(MAKE) --no-print-directory context-designs context-base context-eco context-n2 context-n2-eco
 	@touch $(CONTEXT_PASSED)/layouts
 	-@$(MAKE) --no-print-directory -j 2 $(addprefix context-run-,$(CONTEXT_RUNS))
 	-@$(MAKE) --no-print-directory $(addprefix context-power-,$(CONTEXT_POWER_RUNS))
