@@ -10,6 +10,12 @@ proofs, targets, the read-back of every hand-off view, the power window against 
 and the supply grid's current density at the fast corner). A dry run of every make target runs
 nothing (``make check-dry-run``, all 301 targets of 7bd8cde on a clean clone).
 
+Closed at 02b47b7, in the checkout: each revision's views were read into the chip context. Its
+layout joins every block stripe, passes DRC and LVS with the block in place and holds the drop of
+both levels under 0.37%. No view is more than 2.7 ps optimistic against flat timing at any port,
+corner and mode, and the typed clock references hold within 17 ps except the base's ``ahb_clk``
+(runs/, "Chip context").
+
 Open or below the plan
 ----------------------
 
