@@ -47,6 +47,5 @@ $(addprefix context-power-,$(CONTEXT_POWER_RUNS)): context-power-%:
 	if [ $$status -eq 0 ] && [ -n "$$verdict" ]; then touch $(CONTEXT_PASSED)/$*; fi
 
 $(addprefix context-step-,$(CONTEXT_CHECKS)): context-step-%:
-	@$(MAKE) --no-print-directory $* > build/signoff/context_$*.log 2>&1 \
-	  && touch $(CONTEXT_PASSED)/$* && echo "$*: pass" \
-	  || { tail -5 build/signoff/context_$*.log; echo "$*: FAIL"; exit 1; }
+	$(MAKE) --no-print-directory $*
+	@mkdir -p $(CONTEXT_PASSED); touch $(CONTEXT_PASSED)/$*

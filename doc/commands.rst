@@ -97,9 +97,13 @@ of the placed netlist, the scan shift and four-state runs, the early sign-off on
 and the floorplan checks. Then come the derivative's lock, design, bench and coverage, synthesis,
 SRAM driver check, placement, early sign-off and floorplan checks, the derivative ECO revision's
 source rule with its stop cases and its lock, design and bench, and the derivative's power window
-with its moved-window case. It ends with a count of passed and failed steps. It passed 30 of 30 in
-15 min 23 s alone in a clean clone of 7bd8cde. The grid's current density and the weak-cell count
-read sign-off runs and views, so they run in ``make signoff`` and by hand, not in it.
+with its moved-window case, which runs beside the steps after the derivative's sources. Last come
+the chip context's generated top and description, the lock, design and bench of the base's
+context, the lock and design of the derivative's, and the bench's case with crossed port buffers.
+It ends with a count of passed and failed steps. It passed 36 of 36 in 15 min 21 s alone in a
+clean clone of c0db320. The grid's current density, the weak-cell count and the context's layout,
+flat timing and drop read sign-off runs and views, so they run in ``make signoff`` and by hand, not
+in it.
 
 Folders
 -------

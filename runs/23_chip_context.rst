@@ -175,6 +175,17 @@ side by side on 6 threads each, the ECO contexts' power runs and the checks, the
 about 3 h 40 min, within five hours, so ``make signoff`` now runs the contexts last
 (``make context-signoff``) and release 1.4 is one command.
 
+Landing checks
+--------------
+
+``bash .ci/run`` gained the context's top and description checks, the base context's lock, design
+and bench, the derivative context's lock and design, and the bench's case with crossed port
+buffers. With every step in turn it passed 36 of 36 in 22 min 10 s alone in a clean clone of
+6413a09, over its 20 minutes; the steps common with release 1.3's checks took 30% longer than
+they did then. The derivative's power window (about 4 min) now runs beside the derivative's and
+the context's steps, and the derivative context's bench, the same as the block's above, gave way
+to its lock and design: 36 of 36 in 15 min 21 s alone in a clean clone of c0db320.
+
 Not done or open
 ----------------
 
