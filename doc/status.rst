@@ -8,7 +8,9 @@ Closed at 7bd8cde, the commit of release 1.3: every revision passes sign-off wit
 checks (scan shift through every chain, four-state runs, SRAM drivers, floorplan, equivalence
 proofs, targets, the read-back of every hand-off view, the power window against the workload run,
 and the supply grid's current density at the fast corner). A dry run of every make target runs
-nothing (``make check-dry-run``, all 301 targets of 7bd8cde on a clean clone).
+nothing (``make check-dry-run``, all 301 targets of 7bd8cde on a clean clone). At c0db320 it
+passed 425 of 444 targets; the 19 others, ``make context-signoff`` and its steps, ran a log
+redirection in a dry run, and pass at daef279.
 
 Closed at 02b47b7, in the checkout: each revision's views were read into the chip context. Its
 layout joins every block stripe, passes DRC and LVS with the block in place and holds the drop of

@@ -186,6 +186,10 @@ they did then. The derivative's power window (about 4 min) now runs beside the d
 the context's steps, and the derivative context's bench, the same as the block's above, gave way
 to its lock and design: 36 of 36 in 15 min 21 s alone in a clean clone of c0db320.
 
+``make check-dry-run`` on a clean clone of c0db320 passed 425 of 444 targets. The 19 others were
+``make context-signoff`` and its steps, whose recipe line sent the step's output to a log, which a
+dry run then wrote. The steps now hold only make on that line, and the 19 pass at daef279.
+
 Not done or open
 ----------------
 
