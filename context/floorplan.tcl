@@ -14,17 +14,20 @@ set master [$fitter getMaster]
 set block_width [expr {[$master getWidth] / double($dbu)}]
 set block_height [expr {[$master getHeight] / double($dbu)}]
 
-# Ring widths as derived in the floorplan document: 50 sites on the west and east, where the
+# Ring widths as derived in the floorplan document: 51 sites on the west and east, where the
 # east edge's 66 result ports need five buffers a row, and four rows on the north and south.
 # The rows keep 0.84 um from the north and south edges, so that the via stacks on their
-# outer rails stay inside the die and the ports' Metal2 pins clear of the cells.
-set ring_x 24.00
+# outer rails stay inside the die and the ports' Metal2 pins clear of the cells. They keep one
+# site from the west and east edges, since the cells' wells reach 0.24 um past their outline.
+set ring_x 24.48
 set ring_y 22.26
 set edge_margin 0.84
+set side_margin 0.48
 set die_width [expr {$block_width + 2 * $ring_x}]
 set die_height [expr {$block_height + 2 * $ring_y}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 $edge_margin $die_width [expr {$die_height - $edge_margin}]] -site CoreSite
+  -core_area [list $side_margin $edge_margin [expr {$die_width - $side_margin}] \
+    [expr {$die_height - $edge_margin}]] -site CoreSite
 puts [format "floorplan: die %.2f x %.2f um, block %.2f x %.2f um, ring %.2f um west and east, %.2f um north and south" \
   $die_width $die_height $block_width $block_height $ring_x $ring_y]
 

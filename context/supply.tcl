@@ -25,12 +25,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # south ring's rows and the last over the north ring's, so the pitch divides the distance
 # between the first full-width rows of the two bands into 21 steps. Straps of 5 um stay under
 # the wide-metal spacing rule. The offset is the first strap's centre above the core's edge.
-set core_bottom [expr {[[$block getCoreArea] yMin] / double($dbu)}]
-set north_rows [expr {[[$block getCoreArea] yMax] / double($dbu)}]
+set core [$block getCoreArea]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set north_rows [expr {[$core yMax] / double($dbu)}]
 foreach row [$block getRows] {
   set box [$row getBBox]
   set y [expr {[$box yMin] / double($dbu)}]
-  if {[$box xMin] == [$die xMin] && [$box xMax] == [$die xMax] && $y > $ring_y && $y < $north_rows} {
+  if {[$box xMin] == [$core xMin] && [$box xMax] == [$core xMax] && $y > $ring_y && $y < $north_rows} {
     set north_rows $y
   }
 }

@@ -300,13 +300,13 @@ revision's abstract equals its parent's byte for byte, so ``make context-eco`` a
 Figure                          Base                    Derivative
 =============================== ======================= =======================
 Block                           1608.48 x 2249.10 um    1682.40 x 2351.16 um
-Die                             1656.48 x 2293.62 um    1730.40 x 2395.68 um
-Block's lower left corner       (24.00, 22.26) um       (24.00, 22.26) um
-Ring, west and east             24.00 um (50 sites)     24.00 um
+Die                             1657.44 x 2293.62 um    1731.36 x 2395.68 um
+Block's lower left corner       (24.48, 22.26) um       (24.48, 22.26) um
+Ring, west and east             24.48 um (51 sites)     24.48 um
 Ring, north and south           22.26 um (4 rows)       22.26 um
 Port buffers                    339 ``sg13g2_buf_2``, 208 ``sg13g2_buf_4`` (both)
 Strap pitch                     108.18 um               113.04 um
-Ring stripe pitch               102.03 um               106.65 um
+Ring stripe pitch               102.06 um               106.68 um
 Block stripes joined            21 VDD, 21 VSS          22 VDD, 22 VSS
 TopVia2 arrays                  420 a net               440 a net
 =============================== ======================= =======================
@@ -321,8 +321,9 @@ The ring is as wide as the densest edge needs. On the east edge, the 66 result p
 54.6 um at a pitch of 0.84 um. Those 54.6 um hold 14 rows of 3.78 um, so the 66 buffers need
 five a row. Five ``sg13g2_buf_4`` of 3.84 um, with a site of 0.48 um beside each for pin access,
 take 21.6 um, or 45 sites. The rows keep 2 um from the block, as the block keeps its own rows
-from its macros, and 23.6 um rounded up to whole sites gives a ring of 24.00 um on the west
-and east. The block's origin then stays on the 0.48 um grid, so its pins are on the context's
+from its macros, and one site from the die's edge, since the cells' wells reach 0.24 um past
+their outline, so 24.08 um rounded up to whole sites gives a ring of 24.48 um on the west and
+east. The block's origin then stays on the 0.48 um grid, so its pins are on the context's
 routing tracks.
 
 On the north and south edges the densest group is ``daq_out``: 96 outputs at a pitch of 0.96 um
@@ -354,7 +355,7 @@ short of the block's own stripe ends.
 The strap width and pitch come from the traffic-span current. The derivative takes 51.79 mW at
 1.2 V, which is 43.2 mA a net (the base 41.9 mA). The 20 straps over the block share it, about
 2.16 mA each, drawn off along the strap at the block's stripes and fed from both ends. A strap
-of 1730.40 um has 0.0145 ohm/sq x 1730.40 / 5.0 = 5.02 ohm, so its drop at the middle is
+of 1731.36 um has 0.0145 ohm/sq x 1731.36 / 5.0 = 5.02 ohm, so its drop at the middle is
 2.16 mA x 5.02 ohm / 8 = 1.4 mV, or 0.11% of the supply (1.3 mV on the base). Even if all of
 a strap's current were drawn at its middle, the drop would be 2.7 mV, well inside the context's
 24 mV share of the static drop. The kit's DC limits are 16 mA/um on TopMetal2 (80 mA for a
