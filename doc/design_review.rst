@@ -328,12 +328,12 @@ Review of the plan for power and area recovery on the two-evaluator derivative
      - The Liberty views would leave out the block's 5% derates, so a chip timing by them would be optimistic by about 0.1 ns at a hit input (C1).
      - serious
      - The session that writes each corner's view times every port with the derates, and ``scripts/derate_view.py`` moves each arc to that figure once: the timing model already holds the derates in its check arcs and not in its clock-to-output and clock-tree arcs. Each input's capacitance range takes as its minimum the load at which ``sg13g2_buf_4`` has its delay into the real net. The hand-off SPEF is extracted by OpenROAD with the technology LEF's cut resistances and equals sign-off's; before, it had a quarter of the resistance.
-     - ``make flat`` on the four contexts: no view more than 2.7 ps optimistic at any port, corner and mode (base and ECO fail only on the ahb_clk reference, listed in row 48); read-backs of all four revisions pass; integration notes, section on on-chip variation in the views
+     - ``make flat`` on the four contexts: no view more than 2.8 ps optimistic at any port, corner and mode (base and ECO fail only on the ahb_clk reference, listed in row 48); read-backs of all four revisions pass; integration notes, section on on-chip variation in the views
    * - 47
      - A context of wires alone fails the electrical check at every port (C2).
      - serious
-     - One kit buffer at each of the 547 ports in a ring of 24.00 and 22.26 um, their delay on the chip's side of the budgets.
-     - The context's sign-off: electrical, slack (setup +0.685 and +0.291, hold +0.125 and +0.135 ns on the base and the derivative) and the rest pass
+     - One kit buffer at each of the 547 ports in a ring of 24.48 and 22.26 um, their delay on the chip's side of the budgets.
+     - The context's sign-off: electrical, slack (setup +0.684 and +0.291, hold +0.124 and +0.135 ns on the base and the derivative) and the rest pass
    * - 48
      - One clock reference for every corner puts the fast corner's output hold 0.95 ns wrong (C3).
      - serious

@@ -304,7 +304,8 @@ Die                             1657.44 x 2293.62 um    1731.36 x 2395.68 um
 Block's lower left corner       (24.48, 22.26) um       (24.48, 22.26) um
 Ring, west and east             24.48 um (51 sites)     24.48 um
 Ring, north and south           22.26 um (4 rows)       22.26 um
-Port buffers                    339 ``sg13g2_buf_2``, 208 ``sg13g2_buf_4`` (both)
+Port buffers, ``sg13g2_buf_2``  339                     339
+Port buffers, ``sg13g2_buf_4``  208                     208
 Strap pitch                     108.18 um               113.04 um
 Ring stripe pitch               102.06 um               106.68 um
 Block stripes joined            21 VDD, 21 VSS          22 VDD, 22 VSS

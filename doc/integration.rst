@@ -262,7 +262,7 @@ The minimum is exact for a ``sg13g2_buf_4`` at the chip's input, since it is the
 
 The setup arc of ``rst_n`` no longer falls with the clock pin's slew. The model writer takes the reference register's tree off every arc, so its table falls as the clock slew grows, but the arc of ``rst_n`` is a bound without clock latency, and it now keeps the figure at an ideal clock edge for every clock slew.
 
-Timed flat in the chip context on sign-off's SPEF (``make flat``), no view of any revision is more than 0.0027 ns optimistic at any port, corner and mode, and the flat check fails only on the ``ahb_clk`` clock reference of the base and its ECO revision (section "Reading the views into a chip").
+Timed flat in the chip context on sign-off's SPEF (``make flat``), no view of any revision is more than 0.0028 ns optimistic at any port, corner and mode, and the flat check fails only on the ``ahb_clk`` clock reference of the base and its ECO revision (section "Reading the views into a chip").
 
 The read-back times the corrected views against the reference registers' mean arrival, as the chip counts its budgets, rather than their early and late arrival. The netlist read-back keeps the early and late arrival, with the credit for the clock path that the reference register shares with the capturing one, which a view cannot carry. For the base at the fast corner, input hold with a ``sg13g2_buf_4`` reads +0.008 ns from the corrected views and +0.014 ns from the netlist.
 
@@ -518,7 +518,7 @@ Reading the views into a chip
 We read each released revision's views into a chip context of our own, ``track_fitter_context``
 in ``context/``, which is what a chip puts on its side of the block's boundary and nothing more.
 It places the block's LEF abstract as a hardened macro, fixed and unturned, at the centre of a die
-with a ring of 24.00 um on the west and east and 22.26 um on the north and south. The ring holds
+with a ring of 24.48 um on the west and east and 22.26 um on the north and south. The ring holds
 one kit buffer at each of the 547 ports (``sg13g2_buf_2`` on inputs, ``sg13g2_buf_4`` on outputs
 and both clocks) and the chip's TopMetal2 supply straps. Each context port sits on the edge and
 layer of its block pin, at the pin's x or y, with its buffer between the two
@@ -607,13 +607,13 @@ Result             setup     +0.003 / +0.002 / +0.001  +0.003 / +0.002 / +0.001
 ``daq_out``        setup     +0.002 / +0.001 / +0.001  +0.001 / +0.001 / +0.001
 AHB inputs         setup     -0.018 / -0.018 / -0.015  -0.000 / -0.000 / -0.001
                    hold      -0.018 / -0.015 / -0.012  -0.001 / -0.001 / -0.001
-AHB outputs        setup     -0.002 / -0.000 / +0.000  -0.003 / -0.001 / -0.001
+AHB outputs        setup     -0.002 / -0.000 / +0.000  -0.003 / -0.001 / -0.000
 ``ahb_rst_n``      recovery  -0.013 / -0.013 / -0.011  -0.000 / -0.001 / -0.001
 ``rst_n``          recovery  -4.548 / -2.772 / -1.770  -4.841 / -2.985 / -1.887
 ================== ========= ========================= =========================
 
-The largest optimistic difference of any port, corner and mode is +0.0026 ns on the base
-(``result_data[60]``) and +0.0025 ns on the derivative (``result_data[19]``). ``rst_n``'s arc
+The largest optimistic difference of any port, corner and mode is +0.0027 ns on the base
+(``result_data[62]``) and +0.0028 ns on the derivative (``result_data[3]``). ``rst_n``'s arc
 carries the longer of its functional and scan-shift paths (section "On-chip variation in the
 Liberty views"), so it is 1.8 to 4.8 ns pessimistic in the functional mode. The base's AHB inputs
 are up to 18 ps pessimistic at hold, where the views' smallest input capacitance stands for the

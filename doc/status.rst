@@ -12,9 +12,9 @@ nothing (``make check-dry-run``, all 301 targets of 7bd8cde on a clean clone). A
 passed 425 of 444 targets; the 19 others, ``make context-signoff`` and its steps, ran a log
 redirection in a dry run, and pass at daef279.
 
-Closed at 02b47b7, in the checkout: each revision's views were read into the chip context. Its
+Closed at 0238dec, in the checkout: each revision's views were read into the chip context. Its
 layout joins every block stripe, passes DRC and LVS with the block in place and holds the drop of
-both levels under 0.37%. No view is more than 2.7 ps optimistic against flat timing at any port,
+both levels under 0.37%. No view is more than 2.8 ps optimistic against flat timing at any port,
 corner and mode, and the typed clock references hold within 17 ps except the base's ``ahb_clk``
 (runs/, "Chip context").
 
@@ -47,7 +47,6 @@ Open or below the plan
   off the flat measure, over the 20 ps bar, so their flat checks fail on those rows.
 - The block's 1% share of the static drop cannot be a bar in its sign-off configurations, since
   the command refuses to tighten a locked limit; ``make check-drop-sum`` holds it.
-- The context's fill cells at the west and east die edges reach 0.24 um past it with their wells.
 - Release 1.4 has not been run.
 
 Revision B of the derivative, which has left the main build, missed its aims: power by 3.8%

@@ -19,10 +19,16 @@ Attempts
 The layout came first (``make context``, about 20 s, most of it the GDS merge). The rings were
 first drawn at 26.40 and 23.94 um and then cut to the narrowest that the east edge's 66 result
 ports (five buffers a row over 14 rows) and the north edge's 96 ``daq_out`` ports (four rows)
-allow: 24.00 um on the west and east and 22.26 um on the north and south. The router left no
+allow: 24.48 um on the west and east (one site of it keeps the cells' wells, which reach 0.24 um
+past their outline, inside the die) and 22.26 um on the north and south. The router left no
 violation in either outline, and every block stripe is joined to a strap of its net by a TopVia2
 array at every crossing (``make check-stripe-joins-*``: 20 arrays on each of 21 stripes a net on
 the base and 22 on the derivative; the case with one array removed fails).
+
+The rows first ran to the die's west and east edges, so the wells of the cells at their ends
+reached 0.24 um past the die. DRC passed with them, but a chip abutting the context would have
+met them. The rows now keep one site from those edges, and the ring grew from 24.00 to 24.48 um;
+the layouts were redone and the two context sign-offs and the checks below were run on them.
 
 The first partial sign-off runs on the context found five things, each mended before the whole
 runs:
@@ -64,14 +70,14 @@ Figure                         Base context             Derivative context
 ============================== ======================== ========================
 Verdict                        SIGNOFF OPEN, 28 passed  SIGNOFF OPEN, 28 passed
 Open                           sdc (tool rows)          sdc (tool rows)
-Die (um)                       1656.48 x 2293.62        1730.40 x 2395.68
+Die (um)                       1657.44 x 2293.62        1731.36 x 2395.68
 Cells of its own               547 buffers              547 buffers
-Setup, slow (ns)               +0.685                   +0.291
-Hold, fast (ns)                +0.125                   +0.135
+Setup, slow (ns)               +0.684                   +0.291
+Hold, fast (ns)                +0.124                   +0.135
 Power, traffic span (mW)       51.02                    52.64
 Static drop, worst (%)         0.14                     0.20
 DRC, LVS                       pass, pass               pass, pass
-Time                           10 min 43 s              12 min 54 s
+Time                           11 min 28 s              10 min 14 s
 Run                            56                       57
 ============================== ======================== ========================
 
@@ -89,7 +95,7 @@ release bars, where nothing may be open, both will fail.
 
 The ECO contexts have their parents' layout and abstract, so the command ran only their power and
 drop (``--only power,ir``), and the records say so: the ECO context 39.68 mW and 0.085%, the
-derivative ECO context 39.82 mW and 0.106%.
+derivative ECO context 39.82 mW and 0.107%.
 
 Excerpts of the two whole runs are in runs/reports (``context_track_fitter_context.txt`` and
 ``context_track_fitter_context_n2.txt``, written by ``scripts/report_excerpt.py``).
@@ -116,14 +122,14 @@ Result             setup     +0.003 / +0.002 / +0.001  +0.003 / +0.002 / +0.001
 ``daq_out``        setup     +0.002 / +0.001 / +0.001  +0.001 / +0.001 / +0.001
 AHB inputs         setup     -0.018 / -0.018 / -0.015  -0.000 / -0.000 / -0.001
                    hold      -0.018 / -0.015 / -0.012  -0.001 / -0.001 / -0.001
-AHB outputs        setup     -0.002 / -0.000 / +0.000  -0.003 / -0.001 / -0.001
+AHB outputs        setup     -0.002 / -0.000 / +0.000  -0.003 / -0.001 / -0.000
 ``ahb_rst_n``      recovery  -0.013 / -0.013 / -0.011  -0.000 / -0.001 / -0.001
 ``rst_n``          recovery  -4.548 / -2.772 / -1.770  -4.841 / -2.985 / -1.887
 ================== ========= ========================= =========================
 
-The largest optimistic difference is +0.0026 ns on the base (``result_data[60]``, shift, slow),
-+0.0027 ns on the ECO revision, and +0.0025 ns on the derivative and its ECO revision
-(``result_data[19]``). No flat check is without a view arc. The differences over 20 ps, all
+The largest optimistic difference is +0.0027 ns on the base and the ECO revision
+(``result_data[62]``, slow), +0.0028 ns on the derivative and +0.0027 ns on its ECO revision
+(``result_data[3]``, shift, slow). No flat check is without a view arc. The differences over 20 ps, all
 pessimistic, are ``rst_n`` (its arc holds the scan-shift path) and, on the base and the ECO
 revision, 595 rows at the inputs of long nets, where the views' smallest input capacitance
 stands for the block's stated driver; both are in the integration notes. The two cases fail as
@@ -170,7 +176,7 @@ Release scope
 
 The first whole context sign-off took 11 min 5 s on 12 threads: the block is a black box to DRC
 once its own run on the same GDS has passed, so DRC took 10 min and the rest runs beside it. The
-derivative's took 12 min 54 s. With the four revisions at 187 min (release 1.3), the two contexts
+derivative's took 12 min 54 s, and on the final layouts the two took 11 min 28 s and 10 min 14 s. With the four revisions at 187 min (release 1.3), the two contexts
 side by side on 6 threads each, the ECO contexts' power runs and the checks, the release comes to
 about 3 h 40 min, within five hours, so ``make signoff`` now runs the contexts last
 (``make context-signoff``) and release 1.4 is one command.
@@ -199,8 +205,6 @@ Not done or open
 - The base's and the ECO revision's ``ahb_clk`` reference is 24 ps (slow) and 22 ps (typical) off
   the flat measure, so their flat checks fail on those rows.
 - The block's 1% share of the drop is held by ``make check-drop-sum`` only ('tool:' row).
-- The context's fill cells on the west and east edges start at the die's edge, so their well
-  shapes reach 0.24 um past it; DRC passes, but a chip that abuts the context would see them.
 - Release 1.4 was not run in this session: the commit that holds its target is recorded in the
   README, and the release is one ``make signoff RELEASE=1`` from a clean clone.
 - Scan capture, and the chip's pads, package and other blocks, are not checked.

@@ -21,33 +21,33 @@ track_fitter_context,bench_latency_cycles,54
 track_fitter_context,bench_track_interval_cycles,16
 track_fitter_context,cell_area_um2,6094.57
 track_fitter_context,core_area_um2,3.7882e+06
-track_fitter_context,die_area_um2,3.79934e+06
+track_fitter_context,die_area_um2,3.80154e+06
 track_fitter_context,excepted_endpoints,4
 track_fitter_context,exceptions,8
-track_fitter_context,hold_slack_ns,0.124543
+track_fitter_context,hold_slack_ns,0.124476
 track_fitter_context,max_delays_ns,27.142
 track_fitter_context,period_ns,7.142
-track_fitter_context,power_mw,51.0244
-track_fitter_context,setup_slack_ns,0.684541
+track_fitter_context,power_mw,51.0243
+track_fitter_context,setup_slack_ns,0.684486
 track_fitter_context,synth_cells,547
 track_fitter_context,timed_endpoints,1034
-track_fitter_context,wire_length_um,14017.1
+track_fitter_context,wire_length_um,14101.6
 track_fitter_context_n2,bench_evaluators,2
 track_fitter_context_n2,bench_latency_cycles,46
 track_fitter_context_n2,bench_track_interval_cycles,8
 track_fitter_context_n2,cell_area_um2,6094.57
 track_fitter_context_n2,core_area_um2,4.13386e+06
-track_fitter_context_n2,die_area_um2,4.14548e+06
+track_fitter_context_n2,die_area_um2,4.14778e+06
 track_fitter_context_n2,excepted_endpoints,4
 track_fitter_context_n2,exceptions,8
 track_fitter_context_n2,hold_slack_ns,0.135083
 track_fitter_context_n2,max_delays_ns,27.142
 track_fitter_context_n2,period_ns,7.142
-track_fitter_context_n2,power_mw,52.6413
+track_fitter_context_n2,power_mw,52.6417
 track_fitter_context_n2,setup_slack_ns,0.290957
 track_fitter_context_n2,synth_cells,547
 track_fitter_context_n2,timed_endpoints,1034
-track_fitter_context_n2,wire_length_um,15285
+track_fitter_context_n2,wire_length_um,15291.7
 track_fitter_eco,bench_evaluators,1
 track_fitter_eco,bench_latency_cycles,54
 track_fitter_eco,bench_track_interval_cycles,16
