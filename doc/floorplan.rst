@@ -366,12 +366,13 @@ over four rows. Narrower straps would meet the drop as well; these leave the mar
 that feeds more than this block from the same straps.
 
 Sign-off's power and drop run on the base's context (the block's 50.26 mW added at its supply
-pins, since its Liberty views carry no power) gives 51.02 mW and a worst drop of 1.44 mV on
-VDD and 1.68 mV on VSS (0.14%), both at port buffers in the south ring, whose rails are the
+pins, since its Liberty views carry no power) gives 51.02 mW and a worst drop of 1.49 mV on
+VDD and 1.74 mV on VSS (0.14%), both at port buffers in the south ring, whose rails are the
 longest path from a feed. ``make check-current-density-context-base`` holds the context's
 supply to the kit's limits at the fast corner (the block's 61.14 mW there): the worst strap
 carries 2.51 mA at its west end (ratio 0.031 on TopMetal2), the worst TopVia2 array 0.97 mA on
-four cuts (0.024), and the worst ratio of all is 0.27, on a Metal1 rail of the ring.
+four cuts (0.024), and the worst ratio of all is 0.285 (0.296 on the derivative), on a Metal1
+rail of the south ring.
 
 ``make check-stripe-joins-REVISION`` counts, for each net, the block stripes that a strap of
 the same net reaches by a TopVia2 array at every crossing, and fails on any crossing without
