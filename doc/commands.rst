@@ -78,6 +78,10 @@ Command                              Result
 ``make check-drop-sum``              each revision's block drop plus its context's drop at the block,
                                      at most 3%, and the block's at most 1% (``-case`` must fail)
 ``make check-clock-arrivals``        the context's typed clock references against the revisions' runs
+                                     and their clock ports' own arrivals (``-case`` must fail)
+``make clock-port-arrivals``         each clock port's own arrival in every revision's sign-off netlist
+                                     and extraction, by mode and corner
+``make clock-arrivals-typed``        writes ``context/clock_arrivals.tcl`` from the runs as they stand
 ``make context-signoff``             the contexts' part of ``make signoff``: layouts, the two context
                                      sign-offs, the ECO contexts' power and drop, and the checks above
 ``make check-dry-run``               a dry run of every target of a clean clone, which must run nothing

@@ -623,25 +623,30 @@ Clock reference by corner
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The typed reference is the block sign-off's mean port-register arrival less its clock port's own
-arrival. ``make flat`` measures the mean at the same registers after the clock buffer's output:
+arrival, which ``make clock-port-arrivals`` times in the same run's netlist and extraction: the
+sign-off reports' line for a clock port already holds the port net's wire delay to its first
+load, which is the block's and must stay in the reference. ``make flat`` measures the mean at the
+same registers after the clock buffer's output (figures of the checkout's runs at 7387590, the
+block runs 54 and 55 and the context runs 56 and 57):
 
 ======================== ===================== ===================== =====================
 Revision, clock          slow, typed / flat    typical               fast
 ======================== ===================== ===================== =====================
-Base, ``clk``            1.953 / 1.962         1.239 / 1.247         0.836 / 0.844
-Base, ``ahb_clk``        0.696 / 0.720         0.442 / 0.465         0.297 / 0.317
-Derivative, ``clk``      1.991 / 1.974         1.272 / 1.265         0.868 / 0.870
-Derivative, ``ahb_clk``  0.764 / 0.766         0.494 / 0.496         0.344 / 0.346
+Base, ``clk``            1.954 / 1.962         1.240 / 1.247         0.837 / 0.844
+Base, ``ahb_clk``        0.712 / 0.720         0.457 / 0.465         0.311 / 0.317
+Derivative, ``clk``      1.993 / 1.974         1.274 / 1.265         0.869 / 0.870
+Derivative, ``ahb_clk``  0.765 / 0.766         0.495 / 0.496         0.345 / 0.346
 ======================== ===================== ===================== =====================
 
-The ECO revisions' figures are their parents' within 1 ps. The base's ``ahb_clk`` arrives 24 ps
-(slow) and 22 ps (typical) later in the context than typed, over the 20 ps bar, so ``make
-flat-base`` and ``flat-eco`` fail on those four rows. The stage from the clock buffer to the
-block's first ``ahb_clk`` tree buffer takes 0.218 ns flat against 0.193 ns from the port in the
-block's own sign-off: the block's ``ahb_clk`` port net is 68 fF, and the chip's buffer sees its
-wire delay (21 ps) and a slower edge (0.149 against 0.139 ns). A chip that reads the base's or the
-ECO revision's views should count its AHB budgets from 25 ps later than the typed figure at the
-slow corner. The derivative's ``ahb_clk`` net is short and meets the bar.
+The ECO revisions' figures are their parents' within 1 ps, and every row is within the 20 ps bar.
+The largest difference is the derivative's ``clk`` at slow, whose port registers arrive 19 ps
+earlier in the context than typed, 1 ps inside the bar. The chip's buffer gives the block's
+``clk`` pin about the edge that the block's constraints assume (0.051 against 0.049 ns), so the
+edge is not the cause; the cause was not traced further. The base's ``ahb_clk`` arrives 8 ps
+later than typed: its 68 fF port net takes a slower edge from the chip's buffer (0.149 against
+0.139 ns at slow). Until 7387590 the typed figure took the port's line from the sign-off report,
+which holds that net's wire delay (16 ps on the base's ``ahb_clk``), so the reference stood 24 ps
+early and ``make flat-base`` failed on it.
 
 Known limits
 ------------

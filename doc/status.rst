@@ -15,8 +15,9 @@ redirection in a dry run, and pass at daef279.
 Closed at 0238dec, in the checkout: each revision's views were read into the chip context. Its
 layout joins every block stripe, passes DRC and LVS with the block in place and holds the drop of
 both levels under 0.37%. No view is more than 2.8 ps optimistic against flat timing at any port,
-corner and mode, and the typed clock references hold within 17 ps except the base's ``ahb_clk``
-(runs/, "Chip context").
+corner and mode. At 7387590 the typed clock references take the clock port's own arrival from the
+block's netlist and extraction, and all hold within 19 ps of flat timing, so ``make flat`` passes
+on all four revisions (runs/, "Chip context").
 
 Open or below the plan
 ----------------------
@@ -43,8 +44,8 @@ Open or below the plan
   them, and sdc stays open because the command counts port budgets from a level's own registers,
   which the context does not have, so it cannot take the typed clock reference. Under the
   release bars both will fail on those rows. ``make flat`` stands in for them.
-- The base's and the ECO revision's ``ahb_clk`` reference is 24 ps (slow) and 22 ps (typical)
-  off the flat measure, over the 20 ps bar, so their flat checks fail on those rows.
+- The derivative's ``clk`` reference is 19 ps off the flat measure at slow, 1 ps inside the bar;
+  the cause was not traced.
 - The block's 1% share of the static drop cannot be a bar in its sign-off configurations, since
   the command refuses to tighten a locked limit; ``make check-drop-sum`` holds it.
 - Release 1.4 has not been run.

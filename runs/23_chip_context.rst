@@ -93,6 +93,11 @@ refuses to tighten a locked limit there, which a third 'tool:' row records; ``ma
 check-drop-sum`` stands in. Neither context can therefore reach SIGNOFF PASS, and under the
 release bars, where nothing may be open, both will fail.
 
+Both kinds of 'tool:' row were tried again with the same command version (1.6d) at 7387590: the
+base context's ``--only sdc`` run read the typed references as before (17 of 21 items, the same
+four open), and ``signoff validate`` on a copy of the block's configuration with ``[limits]
+ir_drop_pct = 1`` stopped with the same "already set, to another value, by an included file".
+
 The ECO contexts have their parents' layout and abstract, so the command ran only their power and
 drop (``--only power,ir``), and the records say so: the ECO context 39.68 mW and 0.085%, the
 derivative ECO context 39.82 mW and 0.107%.
@@ -136,15 +141,40 @@ stands for the block's stated driver; both are in the integration notes. The two
 they must: a view with ``result_valid``'s late arc 0.3 ns faster, and one without ``ahb_rst_n``'s
 hold arc, whose flat removal check then has no counterpart.
 
-The clock reference fails on the base and the ECO revision: ``ahb_clk``'s port registers sit
-0.720 ns after the clock buffer's output at slow against the typed 0.696 ns (24 ps), and 0.465
-against 0.442 ns at typical (22 ps). The stage from the buffer to the block's first ``ahb_clk``
-tree buffer takes 0.218 ns flat against 0.193 ns from the port in the block's sign-off, over the
-block's 68 fF ``ahb_clk`` port net: the real buffer sees the net's wire delay (21 ps) and gives a
-slower edge (0.149 against 0.139 ns) than the driver that the block's constraints assume. The
-derivative's ``ahb_clk`` net is short, and every other clock is within 17 ps. ``make flat-base``
-and ``flat-eco`` fail on these four rows, and the integration notes tell the chip to count its AHB
-budgets from 25 ps later at slow.
+On the runs of 3df1c0a the clock reference failed on the base and the ECO revision:
+``ahb_clk``'s port registers sat 0.720 ns after the clock buffer's output at slow against the
+typed 0.696 ns (24 ps), and 0.465 against 0.442 ns at typical (22 ps). The stage from the buffer to
+the block's first ``ahb_clk`` tree buffer took 0.218 ns flat against 0.193 ns from the port line of
+the block's sign-off report. Timed again in the block's own netlist and sign-off extraction, the
+port itself is reached 16 ps before that line: the report's port line already holds the port
+net's wire delay to its first load (0.0802 ns at the port and 0.0958 ns at
+``clkbuf_0_ahb_clk/A``, early, at slow). The typed figure took that line as the port's own
+arrival and so left the 68 fF net's wire out of the reference.
+
+At 7387590, ``make clock-port-arrivals`` times each clock port's own arrival in every revision's
+sign-off netlist and extraction, by mode and corner (24 runs of a few seconds each), and
+``scripts/clock_arrivals.py`` takes it off the sign-off mean in its place. The base's ``ahb_clk``
+reference rose by 16 ps (0.712 ns at slow), the ``clk`` references by about 1 ps. ``make flat``
+then passed on all four revisions (the views' tables did not change, since both timings read the
+same SDC), and ``make check-clock-arrivals`` failed on the old figures (0 of 48) before they were
+written again (48 of 48):
+
+======================== ===================== ===================== =====================
+Revision, clock          slow, typed / flat    typical               fast
+======================== ===================== ===================== =====================
+Base, ``clk``            1.954 / 1.962         1.240 / 1.247         0.837 / 0.844
+Base, ``ahb_clk``        0.712 / 0.720         0.457 / 0.465         0.311 / 0.317
+ECO, ``ahb_clk``         0.713 / 0.720         0.458 / 0.465         0.311 / 0.317
+Derivative, ``clk``      1.993 / 1.974         1.274 / 1.265         0.869 / 0.870
+Derivative, ``ahb_clk``  0.765 / 0.766         0.495 / 0.496         0.345 / 0.346
+======================== ===================== ===================== =====================
+
+The largest difference left is the derivative's ``clk`` at slow, 19 ps earlier in the context
+than typed (its ECO revision the same), 1 ps inside the bar. The chip's buffer gives the block's
+``clk`` pin about the edge that the block's constraints assume (0.051 against 0.049 ns slew), so
+the edge is not the cause, and the cause was not traced further. The base context's sdc and slack
+checks with the new figures (``--only sdc,slack``): setup +0.684 ns, hold +0.125 ns, sdc open on
+the same 'tool:' rows.
 
 The views' change is in the integration notes, section "On-chip variation in the Liberty views":
 the input check arcs came out of the timing model derated already and did not move; the
@@ -202,8 +232,8 @@ Not done or open
 - Neither context reaches SIGNOFF PASS: the command's sdc check cannot take a typed reference on a
   level without registers ('tool:' rows, ``make flat`` standing in), and under the release bars
   both will fail for the same rows.
-- The base's and the ECO revision's ``ahb_clk`` reference is 24 ps (slow) and 22 ps (typical) off
-  the flat measure, so their flat checks fail on those rows.
+- The derivative's ``clk`` reference is 19 ps off the flat measure at slow, 1 ps inside the bar,
+  and its cause was not traced.
 - The block's 1% share of the drop is held by ``make check-drop-sum`` only ('tool:' row).
 - Release 1.4 was not run in this session: the commit that holds its target is recorded in the
   README, and the release is one ``make signoff RELEASE=1`` from a clean clone.
