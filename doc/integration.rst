@@ -640,11 +640,14 @@ Derivative, ``ahb_clk``  0.765 / 0.766         0.495 / 0.496         0.345 / 0.3
 
 The ECO revisions' figures are their parents' within 1 ps, and every row is within the 20 ps bar.
 The largest difference is the derivative's ``clk`` at slow, whose port registers arrive 19 ps
-earlier in the context than typed, 1 ps inside the bar. The chip's buffer gives the block's
-``clk`` pin about the edge that the block's constraints assume (0.051 against 0.049 ns), so the
-edge is not the cause; the cause was not traced further. The base's ``ahb_clk`` arrives 8 ps
+earlier in the context than typed, 1 ps inside the bar. It comes from the choice of registers,
+not from the context: the flat check takes as port registers the block's flops at the ends of
+paths from its inputs and to its outputs, and timed alone in the derivative's sign-off netlist and
+extraction those 489 flops average 1.991 ns from the clock source, 20 ps below sign-off's mean of
+2.011 ns, while the context moves them by 1.6 ps. The base's set reads 1.980 against sign-off's
+1.973 ns, and both sets agree on ``ahb_clk`` within 0.2 ps. The base's ``ahb_clk`` arrives 8 ps
 later than typed: its 68 fF port net takes a slower edge from the chip's buffer (0.149 against
-0.139 ns at slow). Until 7387590 the typed figure took the port's line from the sign-off report,
+0.142 ns at the first tree buffer, slow). Until 7387590 the typed figure took the port's line from the sign-off report,
 which holds that net's wire delay (16 ps on the base's ``ahb_clk``), so the reference stood 24 ps
 early and ``make flat-base`` failed on it.
 

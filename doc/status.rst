@@ -44,8 +44,9 @@ Open or below the plan
   them, and sdc stays open because the command counts port budgets from a level's own registers,
   which the context does not have, so it cannot take the typed clock reference. Under the
   release bars both will fail on those rows. ``make flat`` stands in for them.
-- The derivative's ``clk`` reference is 19 ps off the flat measure at slow, 1 ps inside the bar;
-  the cause was not traced.
+- The derivative's ``clk`` reference is 19 ps off the flat measure at slow, 1 ps inside the bar,
+  because the flat check picks its port registers on its own (20 ps apart from sign-off's mean in
+  the block alone).
 - The block's 1% share of the static drop cannot be a bar in its sign-off configurations, since
   the command refuses to tighten a locked limit; ``make check-drop-sum`` holds it.
 - Release 1.4 has not been run.

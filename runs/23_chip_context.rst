@@ -170,9 +170,12 @@ Derivative, ``ahb_clk``  0.765 / 0.766         0.495 / 0.496         0.345 / 0.3
 ======================== ===================== ===================== =====================
 
 The largest difference left is the derivative's ``clk`` at slow, 19 ps earlier in the context
-than typed (its ECO revision the same), 1 ps inside the bar. The chip's buffer gives the block's
-``clk`` pin about the edge that the block's constraints assume (0.051 against 0.049 ns slew), so
-the edge is not the cause, and the cause was not traced further. The base context's sdc and slack
+than typed (its ECO revision the same), 1 ps inside the bar. A timing of the block alone in its
+sign-off netlist and extraction, over the same port registers as the flat check (the flops at the
+ends of paths from the inputs and to the outputs, 489 on ``clk``), gives a mean of 1.991 ns from
+the clock source against sign-off's 2.011 ns, and the context moves it by 1.6 ps: the difference is
+the choice of registers, which the flat check makes on its own. On the base the same sets read
+1.980 against 1.973 ns, and on ``ahb_clk`` both revisions agree within 0.2 ps. The base context's sdc and slack
 checks with the new figures (``--only sdc,slack``): setup +0.684 ns, hold +0.125 ns, sdc open on
 the same 'tool:' rows.
 
@@ -233,7 +236,8 @@ Not done or open
   level without registers ('tool:' rows, ``make flat`` standing in), and under the release bars
   both will fail for the same rows.
 - The derivative's ``clk`` reference is 19 ps off the flat measure at slow, 1 ps inside the bar,
-  and its cause was not traced.
+  because the flat check picks its port registers on its own; sign-off's set of port registers
+  is not read.
 - The block's 1% share of the drop is held by ``make check-drop-sum`` only ('tool:' row).
 - Release 1.4 was not run in this session: the commit that holds its target is recorded in the
   README, and the release is one ``make signoff RELEASE=1`` from a clean clone.
