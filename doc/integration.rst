@@ -660,4 +660,4 @@ Known limits
 - The SRAM branch leads the register leaves by 1.015 ns at the slow corner and 0.423 ns at the fast one in both revisions (``make check-targets`` and ``make check-targets-eco``), against the planned 0.47 ns. Every SRAM input still meets hold at the fast corner, the worst by 0.165 ns (``A_ADDR[4]`` of ``u_hit_writer3.u_xt``) in the flow's final report of each layout.
 - The views omit the bounds of the clock-domain crossings, which end on a clock or a register, so the views time those paths more tightly than the block's own constraints do.
 - The derivative's global route ends 2 tracks over the router's adjusted capacity on two gcell edges, with a clean detailed route (*Derivative closure*). Its ECO revision keeps that layout, and four of the nets that its change order reroutes cross those edges; its detailed route is clean too (*Derivative change order*).
-- Not checked: scan capture (there is no ATPG on the build machine), and the chip's pads, package and other blocks. The views of every revision were read into the chip context of section "Reading the views into a chip": placed, routed to from outside, joined from TopMetal2, through DRC and LVS with the block in place, and timed flat and by the views. The figures here come from runs in the project's checkout; the release runs from a clean checkout are recorded in *Release 1.0* to *Release 1.3*.
+- Not checked: scan capture (there is no ATPG on the build machine), and the chip's pads, package and other blocks. The views of every revision were read into the chip context of section "Reading the views into a chip": placed, routed to from outside, joined from TopMetal2, through DRC and LVS with the block in place, and timed flat and by the views. The figures here come from runs in the project's checkout; the release runs from a clean checkout are recorded in *Release 1.0* to *Release 1.4*.

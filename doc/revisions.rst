@@ -63,11 +63,11 @@ route counts only those nets.
 Releases
 --------
 
-Release 1.3 holds the same four revisions as release 1.2. ``make signoff RELEASE=1`` built them
-from a clean clone of 7bd8cde and gave SIGNOFF PASS for each under the release bars, with every
-project check passing, the grid's current density and the power windows among them (runs/,
-"Release 1.3", with report excerpts in runs/reports/). The synthesized netlists and routed DEFs
-have these sha256 digests, all as in release 1.2:
+Release 1.4 holds the same four revisions as release 1.3 and adds their chip context. ``make
+signoff RELEASE=1`` ran from a clean clone of 7387590 (runs/, "Release 1.4", with report excerpts
+in runs/reports/). The four revisions passed sign-off under the release bars with every project
+check, and their synthesized netlists and routed DEFs kept these sha256 digests, as in releases
+1.2 and 1.3:
 
 ====================== ================== ==================
 Revision               Netlist            Routed DEF
@@ -76,9 +76,16 @@ Base                   ade9dd3f6316       3d555a46e827
 ECO revision           1f6db0ad2629       0eaeed327423
 Derivative             833bdfa28a7a       dd4e55afc46b
 Derivative ECO         0dccf6382aeb       5de710cd16e1
+Context, base          generated top      38cd5120b1ce
+Context, derivative    generated top      0626ee678b56
 ====================== ================== ==================
 
-Releases 1.0 to 1.2 are recorded in runs/ too. Release 1.2's derivative stays buildable from its
+The two contexts failed their release sign-off on sdc alone, on the 'tool:' rows that the
+command cannot judge for a level without registers; their other 29 checks passed. The make also
+failed the contexts' two current-density checks, whose currents the target did not make; 216c33b
+adds those runs, and in the same clone they and the checks then passed.
+
+Releases 1.0 to 1.3 are recorded in runs/ too. Release 1.2's derivative stays buildable from its
 release commit, dfcd224. Release 1.3 keeps that derivative and its ECO revision, built by the same
 rules to the digests in ``n2/released.sha256``.
 

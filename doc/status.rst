@@ -4,13 +4,15 @@ Status
 Closed
 ------
 
-Closed at 7bd8cde, the commit of release 1.3: every revision passes sign-off with its own project
-checks (scan shift through every chain, four-state runs, SRAM drivers, floorplan, equivalence
-proofs, targets, the read-back of every hand-off view, the power window against the workload run,
-and the supply grid's current density at the fast corner). A dry run of every make target runs
-nothing (``make check-dry-run``, all 301 targets of 7bd8cde on a clean clone). At c0db320 it
-passed 425 of 444 targets; the 19 others, ``make context-signoff`` and its steps, ran a log
-redirection in a dry run, and pass at daef279.
+Closed at 7387590, the commit of release 1.4: every revision passes sign-off under the release
+bars with its own project checks (scan shift through every chain, four-state runs, SRAM drivers,
+floorplan, equivalence proofs, targets, the read-back of every hand-off view, the power window
+against the workload run, and the supply grid's current density at the fast corner), and keeps
+its digests. In the same make the chip context's layouts, stripe joins, clock references, drop
+sums and flat checks passed (runs/, "Release 1.4"). A dry run of every make target runs nothing
+(``make check-dry-run``, all 301 targets of 7bd8cde on a clean clone). At c0db320 it passed 425 of
+444 targets; the 19 others, ``make context-signoff`` and its steps, ran a log redirection in a
+dry run, and pass at daef279.
 
 Closed at 0238dec, in the checkout: each revision's views were read into the chip context. Its
 layout joins every block stripe, passes DRC and LVS with the block in place and holds the drop of
@@ -40,16 +42,18 @@ Open or below the plan
   change order names only the first differing output and its cone.
 - Scan is checked by shift simulation only. There is no capture test or ATPG.
 - The chip context (runs/, "Chip context") reads every revision's views into a top. Neither
-  the base's nor the derivative's context reaches SIGNOFF PASS: 28 checks pass, DRC and LVS among
-  them, and sdc stays open because the command counts port budgets from a level's own registers,
-  which the context does not have, so it cannot take the typed clock reference. Under the
-  release bars both will fail on those rows. ``make flat`` stands in for them.
+  the base's nor the derivative's context reaches SIGNOFF PASS: 29 checks pass under the release
+  bars, DRC and LVS among them, and sdc fails because the command counts port budgets from a
+  level's own registers, which the context does not have, so it cannot take the typed clock
+  reference ('tool:' rows, tried again with the same result). ``make flat`` stands in for them.
+- Release 1.4's make failed the contexts' two current-density checks, since it did not make the
+  currents that they read. 216c33b adds those runs to ``make context-signoff``; in the release's
+  clone they and the checks passed, but the whole make has not run again with them.
 - The derivative's ``clk`` reference is 19 ps off the flat measure at slow, 1 ps inside the bar,
   because the flat check picks its port registers on its own (20 ps apart from sign-off's mean in
   the block alone).
 - The block's 1% share of the static drop cannot be a bar in its sign-off configurations, since
   the command refuses to tighten a locked limit; ``make check-drop-sum`` holds it.
-- Release 1.4 has not been run.
 
 Revision B of the derivative, which has left the main build, missed its aims: power by 3.8%
 against 10%, since 28 of the 50 mW are the registers' own clock pins, which only clock gating in

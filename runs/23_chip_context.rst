@@ -234,11 +234,11 @@ Not done or open
 
 - Neither context reaches SIGNOFF PASS: the command's sdc check cannot take a typed reference on a
   level without registers ('tool:' rows, ``make flat`` standing in), and under the release bars
-  both will fail for the same rows.
+  both failed for the same rows (*Release 1.4*).
 - The derivative's ``clk`` reference is 19 ps off the flat measure at slow, 1 ps inside the bar,
   because the flat check picks its port registers on its own; sign-off's set of port registers
   is not read.
 - The block's 1% share of the drop is held by ``make check-drop-sum`` only ('tool:' row).
-- Release 1.4 was not run in this session: the commit that holds its target is recorded in the
-  README, and the release is one ``make signoff RELEASE=1`` from a clean clone.
+- Release 1.4 is recorded in *Release 1.4*: both contexts failed there on the sdc 'tool:' rows
+  alone, and the make missed the contexts' current runs, which 216c33b adds.
 - Scan capture, and the chip's pads, package and other blocks, are not checked.

@@ -63,6 +63,12 @@ Run  Commit   Stage reached             WNS     TNS   Hold   Overflow DRC   Area
 55   d5f3e84  sign-off run 3, N=2       +0.995  0     +0.067 \-       0     1,265,983   Chip context
 56   0238dec  context sign-off, base    +0.684  0     +0.124 \-       0     6,095       Chip context
 57   0238dec  context sign-off, N=2     +0.291  0     +0.135 \-       0     6,095       Chip context
+58   7387590  release, base             +0.671  0     +0.046 0        0     1,086,655   Release 1.4
+59   7387590  release, ECO              +0.641  0     +0.046 \-       0     1,089,418   Release 1.4
+60   7387590  release, derivative       +0.995  0     +0.067 2        0     1,265,983   Release 1.4
+61   7387590  release, derivative ECO   +0.995  0     +0.067 \-       0     1,268,746   Release 1.4
+62   7387590  release, context base     +0.684  0     +0.125 \-       0     6,095       Release 1.4
+63   7387590  release, context N=2      +0.291  0     +0.134 \-       0     6,095       Release 1.4
 ==== ======== ========================= ======= ===== ====== ======== ===== =========== ===========================
 
-The overflow of runs 3 and 4 comes from a trial global route of the placed design. Runs 13 to 15 ran only the sign-off groups that the layout of a change order needs, and their ECO routes only the nets that it touched, with no overflow figure of its own. Synthesis slack is left out because it is taken with ideal wires before any repair. The figures of run 28 are the derivative's; its base and ECO runs equalled runs 22 and 23. The overflow of runs 27 and 28 is one track over the router's adjusted capacity on one gcell edge, which still has free tracks. Runs 29 to 32 ran working copies of the flow scripts before fb5ee12 (runs A7 and M at 7 threads), and their hold, like that of run 33, is the flow's final report with an ideal edge at the data inputs; sign-off's hold (run 34) drives every input with its buffer. The overflow of runs 29 to 34 is over the router's adjusted capacity, each track on a gcell edge of its own. The figures of run 35 are the derivative's; its base and ECO runs equalled runs 36 and 37. Run 39's slack is the flow's final report (ideal edge at the data inputs), and its overflow that of the incremental route over the nets it touched alone. Runs 41 to 44 are the four release sign-off runs of one ``make signoff RELEASE=1``; the overflow of runs 41 and 43 is that of their flows' global route. Runs 45 to 48 ran only the power and IR checks of the released layouts, over each revision's traffic span, and recorded the new power figures. Run 49's overflow is that of revision B's own global route; its trials, which were not signed off, are in *Derivative power and area recovery*. Revision B has left the main build and builds at commit ac946c8 (``git worktree add ../track_fitter_n2b ac946c8``, then ``make n2b-final`` there). Runs 50 to 53 are the four release sign-off runs of one ``make signoff RELEASE=1``. Runs 54 and 55 signed the base and the derivative off again on the GDS files that their chip contexts merge, with the released digests. Runs 56 and 57 are the context sign-offs, whose slack is the context's ports timed by the block's Liberty views and whose area is the 547 port buffers; the ECO contexts ran power and drop only.
+The overflow of runs 3 and 4 comes from a trial global route of the placed design. Runs 13 to 15 ran only the sign-off groups that the layout of a change order needs, and their ECO routes only the nets that it touched, with no overflow figure of its own. Synthesis slack is left out because it is taken with ideal wires before any repair. The figures of run 28 are the derivative's; its base and ECO runs equalled runs 22 and 23. The overflow of runs 27 and 28 is one track over the router's adjusted capacity on one gcell edge, which still has free tracks. Runs 29 to 32 ran working copies of the flow scripts before fb5ee12 (runs A7 and M at 7 threads), and their hold, like that of run 33, is the flow's final report with an ideal edge at the data inputs; sign-off's hold (run 34) drives every input with its buffer. The overflow of runs 29 to 34 is over the router's adjusted capacity, each track on a gcell edge of its own. The figures of run 35 are the derivative's; its base and ECO runs equalled runs 36 and 37. Run 39's slack is the flow's final report (ideal edge at the data inputs), and its overflow that of the incremental route over the nets it touched alone. Runs 41 to 44 are the four release sign-off runs of one ``make signoff RELEASE=1``; the overflow of runs 41 and 43 is that of their flows' global route. Runs 45 to 48 ran only the power and IR checks of the released layouts, over each revision's traffic span, and recorded the new power figures. Run 49's overflow is that of revision B's own global route; its trials, which were not signed off, are in *Derivative power and area recovery*. Revision B has left the main build and builds at commit ac946c8 (``git worktree add ../track_fitter_n2b ac946c8``, then ``make n2b-final`` there). Runs 50 to 53 are the four release sign-off runs of one ``make signoff RELEASE=1``. Runs 54 and 55 signed the base and the derivative off again on the GDS files that their chip contexts merge, with the released digests. Runs 56 and 57 are the context sign-offs, whose slack is the context's ports timed by the block's Liberty views and whose area is the 547 port buffers; the ECO contexts ran power and drop only. Runs 58 to 63 are the six sign-off runs of one ``make signoff RELEASE=1``; the contexts' runs 62 and 63 failed the release bars on their sdc 'tool:' rows only.
