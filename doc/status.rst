@@ -47,8 +47,9 @@ Open or below the plan
   level's own registers, which the context does not have, so it cannot take the typed clock
   reference ('tool:' rows, tried again with the same result). ``make flat`` stands in for them.
 - Release 1.4's make failed the contexts' two current-density checks, since it did not make the
-  currents that they read. 216c33b adds those runs to ``make context-signoff``; in the release's
-  clone they and the checks passed, but the whole make has not run again with them.
+  currents that they read. 216c33b adds those runs to ``make context-signoff``, which then ran
+  whole in the release's clone and failed only on the two contexts' sdc; the whole ``make
+  signoff RELEASE=1`` has not run again with them.
 - The derivative's ``clk`` reference is 19 ps off the flat measure at slow, 1 ps inside the bar,
   because the flat check picks its port registers on its own (20 ps apart from sign-off's mean in
   the block alone).

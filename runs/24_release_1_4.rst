@@ -115,6 +115,22 @@ each, and both checks then passed:
    base:       worst ratio 0.2850 on Metal1, VDD; TopMetal2 2.505 mA (0.0313); TopVia2 0.966 mA (0.0241)
    derivative: worst ratio 0.2955 on Metal1, VSS; TopMetal2 2.578 mA (0.0322); TopVia2 0.988 mA (0.0247)
 
-These are the checkout's figures of *Chip context*. The whole ``make signoff RELEASE=1`` was not
-run again at 216c33b, so its ``context-signoff`` step with the two runs in place has run only in
-these two parts.
+These are the checkout's figures of *Chip context*. The context part was then run whole in the
+same clone at 216c33b, with the four revisions' builds and runs of the release in place:
+
+.. code-block:: text
+
+   make context-signoff RELEASE=1 SIGNOFF_JOBS=12                 (26 min 29 s, exit 2)
+   track_fitter_context: SIGNOFF FAIL ... 29 passed; failed: sdc; ... (exit 1)
+   track_fitter_context_n2: SIGNOFF FAIL ... 29 passed; failed: sdc; ... (exit 1)
+   context-signoff: failed: track_fitter_context track_fitter_context_n2
+
+Every other step passed in it: the layouts, the ECO contexts' power and drop, both current runs
+and the current-density checks, stripe joins, clock references, drop sums, ``make flat`` and all
+their cases. The whole ``make signoff RELEASE=1`` was not run again at 216c33b.
+
+Landing checks
+--------------
+
+``bash .ci/run`` passed 36 of 36 steps in 16 min 0 s alone, with an empty home folder, in a clean
+clone of 7cadc88, the release record's commit; the commits after the release change no CI step.
