@@ -11,7 +11,7 @@ Port               Dir   Width  Clock    Function
 ================== ===== ====== ======== =========================================================
 ``clk``            in    1               core clock, 140 MHz (50 MHz in scan shift)
 ``rst_n``          in    1      async    core reset, active low, released through a synchronizer
-``ahb_clk``        in    1               AHB clock, 100 MHz, asynchronous to ``clk``
+``ahb_clk``        in    1               AHB clock, up to 100 MHz, asynchronous to ``clk``; it may stop between transfers
 ``ahb_rst_n``      in    1      ahb_clk  AHB reset, active low, released synchronously by the system
 ``hitL_valid``     in    1      clk      hit stream L (L = 0 to 3), a hit in this cycle
 ``hitL_data``      in    24     clk      hit word
@@ -64,7 +64,7 @@ The slave answers word transfers (``ahb_hsize`` = 2) of type NONSEQ or SEQ with 
 - A transfer of another size ends with a two-cycle ERROR response and has no effect.
 - While the core is in reset or clearing, a transfer ends with ERROR and has no effect.
 - A transfer to an x-t table or a coefficient bank that does not get a free cycle on its SRAM within 64 core cycles ends with ERROR and has no effect.
-- Any other transfer crosses to the core through the handshake and ends with OKAY. Its data phase has wait states (``ahb_hreadyout`` low) until the core's answer returns, typically 8 to 12 AHB cycles.
+- Any other transfer crosses to the core through the handshake and ends with OKAY. Its data phase has wait states (``ahb_hreadyout`` low) until the core's answer returns, typically 5 to 9 AHB cycles for a register and 5 to 11 for a table word at the rated clocks.
 
 A write to a read-only register, or to an unmapped address, ends with OKAY and has no effect. A read of an unmapped address returns 0.
 
@@ -103,18 +103,19 @@ The counters, status and control registers live in the core domain and are reset
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
-=============================================================== ============================================================================================
-Requests                                                         Outcome
-=============================================================== ============================================================================================
-AHB write to ``XTL[w]`` and a hit of stream L in the same cycle  The hit's lookup goes first. The write waits for a cycle without a lookup (at most 64 cycles, then ERROR). A hit looked up before the write completes sees the old word.
-AHB write to ``COEF[e][k]`` and a track's coefficient read       The track's read goes first. A track that reads the entry before the write completes sees the old word, after it the new one. The order of the two is free for the software; tables are normally loaded while no tracks flow.
-Hit write and track read of one hit-bank address                 The track read goes first and sees the old word; the hit stays in the write buffer.
-Hit write and a pending scrub write of one address               The scrub write is cancelled; the hit is kept.
-Two streams bringing hits of one slot in one cycle               The lowest-numbered stream's tag becomes the slot's newest tag.
-Write to ``HIT_DROPSL`` and a drop in the same cycle             The write clears the counter; the drop of that cycle is not counted.
-Write to ``EXPIRED_COUNT`` and an expired result in one cycle    The write clears the counter; that result is not counted.
-Write to ``RETENTION`` while tracks flow                         Each expiry test uses the value in the register in its own cycle.
-=============================================================== ============================================================================================
+====================================================================== ============================================================================================
+Requests                                                               Outcome
+====================================================================== ============================================================================================
+AHB write to ``XTL[w]`` and a hit of stream L in the same cycle        The hit's lookup goes first. The write waits for a cycle without a lookup (at most 64 cycles, then ERROR). A hit looked up before the write completes sees the old word.
+AHB write to ``COEF[e][k]`` and a track's coefficient read             The track's read goes first. A track that reads the entry before the write completes sees the old word, after it the new one. The order of the two is free for the software; tables are normally loaded while no tracks flow.
+Hit write and track read of one hit-bank address                       The track read goes first and sees the old word; the hit stays in the write buffer.
+Hit write and a pending scrub write of one address                     The scrub write is cancelled; the hit is kept.
+Two streams bringing hits of one slot in one cycle                     The lowest-numbered stream's tag becomes the slot's newest tag.
+Write to ``HIT_DROPSL`` and a drop in the same cycle                   The write clears the counter; the drop of that cycle is not counted.
+Write to ``EXPIRED_COUNT`` and an expired result in one cycle          The write clears the counter; that result is not counted.
+Write to ``RETENTION`` while tracks flow                               Each expiry test uses the value in the register in its own cycle.
+Write to ``Z0_CUT``, ``COT_CUT`` or ``RESIDUAL_CUT`` while tracks flow A track taken after the write has ended uses the new value. A track in flight may use the old or the new value, one value of each register in all its superlayers.
+====================================================================== ============================================================================================
 
 ECO revision
 ------------

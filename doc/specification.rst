@@ -159,9 +159,9 @@ Hit path
 
 Each ``hit_writer`` handles one superlayer L. A hit with ``hitL_valid`` high is registered, and its time looks up the x-t table of L at address ``time[8:1]``. The distance is byte ``time[0]`` of the word read. The hit then goes to the bank of its segment's parity (even bank for ``segment[0] = 0``) at address ``{tag[1:0], segment[6:1]}`` with the word ``{tag, distance}``.
 
-Each bank has a four-entry write buffer. A hit that finds its buffer full is dropped and counted in the superlayer's ``HIT_DROPS`` register. A hit whose buffer has room is never lost. Hits are accepted on every cycle of the stream, since the hit streams have no flow control.
+Each bank has a four-entry write buffer. A hit enters its bank's write buffer three cycles after the port and leaves it at the earliest one cycle later. A hit that finds its buffer full is dropped and counted in the superlayer's ``HIT_DROPS`` register. A hit whose buffer has room is never lost. Hits are accepted on every cycle of the stream, since the hit streams have no flow control.
 
-A hit is seen by a track when it was presented at the port at least 16 cycles before the track is accepted at ``track_valid`` and ``track_ready``, and was not dropped. Hits of an event must therefore reach the block at least 16 cycles ahead of its tracks, which the axial finder's latency gives.
+A hit is seen by a track when it was presented at the port at least 16 cycles before the track is accepted at ``track_valid`` and ``track_ready``, and was not dropped. Hits of an event must therefore reach the block at least 16 cycles ahead of its tracks, which the axial finder's latency gives. A hit presented later may or may not be seen.
 
 Event slots and expiry
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -201,7 +201,7 @@ Track path
 Queue and start
 ~~~~~~~~~~~~~~~
 
-A track is accepted in a cycle with ``track_valid`` and ``track_ready`` high. It is stamped with the value of a free-running 16-bit cycle counter. A track that reaches an empty queue waits in the bypass register and can start in the next cycle; otherwise it is written to the queue SRAM and read back in order. ``track_ready`` is high when the queue (64 entries and the bypass register) has room and the core is out of reset and clearing.
+A track is accepted in a cycle with ``track_valid`` and ``track_ready`` high. It is stamped with the value of a free-running 16-bit cycle counter. A track that reaches an empty queue waits in the bypass register and can start in the next cycle; otherwise it is written to the queue SRAM and read back in order. ``track_ready`` is high when the queue (64 entries and the bypass register) has room and the core is out of reset and clearing. It is also low for one cycle after a track is accepted in a cycle in which the queue SRAM reads the next track for the head.
 
 The oldest track starts when all of these hold:
 
@@ -209,7 +209,9 @@ The oldest track starts when all of these hold:
 - a place in the result buffer is free, and it is then reserved for this track;
 - the coefficient-read cycles that the track will use (below) are not reserved by a track already in flight.
 
-A track that waits for any of these meets contention. A track that waits for none has a fixed latency from acceptance to ``result_valid``, given with the pipeline below. Results leave in the order of the tracks.
+A place freed by a result's handshake can be reserved from the next cycle.
+
+A track that waits for any of these meets contention. A track that waits for none has a fixed latency from acceptance to ``result_valid``, given with the pipeline below, apart from the one case stated there. Results leave in the order of the tracks.
 
 When it starts, a track whose age (counter minus stamp, modulo 2^16) is larger than ``RETENTION`` is expired. At the hit-bank read, a track is also expired if its slot is expired or the slot's newest tag differs from the track's tag, because the scrubber may then already have erased its hits. An expired track still runs through the pipeline in its place, so the order of results holds, but its result is marked expired and counted in ``EXPIRED_COUNT``.
 
@@ -242,7 +244,7 @@ A word read for segment ``g`` is a hit of the track when its stored tag equals t
    limit  = Z0_CUT + ((s_L * COT_CUT) >> 8)
    valid  = hit and |z| <= limit
 
-The four candidates are numbered even-left 0, even-right 1, odd-left 2, odd-right 3, where even is the hit in the even bank. The lane keeps the two valid candidates with the smallest ``|z|``, ties going to the lower number. If one is valid it is kept twice. If none is, the superlayer is absent, and its mask bit is 0.
+The four candidates are numbered even-left 0, even-right 1, odd-left 2, odd-right 3, where even is the hit in the even bank. The lane keeps the two valid candidates with the smallest ``|z|``, ties going to the lower number. Kept candidate 0 is the one with the smaller ``|z|`` (the lower number on a tie), kept candidate 1 the other. If one is valid it is kept twice. If none is, the superlayer is absent, and its mask bit is 0.
 
 Combinations and score
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -304,6 +306,8 @@ Result pushed into the result buffer                 37+I           45      53
 Result valid at the port                             38+I           46      54
 ==================================================== ============== ======= =======
 
+A result pushed in the cycle in which the previous result is taken is valid at the port one cycle later than the table gives. Results that wait in the buffer leave in consecutive cycles while ``result_ready`` is high.
+
 The three coefficient reads are at offsets 11, 15+I and 25+I from the start. Their differences (4+I, 10 and 14+I) are no multiple of I at N = 1 or 2, so tracks started back to back never wait for a read cycle. A start is held while a track in flight would read in the same cycle as the new one.
 
 The latency limit is 60 cycles (46 at N = 2, 54 at N = 1). The interval between track starts is 16/N cycles, so the product of interval and N is 16. At the built N = 1 the block takes one track every 16 cycles, 8.75 M tracks/s at 140 MHz (17.5 M at N = 2).
@@ -316,10 +320,10 @@ Clocks, resets and modes
 ======================= ======== ========== ================= ========
 Clock                   Port     Period     Setup uncertainty Mode
 ======================= ======== ========== ================= ========
-``core_clk``            clk      7.142 ns   0.214 ns          func
+``clk``                 clk      7.142 ns   0.214 ns          func
 ``ahb_clk``             ahb_clk  10.0 ns    0.300 ns          func
-``core_shift_clk``      clk      20.0 ns    0.600 ns          shift
-``ahb_shift_clk``       ahb_clk  20.0 ns    0.600 ns          shift
+``clk``                 clk      20.0 ns    0.600 ns          shift
+``ahb_clk``             ahb_clk  20.0 ns    0.600 ns          shift
 ======================= ======== ========== ================= ========
 
 Hold uncertainty is 50 ps on every clock. Setup is checked at the slow corner (1.08 V, 125 C) and hold at the slow and fast corners, both with 5% on-chip variation. The two functional clocks are asynchronous to each other.
@@ -327,7 +331,7 @@ Hold uncertainty is 50 ps on every clock. Setup is checked at the slow corner (1
 Core reset
 ~~~~~~~~~~
 
-``rst_n`` asserts asynchronously and is released through a two-flop reset synchronizer on ``clk``. A reset of the core alone empties the queue, the track pipeline and the result buffer, holds ``track_ready`` and ``result_valid`` low, and drops hits. It leaves the x-t tables and the coefficient banks unchanged. After the release, the hit banks are cleared for 256 cycles, and ``track_ready`` rises when the clearing ends. Counting the first rising edge of ``clk`` after ``rst_n`` rises as edge 1, ``track_ready`` rises at edge 261, and a track offered at once is taken at edge 262. The 261 edges are two in the synchronizer, one in the SRAM reset register below, 256 of clearing, one for the core-ready flag and one for the queue's ready register. A release that misses the synchronizer's recovery or removal time is taken one edge earlier or later. With ``test_mode`` high the reset comes straight from the pin, and both counts are three edges smaller (258 and 259). The synchronized core-ready flag reaches the AHB side up to three AHB cycles later, so a transfer in those cycles can still end with ERROR. Registers return to their reset values.
+``rst_n`` asserts asynchronously and is released through a two-flop reset synchronizer on ``clk``. A reset of the core alone empties the queue, the track pipeline and the result buffer, holds ``track_ready`` and ``result_valid`` low, and drops hits. It leaves the x-t tables and the coefficient banks unchanged. After the release, the hit banks are cleared for 256 cycles, and ``track_ready`` rises when the clearing ends. Counting the first rising edge of ``clk`` after ``rst_n`` rises as edge 1, ``track_ready`` rises at edge 261, and a track offered at once is taken at edge 262. The 261 edges are two in the synchronizer, one in the SRAM reset register below, 256 of clearing, one for the core-ready flag and one for the queue's ready register. A release that misses the synchronizer's recovery or removal time is taken one edge earlier or later. With ``test_mode`` high the reset comes straight from the pin, and both counts are three edges smaller (258 and 259). The first hit kept is the one sampled at edge 260 (257 with ``test_mode``). The synchronized core-ready flag reaches the AHB side up to three AHB cycles later, so a transfer in those cycles can still end with ERROR. Registers return to their reset values.
 
 Flip-flops that drive SRAM inputs (address, data, mask, enables) take a reset whose assertion is also synchronous to ``clk``, one register after the synchronizer. An asynchronous assertion could change a macro's address or data inside its hold window during a write, and damage a table word that the reset must keep.
 
