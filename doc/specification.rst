@@ -174,7 +174,7 @@ The two low bits of the tag give the event slot, so each bank keeps four events 
 
 A word is cleared when its tag's low bits differ from the slot of its address. The cleared word written by the block is ``{6'b0, ~slot, 8'h00}``, so it can never match a track.
 
-Tags wrap every 256 events. Software must choose ``RETENTION`` so that the retention time plus one scrub pass is shorter than the time that 256 events take, or a stale word can meet a new event of the same tag. The scrubber needs four idle cycles a word, so a pass takes 1,024 cycles on an idle bank and longer under traffic.
+Tags wrap every 256 events. Software must choose ``RETENTION`` so that the retention time plus one scrub pass is shorter than the time that 256 events take, or a stale word can meet a new event of the same tag. A pass takes 1,024 cycles on an idle bank (four cycles a word) and at most 7,936 cycles under any traffic (below). For example, with an event every 40 cycles 256 events take 10,240 cycles, so ``RETENTION`` must stay below 2,304.
 
 Scrubber
 ~~~~~~~~
@@ -186,12 +186,14 @@ Each bank has a scrubber that runs in idle cycles, when neither a track read nor
 3. The scrub write is cancelled if any hit write reached that address after the scrub read was issued. A fresh hit is then never erased.
 4. It moves on to the next address.
 
+A write buffer that never empties, as on a bank that takes a hit in every cycle, would hold the scrubber off for good. The scrubber therefore counts the cycles in which it waits for the bank on its current word, and after 24 of them it takes the bank ahead of the write buffer for that word's read and, if needed, its write. The buffer keeps its head in such a cycle, and a hit that then finds the buffer full is dropped and counted. A word thus takes at most 31 cycles (24 of waiting, its read and its write, the three cycles up to the check, and two cycles lost to track reads), and a pass at most 7,936 cycles.
+
 After the core reset, every word of every bank is written as cleared, one address a cycle in all banks together, for 256 cycles. ``track_ready`` stays low, and hits are dropped without being counted, until this clearing ends.
 
 Bank priority
 ~~~~~~~~~~~~~
 
-Each SRAM is single-port, so it takes one access a cycle. The priority is fixed: a track read first, then a hit write, then an AHB access, then the scrubber. The hit banks have no AHB access. On the x-t tables the hit lookup has priority over the AHB. On the coefficient banks the track pipeline's reads have priority over the AHB.
+Each SRAM is single-port, so it takes one access a cycle. The priority is fixed: a track read first, then a hit write, then an AHB access, then the scrubber. The one exception is a scrubber that has waited 24 cycles on its word, which goes ahead of the hit write (section "Scrubber"). The hit banks have no AHB access. On the x-t tables the hit lookup has priority over the AHB. On the coefficient banks the track pipeline's reads have priority over the AHB.
 
 An AHB access that finds no free cycle on a table within 64 core cycles is cancelled unchanged and answered with ERROR. With a stream that sends a hit every cycle, the x-t table of that superlayer is therefore not reachable from the AHB, and the master sees ERROR after the limit rather than a bus that waits forever.
 
@@ -213,7 +215,7 @@ A place freed by a result's handshake can be reserved from the next cycle.
 
 A track that waits for any of these meets contention. A track that waits for none has a fixed latency from acceptance to ``result_valid``, given with the pipeline below, apart from the one case stated there. Results leave in the order of the tracks.
 
-When it starts, a track whose age (counter minus stamp, modulo 2^16) is larger than ``RETENTION`` is expired. At the hit-bank read, a track is also expired if its slot is expired or the slot's newest tag differs from the track's tag, because the scrubber may then already have erased its hits. An expired track still runs through the pipeline in its place, so the order of results holds, but its result is marked expired and counted in ``EXPIRED_COUNT``.
+When it starts, a track whose age (the cycles since its acceptance) is larger than ``RETENTION`` is expired, however long it has waited. The age is the counter minus the stamp, modulo 2^16. Because that wraps, the queue also counts for each waiting track how often the counter has passed a multiple of 2^15 since the track was accepted. A track that has seen two passes has waited more than 2^15 cycles, longer than any ``RETENTION`` value, and is expired. With one pass or none the wait is shorter than 2^16 cycles, and the 16-bit age is exact. At the hit-bank read, a track is also expired if its slot is expired or the slot's newest tag differs from the track's tag, because the scrubber may then already have erased its hits. An expired track still runs through the pipeline in its place, so the order of results holds, but its result is marked expired and counted in ``EXPIRED_COUNT``.
 
 Window
 ~~~~~~
@@ -352,11 +354,11 @@ The AHB slave reaches the core through a four-phase level handshake:
 3. The AHB side sees ``acknowledge`` through its synchronizer, completes the transfer on the bus and drops ``request``.
 4. The core sees ``request`` fall and drops ``acknowledge``. The AHB side waits for ``acknowledge`` to be low before its next request.
 
-The held address, control, write-data and read-data registers have no reset. Each is loaded only at the start of its own phase, so a reset of the other side never changes a value that is still in use.
+The held address, control, write-data and read-data registers and the error flag have no reset. Each is loaded only at the start of its own phase, so a reset of the other side never changes a value that is still in use.
 
 A core-ready flag, low while the core is in reset or clearing, is synchronized into the AHB domain as a second crossing.
 
-- Core reset alone: the core's handshake flops return to idle. An AHB transfer that is waiting ends with ERROR when the synchronized core-ready flag is low, and the AHB side then drops ``request``. Such a transfer may or may not have been performed before the reset, and it is never performed twice.
+- Core reset alone: the core's handshake flops return to idle. An AHB transfer that is waiting ends with ERROR when the synchronized core-ready flag is low, and the AHB side then drops ``request``. A transfer whose ``acknowledge`` is already crossing ends with the held answer instead, so an access that timed out still ends with ERROR. Such a transfer may or may not have been performed before the reset, and it is never performed twice.
 - AHB reset alone: ``request`` returns to 0 and the AHB side's copy of ``acknowledge`` resets to 1, so that the first request after the reset waits until the core's ``acknowledge`` is seen low. The core cancels an access that has not yet been performed when ``request`` falls. An access that is already under way completes, but gets no acknowledge, because the next request may already be up and must not take its answer. Every access therefore happens at most once, and every acknowledge belongs to the request it answers.
 - An AHB transfer to any address while the synchronized core-ready flag is low ends with ERROR and changes nothing.
 

@@ -2,7 +2,9 @@
 // looked up in the x-t table, and the word {tag, distance} waits in the write
 // buffer of its bank (even or odd segment) until the bank has a free cycle. Each
 // bank takes a track read first, then a buffered hit, then its scrubber, which
-// clears words of stale or expired slots. After reset every word is cleared once.
+// clears words of stale or expired slots. A scrubber that has waited SCRUB_WAIT
+// cycles on one word goes ahead of the buffer, so a pass ends under any traffic.
+// After reset every word is cleared once.
 module hit_writer (
   input  logic             clk,
   input  logic             core_rst_n,
@@ -35,6 +37,7 @@ module hit_writer (
 );
 
   localparam int DEPTH = 4;
+  localparam logic [4:0] SCRUB_WAIT = 5'd24;
 
   typedef enum logic [2:0] {
     SCRUB_READY,
@@ -179,6 +182,10 @@ module hit_writer (
     logic [7:0]      scrub_address_q;
     logic [7:0]      target_q;
     logic            cancel_q;
+    logic [4:0]      wait_q;
+    logic            waiting;
+    logic            claim;
+    logic            bank_open;
     logic            free;
     logic            stale;
     logic            scrub_write;
@@ -188,7 +195,13 @@ module hit_writer (
 
     assign head_entry = entry_q[head_q];
     assign head_address = {head_entry[15:14], head_entry[13:8]};
-    assign pop = count_q != 3'd0 && !clearing_q && !hit_read;
+    // A scrubber that has waited SCRUB_WAIT cycles on its word claims the bank from the buffer
+    // for the word's read and write. The buffer then keeps its head for a cycle, and a hit that
+    // finds it full is dropped.
+    assign waiting = phase_q == SCRUB_READY || (phase_q == SCRUB_WRITE && !cancel_q);
+    assign claim = waiting && wait_q == SCRUB_WAIT;
+    assign bank_open = !clearing_q && !hit_read;
+    assign pop = count_q != 3'd0 && bank_open && !claim;
     assign push = stage_valid_q[2] && stage_segment_q[2][0] == 1'(b) && (count_q != 3'(DEPTH) || pop);
     assign drop[b] = stage_valid_q[2] && stage_segment_q[2][0] == 1'(b) && !push;
 
@@ -218,7 +231,7 @@ module hit_writer (
     // scrubber
     assign word_tag = bank_read_data[b][15:8];
     assign target_slot = target_q[7:6];
-    assign free = !clearing_q && !hit_read && count_q == 3'd0;
+    assign free = bank_open && (count_q == 3'd0 || claim);
     assign stale = word_tag[1:0] == target_slot
                    && (word_tag != slot_newest_tag[target_slot] || slot_expired[target_slot]);
     assign scrub_write = free && !cancel_q
@@ -231,7 +244,12 @@ module hit_writer (
         scrub_address_q <= 8'd0;
         target_q <= 8'd0;
         cancel_q <= 1'b0;
+        wait_q <= 5'd0;
       end else begin
+        if (waiting && !free && wait_q != SCRUB_WAIT) begin
+          wait_q <= wait_q + 5'd1;
+        end
+
         case (phase_q)
           SCRUB_READY: begin
             if (scrub_read) begin
@@ -251,11 +269,13 @@ module hit_writer (
               phase_q <= SCRUB_WRITE;
             end else begin
               phase_q <= SCRUB_READY;
+              wait_q <= 5'd0;
             end
           end
           default: begin
             if (cancel_q || free) begin
               phase_q <= SCRUB_READY;
+              wait_q <= 5'd0;
             end
           end
         endcase

@@ -180,7 +180,6 @@ module register_file (
       state_q <= IDLE;
       acknowledge_q <= 1'b0;
       withdrawn_q <= 1'b0;
-      response_error_q <= 1'b0;
       xt_request_q <= 4'd0;
       coef_request_q <= 1'b0;
       table_coef_q <= 1'b0;
@@ -195,7 +194,6 @@ module register_file (
         IDLE: begin
           if (start) begin
             withdrawn_q <= 1'b0;
-            response_error_q <= 1'b0;
             timer_q <= 6'd0;
             table_coef_q <= is_coef;
             table_layer_q <= request_address[9:8];
@@ -230,14 +228,12 @@ module register_file (
           end else if (timer_q == 6'd63) begin
             xt_request_q <= 4'd0;
             coef_request_q <= 1'b0;
-            response_error_q <= 1'b1;
           end
         end
         TABLE_BUSY: begin
           if (done && (withdrawn_q || !request_sync)) begin
             state_q <= IDLE;
           end else if (done) begin
-            response_error_q <= 1'b0;
             acknowledge_q <= 1'b1;
             state_q <= ACKNOWLEDGE;
           end
@@ -267,6 +263,20 @@ module register_file (
           default: ;
         endcase
       end
+    end
+  end
+
+  // The error flag sits with the held read data, outside the reset group. A core reset can
+  // come while acknowledge is already crossing to the AHB side, and that side must still read
+  // the flag of the access it acknowledges.
+  always_ff @(posedge gated_clk) begin
+    if (start) begin
+      response_error_q <= 1'b0;
+    end else if (state_q == TABLE_WAIT && !accepted && table_request && request_sync
+                 && timer_q == 6'd63) begin
+      response_error_q <= 1'b1;
+    end else if (state_q == TABLE_BUSY && done && !withdrawn_q && request_sync) begin
+      response_error_q <= 1'b0;
     end
   end
 

@@ -319,6 +319,7 @@ module track_fitter (
   logic [63:0] head_track;
   logic        head_take;
   logic [15:0] timestamp;
+  logic        head_old;
 
   track_queue u_queue (
     .clk         (clk),
@@ -332,6 +333,7 @@ module track_fitter (
     .head_track  (head_track),
     .head_take   (head_take),
     .timestamp   (timestamp),
+    .head_old    (head_old),
     .queue_count (queue_count)
   );
 
@@ -349,6 +351,7 @@ module track_fitter (
     .head_track         (head_track),
     .head_take          (head_take),
     .timestamp          (timestamp),
+    .head_old           (head_old),
     .result_place_free  (result_place_free),
     .result_reserve     (result_reserve),
     .result_push        (result_push),

@@ -36,6 +36,7 @@ module track_pipeline
   input  logic [63:0]                     head_track,
   output logic                            head_take,
   input  logic [15:0]                     timestamp,
+  input  logic                            head_old,
 
   // result places
   input  logic                            result_place_free,
@@ -133,7 +134,7 @@ module track_pipeline
       start_info.tag <= head_track[33:26];
       start_info.number <= head_track[41:34];
       start_info.bin <= head_track[25:23];
-      start_info.expired <= age > {1'b0, cfg_retention};
+      start_info.expired <= head_old || age > {1'b0, cfg_retention};
       start_phi0 <= head_track[12:0];
       start_omega <= head_track[25:13];
     end

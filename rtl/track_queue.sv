@@ -17,6 +17,7 @@ module track_queue (
   input  logic        head_take,
 
   output logic [15:0] timestamp,
+  output logic        head_old,
   output logic [6:0]  queue_count
 );
 
@@ -86,6 +87,34 @@ module track_queue (
       timestamp_q <= timestamp_q + 16'd1;
     end
   end
+
+  // The 16-bit stamps wrap, so we also count the passes of the counter through a multiple of
+  // 2^15 that each waiting track has seen. The tracks wait in order of acceptance, so the ones
+  // that have seen one pass, or two, are always the oldest few, and two counts describe them all.
+  // Two passes mean an age above 2^15, beyond any RETENTION value, and with fewer the 16-bit age
+  // is exact.
+  logic       pass_now;
+  logic [6:0] waiting;
+  logic [6:0] seen_one_q;
+  logic [6:0] seen_two_q;
+
+  assign pass_now = timestamp_q[14:0] == 15'd0;
+  assign waiting = occupancy_q + 7'(accepted_q);
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      seen_one_q <= 7'd0;
+      seen_two_q <= 7'd0;
+    end else if (pass_now) begin
+      seen_one_q <= waiting - 7'(head_take);
+      seen_two_q <= seen_one_q - 7'(head_take && seen_one_q != 7'd0);
+    end else begin
+      seen_one_q <= seen_one_q - 7'(head_take && seen_one_q != 7'd0);
+      seen_two_q <= seen_two_q - 7'(head_take && seen_two_q != 7'd0);
+    end
+  end
+
+  assign head_old = seen_two_q != 7'd0 || (pass_now && seen_one_q != 7'd0);
 
   // input register, also the SRAM write data
   always_ff @(posedge clk) begin
