@@ -64,15 +64,15 @@
    "+test=workload",
    "+test=refit_all",
    "+test=review",
-   "+test=reset_sweep",
    "+test=reset_traffic",
    "+test=reset_min",
    "+test=backpressure",
+   "+test=timeout_reset",
+   "+test=long_wait",
+   "+test=hot_bank",
    "+test=overflow",
    "+test=ahb",
-   "+test=case +case=not_fitted,saturation",
-   "+test=case +case=ties,refit_spacing",
-   "+test=case +case=cone,scores"
+   "+test=case +case=not_fitted,saturation,ties,refit_spacing,cone,scores"
   ],
   "timescale": "1ns/1ps",
   "defines": [

@@ -24,12 +24,12 @@ First review
      - A superlayer silent for 256 events keeps an old word whose tag comes round again and matches a new track.
      - serious
      - The newest tag of a slot is shared by all streams, and a slot whose tag has not changed for the retention time expires and is scrubbed.
-     - ``test=review`` (case quiet_superlayer)
+     - ``test=review`` (case quiet_superlayer), ``test=hot_bank`` (a bank written in every cycle)
    * - 3
      - A track held behind a long result stall is fitted with the hits of the event 256 tags later.
      - serious
      - A track older than ``RETENTION`` at its start is returned as expired.
-     - ``test=review`` (long result stall)
+     - ``test=review`` (long result stall), ``test=long_wait`` (a stall past the wrap of the acceptance stamp)
    * - 4
      - Eight result places cap the rate at N = 3 (interval times N of 16.9).
      - serious
@@ -39,12 +39,12 @@ First review
      - A toggle handshake repeats a write after an AHB reset, or ends a write OKAY that a core reset dropped.
      - serious
      - A four-phase level handshake. The AHB side's acknowledge copy resets to 1. The core gives no acknowledge to an access whose request fell before it ended.
-     - ``test=reset_sweep``, ``test=reset_min``
+     - ``test=reset_min``
    * - 6
      - A transfer in the first cycle after ``ahb_rst_n`` is lost behind a reset synchronizer.
      - serious
      - ``ahb_rst_n`` is released synchronously by the AHB system and used directly, timed by recovery and removal.
-     - ``test=reset_sweep`` (a write and a read in the first cycle after each reset)
+     - ``test=reset_min`` (a write and a read in the first cycle after each reset)
    * - 7
      - With a 0.5 ns early macro clock, the address and 64-bit data inputs miss their hold times.
      - serious
@@ -107,12 +107,12 @@ Second review
      - A one-sided reset clears the held address or read data while the other side still uses them.
      - serious
      - The held address, control, write-data and read-data registers have no reset and load only at their own phase.
-     - ``test=reset_sweep``, ``test=reset_min``
+     - ``test=reset_min``, ``test=timeout_reset`` (a core reset while a timed-out transfer's acknowledge crosses)
    * - 17
      - A hit every cycle keeps an x-t table busy, so an AHB access to it never ends and the bus hangs.
      - serious
      - An AHB access that gets no SRAM cycle within 64 core cycles ends with ERROR and has no effect.
-     - ``test=ahb`` (x-t access starved by continuous hits)
+     - ``test=ahb`` (x-t access starved by continuous hits), ``test=timeout_reset``
 
 Changes made after the reviews
 ------------------------------
