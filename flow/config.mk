@@ -68,6 +68,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export FUNC_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.05
 
+# Timing repair after the clock tree and after global routing works on every path with less
+# than 1.0 ns of setup slack (14% of the period), not only on failing ones. Without it, repair
+# stops once a path meets by the layout tool's own estimate, which reads about 0.5 ns more
+# slack than sign-off on long wires, and leaves drive-1 and drive-2 cells on them, such as the
+# chain of small inverters on an SRAM wrapper's read strobe into its 64 capture flops.
+export SETUP_SLACK_MARGIN = 1.0
+
 # finishing: filler only, since the decap cells break the Metal1 spacing rule once placed
 # before detailed routing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
