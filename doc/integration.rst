@@ -5,6 +5,8 @@ The track fitter is a hard block of 1608.48 by 2249.10 um for one quadrant's Lev
 
 Unless a figure names another run, it belongs to the base revision and comes from one of two runs on its routed layout of 22c3cd4: sign-off run 6 (*Base closure*), or the read-back of the hand-off views built from that layout with the read-back scripts of 80cfe29 (*Hand-off views and their read-back*). The ECO revision's figures are in their own section below and come from ECO sign-off run 1 and the read-back of that revision's views.
 
+Those layouts, and the derivative's below, hold the RTL before the mends of three port faults (*Track fitter specification*, sections "Crossings", "Queue and start" and "Scrubber"). The four revisions now in the build were laid out again from the mended RTL (runs/, "Port faults") with the same floorplan scripts, and the floorplan checks pass on them. The figures in these notes have not yet been taken again from those layouts. The block figures of the new layouts are in *Revisions and releases*.
+
 Size and layers
 ---------------
 

@@ -40,7 +40,7 @@ Unit                      Instances Function
 
 ``EVALUATORS`` (N) is a parameter of the design package. The plan allows 1 to 3, and the RTL supports 1 and 2. It is set to 1, the value that brings the cell count nearest the planned 32,000: at N = 2 the first synthesis gave 76,325 cells and at N = 1 64,888, since each evaluator takes about 11,000 to 17,000 cells. The block then takes one track every 16 cycles (8.75 M tracks/s), and the planned size is corrected to about 65,000 synthesized cells.
 
-The two-evaluator derivative ``track_fitter_n2`` is the same frozen RTL with ``EVALUATORS = 2``: the same function, ports, clocks, modes, port budgets, edges and SRAM macros, and one track every 8 cycles (17.5 M tracks/s at 140 MHz) with a latency of 46 cycles without contention. Its netlist is synthesized from a copy of the sources in which only that setting differs. Its planned size is about 76,000 synthesized cells (76,261 at its freeze, 11,543 more than the base): the second evaluator adds 10,386, most of them its multipliers, the result buffer 629 for its larger number of result places, and the best select 273; the table below gives the derivative's cells by unit beside the base's. Its outline is fixed at its own freeze (*Track fitter floorplan*, section "Two-evaluator derivative").
+The two-evaluator derivative ``track_fitter_n2`` is the same RTL with ``EVALUATORS = 2``: the same function, ports, clocks, modes, port budgets, edges and SRAM macros, and one track every 8 cycles (17.5 M tracks/s at 140 MHz) with a latency of 46 cycles without contention. Its netlist is synthesized from a copy of the sources in which only that setting differs. Its planned size is about 76,000 synthesized cells (76,400, 11,389 more than the base's 65,011): the second evaluator adds 10,196, most of them its multipliers, the result buffer 614 for its larger number of result places, and the best select 288; the table below gives the derivative's cells by unit beside the base's. Its outline is fixed at its own freeze (*Track fitter floorplan*, section "Two-evaluator derivative").
 
 Cells by unit
 ~~~~~~~~~~~~~
@@ -56,34 +56,34 @@ A unit has fewer cells placed than synthesized because layout removes the buffer
 ================================================= =========== ====== ================= ============ ===================== ================
 Unit                                              Synthesized Placed N = 2 synthesized N = 2 placed N = 2 ECO synthesized N = 2 ECO placed
 ================================================= =========== ====== ================= ============ ===================== ================
-Hit writers and slot tracker                            7,255  6,841             7,344        6,849                 7,329            6,851
-Track queue                                               877    805               891          809                   890              809
-Window unit                                             2,403  2,255             2,340        2,262                 2,347            2,262
-Candidate lanes                                         9,909  9,656             9,864        9,651                 9,955            9,647
-Coefficient banks                                         722    652               716          667                   723              667
-Combination evaluator                                  17,435 16,431            27,821       26,506                27,938           26,506
-Best select                                               431    414               704          669                   704              669
-Fit and refit                                          16,680 16,010            16,759       16,072                16,810           16,072
-Pipeline control and track records                      3,572  3,333             3,511        3,378                 3,524            3,380
-Result buffer                                           1,463  1,329             2,092        1,940                 2,013            1,940
-Register file and AHB side                              1,814  1,705             1,814        1,692                 1,838            1,692
+Hit writers and slot tracker                            7,542  7,082             7,590        7,118                 7,580            7,118
+Track queue                                               966    878               966          889                   974              889
+Window unit                                             2,343  2,257             2,334        2,234                 2,361            2,234
+Candidate lanes                                         9,899  9,668             9,875        9,638                 9,958            9,636
+Coefficient banks                                         723    651               724          655                   729              655
+Combination evaluator                                  17,483 16,579            27,679       26,296                27,770           26,296
+Best select                                               419    406               707          693                   699              693
+Fit and refit                                          16,687 16,042            16,710       16,040                16,734           16,040
+Pipeline control and track records                      3,527  3,353             3,520        3,350                 3,492            3,352
+Result buffer                                           1,464  1,347             2,078        1,907                 2,086            1,907
+Register file and AHB side                              1,788  1,666             1,799        1,690                 1,825            1,690
 DAQ stages                                                192    192               192          192                   192              192
 Reset synchronizer                                          3      3                 3            3                     3                3
-Scan ties and scan port buffers                         1,960     20             2,208           20                 2,210               20
-Clock tree buffers                                          0  1,338                 0        1,439                     0            1,439
-Repair buffers (slew, capacitance, fanout, setup)           0  7,011                 0        9,533                     0            9,536
-Hold buffers                                                0    352                 0          298                     0              298
-Change-order cells                                          0      0                 0            0                     0              204
+Scan ties and scan port buffers                         1,973     20             2,221           20                 2,223               20
+Clock tree buffers                                          0  1,289                 0        1,430                     0            1,430
+Repair buffers (slew, capacitance, fanout, setup)           0  7,824                 0        9,006                     0            9,008
+Hold buffers                                                0    405                 0          266                     0              266
+Change-order cells                                          0      0                 0            0                     0              203
 Spare cells                                                 0    296                 0          296                     0              296
-Other tie cells                                             2  2,293                 2        2,456                     2            2,456
-Port buffers                                                0    496                 0          497                     0              497
-Antenna diodes                                              0     78                 0           65                     0               65
-Total                                                  64,718 71,510            76,261       85,294                76,478           85,501
+Other tie cells                                             2  2,288                 2        2,466                     2            2,466
+Port buffers                                                0    497                 0          496                     0              496
+Antenna diodes                                              0     55                 0           78                     0               78
+Total                                                  65,011 72,798            76,400       84,763                76,628           84,968
 ================================================= =========== ====== ================= ============ ===================== ================
 
-The counts leave out the 148,486 filler cells of the base layout, the 167,176 filler cells of the derivative's layout, the 167,093 filler cells of the derivative ECO revision's layout, and the 16 SRAM macros.
+The counts leave out the 148,374 filler cells of the base layout, the 165,737 filler cells of the derivative's layout, the 165,685 filler cells of the derivative ECO revision's layout, and the 16 SRAM macros.
 
-Generated by ``make cells-by-unit``. The base columns are from a sign-off run of the base layout of 22c3cd4, with the synthesized netlist of sha256 ade9dd3f6316 and the routed netlist of the layout whose DEF has sha256 3d555a46e827. The N = 2 columns are from the derivative's sign-off run 2 on its layout of fb5ee12, with the synthesized netlist of sha256 833bdfa28a7a and the routed netlist of the layout whose DEF has sha256 dd4e55afc46b. The N = 2 ECO columns are from the derivative ECO revision's sign-off run 1 (dd401d8), with the synthesized netlist of sha256 0dccf6382aeb and the routed netlist of the layout whose DEF has sha256 5de710cd16e1.
+Generated by ``make cells-by-unit``. The base columns are from the last sign-off run, with the synthesized netlist of sha256 d09861c2207f and the routed netlist of the layout whose DEF has sha256 c50c78854e9e. The N = 2 columns are from the derivative's last sign-off run, with the synthesized netlist of sha256 744992815f38 and the routed netlist of the layout whose DEF has sha256 6fb413c4d6f4. The N = 2 ECO columns are from the derivative ECO revision's last sign-off run, with the synthesized netlist of sha256 a82bdc1f2e3e and the routed netlist of the layout whose DEF has sha256 26e7efc24784.
 
 .. cells-by-unit end
 
