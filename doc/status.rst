@@ -4,57 +4,61 @@ Status
 Closed
 ------
 
-Closed at 7387590, the commit of release 1.4: every revision passes sign-off under the release
-bars with its own project checks (scan shift through every chain, four-state runs, SRAM drivers,
-floorplan, equivalence proofs, targets, the read-back of every hand-off view, the power window
-against the workload run, and the supply grid's current density at the fast corner), and keeps
-its digests. In the same make the chip context's layouts, stripe joins, clock references, drop
-sums and flat checks passed (runs/, "Release 1.4"). A dry run of every make target runs nothing
-(``make check-dry-run``, all 301 targets of 7bd8cde on a clean clone). At c0db320 it passed 425 of
-444 targets; the 19 others, ``make context-signoff`` and its steps, ran a log redirection in a
-dry run, and pass at daef279.
+Closed at 098db13, in the checkout (sign-off runs 75 and 77 to 79): the three port faults are
+mended in the RTL that all four revisions take (the error flag of a timed-out AHB access survives
+a core reset, a queued track's age does not wrap, and a bank written in every cycle is still
+scrubbed), each with a bench run that fails on the RTL before the mend. The four revisions were
+laid out again from the mended RTL, and each passes a whole sign-off with its project checks (scan
+shift through every chain, four-state runs, SRAM drivers, floorplan, equivalence proofs, targets
+and the read-back of every hand-off view), the supply grid's current density at the fast corner
+and the power windows. Their new digests are in *Revisions and releases* (runs/, "Port
+faults").
 
-Closed at 0238dec, in the checkout: each revision's views were read into the chip context. Its
-layout joins every block stripe, passes DRC and LVS with the block in place and holds the drop of
-both levels under 0.37%. No view is more than 2.8 ps optimistic against flat timing at any port,
-corner and mode. At 7387590 the typed clock references take the clock port's own arrival from the
-block's netlist and extraction, and all hold within 19 ps of flat timing, so ``make flat`` passes
-on all four revisions (runs/, "Chip context").
+In the chip context of the new layouts, every stripe of all four revisions is joined, the typed
+clock references (``context/clock_arrivals.tcl``, made again from the new runs) match their runs
+in all 48 cases, and ``make flat`` passes on all four revisions with no view more than 3.4 ps
+optimistic against flat timing. The derivative's context passes 28 sign-off checks, with sdc open
+on its 'tool:' rows, and its grid's current density (runs/, "Port faults", run 81).
+
+Release 1.4 (7387590) holds the revisions before the mends. It passed ``make signoff RELEASE=1``
+from a clean clone (runs/, "Release 1.4"), and a dry run of every make target ran nothing there.
 
 Open or below the plan
 ----------------------
 
+- The mended revisions have not yet run ``make signoff RELEASE=1`` from a clean clone. Their
+  sign-offs ran one by one in the checkout, with the release bars off.
+- The integration notes still give the figures of the release 1.4 layouts. The new layouts keep
+  the floorplan, and their block figures are in *Revisions and releases*.
+- A bank that takes a hit in every cycle for longer than about 60 cycles now loses hits to the
+  scrubber's claims, besides those lost to track reads, which ``HIT_DROPS`` counts (36 against
+  26 to 30 track reads in the overflow run's flood of 420 hits).
 - The planned size of about 32,000 cells is not met. Each combination evaluator takes 11,000 to
   17,000 cells, so the planned size is corrected to about 65,000 at N = 1 and 76,000 at N = 2
   (the specification's section on size). The locked planned size (64,000) differs from the
   statement of work's, which ``signoff/pending`` lists as ``planned_cells``.
-- The flow's global route of the derivative ends 2 tracks on 2 edges over the router's adjusted
-  capacity. Detailed routing is clean.
-- Revision A of the derivative keeps 2 weak cells (``sg13g2_inv_1`` into 114 fF and
-  ``sg13g2_inv_2`` into 152 fF) on its worst path.
-- With an ideal input edge the base's and the ECO revision's hit inputs miss hold by 3 ps at the
-  fast corner. Their read-back reports it and the integration notes restrict the driver. The
-  derivative and its ECO revision meet it.
-- Two mutants (32 and 33) survive within the bars. Neither can be seen at the ports, and the
-  bench may not reach inside the design.
-- Of the rtl check's compare points, 1,091 of the base (1,586 of the derivative) rest on random
-  runs. The equivalence proofs of the netlists cover them in full. The negative proof of each
-  change order names only the first differing output and its cone.
+- The flow's global route ends 2 tracks on 2 edges over the router's adjusted capacity in both
+  the base and the derivative. Detailed routing is clean.
+- The base's worst path (+0.319 ns at slow) runs from coefficient bank 2's read strobe through six
+  ``sg13g2_inv_1`` of about 1 ns each, which the repair left in place.
+- Two mutants (33 and 101) survive within the bars. Neither can be seen at the ports of the
+  base, and the bench may not reach inside the design. Mutant 101 loads the lanes' arc length
+  in every cycle but its own, which at N = 1 still holds the track's own value when it is read,
+  and the derivative's runs catch it.
+- Of the rtl check's compare points, about 1,090 of the base (1,590 of the derivative) rest on
+  random runs. The equivalence proofs of the netlists cover them in full. The negative proof of
+  each change order names only the first differing output and its cone.
 - Scan is checked by shift simulation only. There is no capture test or ATPG.
-- The chip context (runs/, "Chip context") reads every revision's views into a top. Neither
-  the base's nor the derivative's context reaches SIGNOFF PASS: 29 checks pass under the release
-  bars, DRC and LVS among them, and sdc fails because the command counts port budgets from a
-  level's own registers, which the context does not have, so it cannot take the typed clock
-  reference ('tool:' rows, tried again with the same result). ``make flat`` stands in for them.
-- Release 1.4's make failed the contexts' two current-density checks, since it did not make the
-  currents that they read. 216c33b adds those runs to ``make context-signoff``, which then ran
-  whole in the release's clone and failed only on the two contexts' sdc; the whole ``make
-  signoff RELEASE=1`` has not run again with them.
-- The derivative's ``clk`` reference is 19 ps off the flat measure at slow, 1 ps inside the bar,
-  because the flat check picks its port registers on its own (20 ps apart from sign-off's mean in
-  the block alone).
+- The base's context sign-off on the new layouts had not ended when the records were written,
+  so its drop sum and its current density were not checked. Neither context reaches SIGNOFF PASS,
+  because the command counts port budgets from a level's own registers, which the context does
+  not have ('tool:' rows, ``make flat`` stands in).
+- The derivative's context has +0.020 ns of setup at slow, on ``rst_n`` into the block's view
+  (+0.291 ns in release 1.4).
 - The block's 1% share of the static drop cannot be a bar in its sign-off configurations, since
   the command refuses to tighten a locked limit; ``make check-drop-sum`` holds it.
+- The locked limits now hold a 175 MHz grade of the derivative (``track_fitter_n2_175``), which
+  has no configuration or layout in the project yet.
 
 Revision B of the derivative, which has left the main build, missed its aims: power by 3.8%
 against 10%, since 28 of the 50 mW are the registers' own clock pins, which only clock gating in

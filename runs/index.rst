@@ -69,6 +69,24 @@ Run  Commit   Stage reached             WNS     TNS   Hold   Overflow DRC   Area
 61   7387590  release, derivative ECO   +0.995  0     +0.067 \-       0     1,268,746   Release 1.4
 62   7387590  release, context base     +0.684  0     +0.125 \-       0     6,095       Release 1.4
 63   7387590  release, context N=2      +0.291  0     +0.134 \-       0     6,095       Release 1.4
+64   19b2c6c  sign-off groups, base     -0.140  -0.14 +0.049 \-       \-    1,091,000   Port faults
+65   19b2c6c  sign-off groups, N=2      +1.098  0     +0.077 \-       \-    \-          Port faults
+66   de04b4d  slack, base               +1.164  0     +0.046 \-       \-    \-          Port faults
+67   de04b4d  sign-off run, base        +1.164  0     +0.046 \-       0     1,101,200   Port faults
+68   9fd3e66  electrical, slack, N=2    +1.028  0     +0.061 \-       \-    \-          Port faults
+69   9fd3e66  slack, base               +0.319  0     +0.036 \-       \-    \-          Port faults
+70   9fd3e66  sign-off run, base        +0.319  0     +0.036 2        0     1,101,918   Port faults
+71   9fd3e66  sign-off run, ECO         +0.319  0     +0.036 \-       0     1,104,672   Port faults
+72   9fd3e66  sign-off run, N=2         +1.028  0     +0.061 2        0     1,275,717   Port faults
+73   9fd3e66  sign-off run, N=2 ECO     +1.028  0     +0.061 \-       0     1,278,473   Port faults
+74   9fd3e66  sign-off run, ECO         +0.319  0     +0.036 \-       0     1,104,672   Port faults
+75   098db13  sign-off run, base        +0.319  0     +0.036 2        0     1,101,918   Port faults
+76   098db13  sign-off run, ECO         +0.319  0     +0.036 \-       0     1,104,672   Port faults
+77   098db13  sign-off run, N=2         +1.028  0     +0.061 2        0     1,275,717   Port faults
+78   098db13  sign-off run, N=2 ECO     +1.028  0     +0.061 \-       0     1,278,473   Port faults
+79   098db13  sign-off run, ECO         +0.319  0     +0.036 \-       0     1,104,672   Port faults
+80   098db13  context, base, not ended  \-      \-    \-     \-       \-    \-          Port faults
+81   098db13  context sign-off, N=2     +0.020  0     +0.151 \-       0     6,095       Port faults
 ==== ======== ========================= ======= ===== ====== ======== ===== =========== ===========================
 
-The overflow of runs 3 and 4 comes from a trial global route of the placed design. Runs 13 to 15 ran only the sign-off groups that the layout of a change order needs, and their ECO routes only the nets that it touched, with no overflow figure of its own. Synthesis slack is left out because it is taken with ideal wires before any repair. The figures of run 28 are the derivative's; its base and ECO runs equalled runs 22 and 23. The overflow of runs 27 and 28 is one track over the router's adjusted capacity on one gcell edge, which still has free tracks. Runs 29 to 32 ran working copies of the flow scripts before fb5ee12 (runs A7 and M at 7 threads), and their hold, like that of run 33, is the flow's final report with an ideal edge at the data inputs; sign-off's hold (run 34) drives every input with its buffer. The overflow of runs 29 to 34 is over the router's adjusted capacity, each track on a gcell edge of its own. The figures of run 35 are the derivative's; its base and ECO runs equalled runs 36 and 37. Run 39's slack is the flow's final report (ideal edge at the data inputs), and its overflow that of the incremental route over the nets it touched alone. Runs 41 to 44 are the four release sign-off runs of one ``make signoff RELEASE=1``; the overflow of runs 41 and 43 is that of their flows' global route. Runs 45 to 48 ran only the power and IR checks of the released layouts, over each revision's traffic span, and recorded the new power figures. Run 49's overflow is that of revision B's own global route; its trials, which were not signed off, are in *Derivative power and area recovery*. Revision B has left the main build and builds at commit ac946c8 (``git worktree add ../track_fitter_n2b ac946c8``, then ``make n2b-final`` there). Runs 50 to 53 are the four release sign-off runs of one ``make signoff RELEASE=1``. Runs 54 and 55 signed the base and the derivative off again on the GDS files that their chip contexts merge, with the released digests. Runs 56 and 57 are the context sign-offs, whose slack is the context's ports timed by the block's Liberty views and whose area is the 547 port buffers; the ECO contexts ran power and drop only. Runs 58 to 63 are the six sign-off runs of one ``make signoff RELEASE=1``; the contexts' runs 62 and 63 failed the release bars on their sdc 'tool:' rows only.
+The overflow of runs 3 and 4 comes from a trial global route of the placed design. Runs 13 to 15 ran only the sign-off groups that the layout of a change order needs, and their ECO routes only the nets that it touched, with no overflow figure of its own. Synthesis slack is left out because it is taken with ideal wires before any repair. The figures of run 28 are the derivative's; its base and ECO runs equalled runs 22 and 23. The overflow of runs 27 and 28 is one track over the router's adjusted capacity on one gcell edge, which still has free tracks. Runs 29 to 32 ran working copies of the flow scripts before fb5ee12 (runs A7 and M at 7 threads), and their hold, like that of run 33, is the flow's final report with an ideal edge at the data inputs; sign-off's hold (run 34) drives every input with its buffer. The overflow of runs 29 to 34 is over the router's adjusted capacity, each track on a gcell edge of its own. The figures of run 35 are the derivative's; its base and ECO runs equalled runs 36 and 37. Run 39's slack is the flow's final report (ideal edge at the data inputs), and its overflow that of the incremental route over the nets it touched alone. Runs 41 to 44 are the four release sign-off runs of one ``make signoff RELEASE=1``; the overflow of runs 41 and 43 is that of their flows' global route. Runs 45 to 48 ran only the power and IR checks of the released layouts, over each revision's traffic span, and recorded the new power figures. Run 49's overflow is that of revision B's own global route; its trials, which were not signed off, are in *Derivative power and area recovery*. Revision B has left the main build and builds at commit ac946c8 (``git worktree add ../track_fitter_n2b ac946c8``, then ``make n2b-final`` there). Runs 50 to 53 are the four release sign-off runs of one ``make signoff RELEASE=1``. Runs 54 and 55 signed the base and the derivative off again on the GDS files that their chip contexts merge, with the released digests. Runs 56 and 57 are the context sign-offs, whose slack is the context's ports timed by the block's Liberty views and whose area is the 547 port buffers; the ECO contexts ran power and drop only. Runs 58 to 63 are the six sign-off runs of one ``make signoff RELEASE=1``; the contexts' runs 62 and 63 failed the release bars on their sdc 'tool:' rows only. Runs 64 to 81 are those of *Port faults*: runs 64 to 69 ran groups of the command ahead of whole runs, run 71 failed its function groups because another make rewrote the ECO revision's sources while it ran, run 76 read a copy of the bench made before 098db13, and runs 67 and 70 to 81 wrote runs/signoff.csv, so their record check had nothing to judge. The overflow of runs 70 and 72 is that of their flows' global route over the router's adjusted capacity.

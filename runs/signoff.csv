@@ -40,11 +40,11 @@ track_fitter_context_n2,core_area_um2,4.13386e+06
 track_fitter_context_n2,die_area_um2,4.14778e+06
 track_fitter_context_n2,excepted_endpoints,4
 track_fitter_context_n2,exceptions,8
-track_fitter_context_n2,hold_slack_ns,0.135083
+track_fitter_context_n2,hold_slack_ns,0.151082
 track_fitter_context_n2,max_delays_ns,27.142
 track_fitter_context_n2,period_ns,7.142
-track_fitter_context_n2,power_mw,52.6417
-track_fitter_context_n2,setup_slack_ns,0.290957
+track_fitter_context_n2,power_mw,52.563
+track_fitter_context_n2,setup_slack_ns,0.020204
 track_fitter_context_n2,synth_cells,547
 track_fitter_context_n2,timed_endpoints,1034
 track_fitter_context_n2,wire_length_um,15291.7
