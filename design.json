@@ -71,7 +71,7 @@
    "+test=hot_bank",
    "+test=overflow",
    "+test=ahb",
-   "+test=case +case=not_fitted,saturation,ties,refit_spacing,cone,scores"
+   "+test=case +case=not_fitted,saturation,ties,refit_spacing,cone,scores,weighted_range"
   ],
   "timescale": "1ns/1ps"
  },

@@ -1075,6 +1075,113 @@ def saturation():
     trim_tables(case, table)
     return case
 
+def weighted_range():
+    rng = random.Random(0x7f0b)
+    case = Case("weighted_range", [
+        "Weighted residuals in the upper half of their 16-bit range. The fit entries hold the",
+        "geometry's z0 and cot theta weights negated, so that each residual is about twice the hit's",
+        "z, and residual weights of 0x8000 to 0xFFFF. Tracks have z0 up to 200 mm and cot theta up to",
+        "0.2 of either sign. RESIDUAL_CUT is 0x7FFF, so a worst weighted residual of 0x8000 to 0xFFFF",
+        "drops its layer: four- and three-layer tracks are refitted with each superlayer dropped, and",
+        "two-layer tracks end not fitted. Other tracks have a worst weighted residual of 0x4000 to",
+        "0x7FFF and keep every layer, or a product beyond 16 bits that saturates to 0xFFFF, and some",
+        "refits keep one weighted residual of 0x8000 to 0x8FFF and others that sum below 0x1000, so",
+        "that their quality saturates from that residual's top bit alone.",
+    ])
+    cut = 0x7FFF
+    case.write_register(tfm.ADDR_RESIDUAL_CUT, cut)
+    table = geometry_table()
+    for mask in range(16):
+        for curvature in range(8):
+            entry = tfm.coefficient_address(tfm.KIND_FIT, mask, curvature)
+            z0_weights, cot_weights, _ = tfm.unpack_fit(table[entry])
+            residual_weights = [rng.randint(0x8000, 0xFFFF) if (mask >> i) & 1 else 0
+                                for i in range(tfm.SUPERLAYERS)]
+            table[entry] = tfm.pack_fit([-weight for weight in z0_weights], [-weight for weight in cot_weights],
+                                        residual_weights)
+    case.load_tables()
+    template = trial_fitter(case, table)
+    numbers = Numbering()
+
+    def raw_weighted(fit_result, mask, curvature):
+        """Weighted residuals of a fit before the 16-bit saturation."""
+        _, _, weights = tfm.unpack_fit(table[tfm.coefficient_address(tfm.KIND_FIT, mask, curvature)])
+        return [(abs(fit_result.residuals[i]) * weights[i]) >> 8 if (mask >> i) & 1 else 0
+                for i in range(tfm.SUPERLAYERS)]
+
+    def accept(kind, detail, curvature):
+        first = detail.first
+        if first is None:
+            return False
+        worst = first.weighted[first.worst]
+        layers = tfm.popcount(detail.mask)
+        if kind[0] == "over":
+            # the worst layer of the first fit sits in 0x8000 to 0xFFFF without saturating
+            raw = raw_weighted(first, detail.mask, curvature)
+            return (layers == kind[1] and first.worst == kind[2] and 0x8000 <= raw[first.worst] <= 0xFFFF
+                    and detail.result.mask == detail.mask & ~(1 << kind[2]))
+        if kind[0] == "under":
+            return layers >= 3 and 0x4000 <= worst <= cut and detail.result.mask == detail.mask
+        if kind[0] == "full":
+            raw = raw_weighted(first, detail.mask, curvature)
+            return layers >= 3 and raw[first.worst] > 0xFFFF and detail.dropped is not None
+        # a refit whose largest weighted residual is 0x8000 to 0x8FFF and whose others sum below 0x1000
+        second = detail.refit_fit
+        if second is None:
+            return False
+        remaining = detail.mask & ~(1 << detail.dropped)
+        raw = raw_weighted(second, remaining, curvature)
+        top = max(raw)
+        return 0x8000 <= top <= 0x8FFF and sum(raw) - top < 0x1000
+
+    plan = []
+    for layer in range(tfm.SUPERLAYERS):
+        plan += [("over", 4, layer)] * 3 + [("over", 3, layer)] * 2 + [("over", 2, layer)]
+    plan += [("under",)] * 8 + [("full",)] * 4 + [("second",)] * 4
+    rng.shuffle(plan)
+    events = []
+    tag = 0x70
+    position = 0
+    while position < len(plan):
+        event = Event(tag)
+        kinds = []
+        for _ in range(rng.randint(1, 3)):
+            if position >= len(plan):
+                break
+            kind = plan[position]
+            for attempt in range(200000):
+                truth = draw_truth(rng)
+                truth.z0 = rng.uniform(-200.0, 200.0)
+                truth.cot = rng.uniform(-0.2, 0.2)
+                count = kind[1] if kind[0] == "over" else rng.choice((3, 4))
+                layers = rng.sample(range(tfm.SUPERLAYERS), count)
+                if kind[0] == "over" and kind[2] not in layers:
+                    layers[0] = kind[2]
+                hits = {layer: true_hit(truth, layer, rng, smear=0.3) for layer in layers}
+                if any(hit is None for hit in hits.values()):
+                    continue
+                trial = Event(tag)
+                trial.tracks = event.tracks + [tfm.pack_track(truth.phi0, truth.omega, tag, 0)]
+                trial.hits = [event.hits[layer] + ([hits[layer]] if layer in hits else [])
+                              for layer in range(tfm.SUPERLAYERS)]
+                results = evaluate_event(trial, template)
+                if results[-1].mask != sum(1 << layer for layer in layers):
+                    continue
+                taken = kinds + [(kind, tfm.curvature_bin(truth.omega))]
+                if all(accept(k, d, c) for (k, c), d in zip(taken, results)):
+                    event.tracks.append(tfm.pack_track(truth.phi0, truth.omega, tag, numbers.take()))
+                    event.hits = trial.hits
+                    kinds = taken
+                    break
+            else:
+                raise RuntimeError("weighted_range: no track for %s" % (kind,))
+            position += 1
+        events.append(event)
+        tag += 1
+    case.isolated(events, 8)
+    trim_tables(case, table)
+    return case
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -1094,6 +1201,7 @@ def main():
         "quiet_superlayer": quiet_superlayer,
         "scores": scores,
         "saturation": saturation,
+        "weighted_range": weighted_range,
     }
     stale = []
     for name, build in builders.items():
