@@ -20,6 +20,11 @@ in all 48 cases, and ``make flat`` passes on all four revisions with no view mor
 optimistic against flat timing. The derivative's context passes 28 sign-off checks, with sdc open
 on its 'tool:' rows, and its grid's current density (runs/, "Port faults", run 81).
 
+At 8803d1d the bench's case run also plays ``weighted_range``, in which weighted residuals from
+0x8000 to 0xFFFF decide the results. An RTL copy whose fit drops their top bit passes every other
+run and fails this one at N = 1 and N = 2 (runs/, "Weighted residual range"). The RTL and the
+layouts are unchanged, and the whole sign-off runs above ran the bench before this case.
+
 Release 1.4 (7387590) holds the revisions before the mends. It passed ``make signoff RELEASE=1``
 from a clean clone (runs/, "Release 1.4"), and a dry run of every make target ran nothing there.
 
